@@ -1,0 +1,250 @@
+viseu-ioa specification
+=======================
+
+viseu-ioa sits between a ring stop of the split-ring processor and one die-to-die
+link adapter. It takes ring beats in four virtual channels (request, snoop, response,
+writeback), orders them, packs each beat into a 512-bit flit with a per-channel
+sequence number and sends it with ack/nak replay. In the other direction it checks and
+unpacks flits into per-channel receive buffers and drains them onto the ring. An
+address hazard table keeps a snoop from reaching the far ring ahead of an earlier
+writeback to its line. The ports, flit format, sideband words and registers are in
+the interface note. This note gives the behaviour.
+
+Normal operation
+----------------
+
+Transmit
+~~~~~~~~
+
+* A ring beat is captured in the ring input register and written into its channel's
+  staging FIFO of four beats. When a beat leaves staging, one ingress credit for its
+  channel is returned on ``ring_in_credit``.
+* A writeback's line address is entered in the hazard table when the first beat of
+  the writeback is written into staging. A snoop that is written into staging records
+  a mask of the hazard entries valid at that moment.
+* In each flit cycle the arbiter chooses one channel head. A replay has priority over
+  new beats, and new beats are taken by round robin over the channels. A channel head
+  is eligible when the link is up and the peer's receive buffer has room for it.
+  The first beat of a snoop message is also searched, in the same core cycle, against
+  the hazard entries still set in its mask. A match removes the snoop channel from
+  that cycle's arbitration. Later beats of a message are not searched.
+* The chosen beat is given the channel's next sequence number and written into the
+  packer register, and from there into the channel's replay buffer and the flit output
+  register. The ack, nak and credit fields and the CRC are added between the replay
+  multiplexer and the flit output register.
+* Without contention the last beat of a message reaches ``flit_tx_data`` in at most 10
+  core cycles after the core edge that samples it on ``ring_in``.
+* The transmit path sends one flit per flit cycle, which is 0.5 flits per core cycle,
+  with all four channels active.
+
+Receive
+~~~~~~~
+
+* A flit is captured in the flit input register. Its CRC and sequence number are
+  checked in the next flit cycle.
+* A flit with a good CRC updates the peer's acks, naks and credits. If it carries a
+  beat whose sequence number is the next one expected in its channel, the beat is
+  written into the channel's receive buffer at the sequence number modulo 64.
+* Each receive buffer is read in order for the ring. The buffers are written and read
+  on alternate core cycles. Egress takes one beat per two core cycles, choosing by
+  round robin among channels that hold a beat and a ring credit.
+* When a beat leaves the receive buffer for the ring, the channel's credit count goes
+  up by one. The count is sent in every flit to the peer, which may then send one more
+  beat of that channel.
+
+Sequence numbers, acks and replay
+---------------------------------
+
+Each channel has its own 7-bit sequence number, which starts at zero when the link
+comes up. The replay window and the receive buffer are both 64 flits, so a
+transmitter sends a new beat of channel ``c`` only when fewer than 64 of its flits are
+unacknowledged and the peer's credit count for ``c`` is within 64 of the next
+sequence number.
+
+The receiver handles each flit as follows.
+
+#. A flit with a bad CRC is dropped and counted. Nothing else in it is used.
+#. A flit with a good CRC is dropped while the link is not up.
+#. Otherwise its ack, nak and credit fields are used. A count that lies outside the
+   window of flits actually sent is ignored and counted as a protocol error, and the
+   link is then restarted.
+#. A sequenced flit whose number is the one expected is accepted.
+#. A sequenced flit that is up to 64 behind the expected number is a duplicate. It is
+   dropped, and an ack-only flit is sent so that a lost ack is repeated.
+#. Any other sequenced flit shows a gap. It is dropped and counted, and if no nak is
+   outstanding for the channel, a nak is sent. The nak stays outstanding until the
+   next accepted flit of the channel.
+
+A nak for channel ``c`` makes the transmitter resend every unacknowledged flit of
+``c``, oldest first, from the replay buffer. A channel whose oldest unacknowledged
+flit has waited ``REPLAY_TIMEOUT`` flit cycles (256 from reset) without any new ack
+is replayed the same way. While the link is up, an ack-only flit is sent whenever no
+flit has been sent for ``IDLE_ACK_INTERVAL`` flit cycles (32 from reset), and when a
+duplicate has been received or a nak is waiting. The idle interval must stay well
+under the replay timeout, so a lost ack is repeated before the timeout fires.
+
+The replay buffer keeps only the beat, channel, sequence number and last flag. The
+counts and the CRC are made afresh when a flit leaves, so a replayed flit never
+carries old counts.
+
+Hazard table
+------------
+
+The hazard table is a circular queue of ``HAZARD_ENTRIES`` line addresses (32 built,
+16 to 40 accepted), allocated and released in order.
+
+* An entry is allocated when a writeback's first beat is written into staging.
+* When the writeback's last beat is sent, the entry records the sequence number of
+  its flit.
+* The entry is released when the peer's credit count for the writeback channel covers
+  that flit. The peer returns that credit only when the beat leaves its receive buffer
+  for its ring, so a snoop that is released can never reach the far ring ahead of the
+  writeback. A link ack frees only the replay buffer.
+* Each staged snoop first beat carries a mask of the entries that were valid when it
+  was written into staging. Releasing an entry clears its bit in every mask. The
+  search at the head of the snoop channel compares the snoop's line address with the
+  entries whose mask bits are set, so a snoop never waits for a later writeback, and a
+  full table cannot be mistaken for an empty one.
+* Writeback ingress credits outstanding never exceed the free entries, so the table
+  never overflows. The writeback channel stalls at the ring when the table is full.
+
+Link control
+------------
+
+The link is up only after a link-reset exchange over the sideband. Each side's link
+state is one of down, clearing and up.
+
+* A side enters clearing after its own core reset, when it receives ``LINK_REQ`` or
+  ``LINK_REQ_ACK`` while up, when it finds a protocol error, or when ``link_enable``
+  is cleared. While not up, it sends no flits and drops every flit it receives.
+* In clearing, the side finishes what it owes its own ring and resets its link state:
+
+  - every beat in its receive buffers is delivered to its ring. A channel whose last
+    delivered beat did not end its message is closed with an error beat (header all
+    ones, data zero, last set), so the ring never waits for a second beat that will
+    not come;
+  - the replay buffers are emptied, and the hazard entries of writebacks whose last
+    beat was sent are released, because those flits are lost;
+  - a message whose first beat was sent but whose last beat is still in staging is
+    discarded from staging, and its hazard entry released when its last beat is
+    dropped. Writebacks that were not sent at all keep their hazard entries and staging
+    slots, and are sent with new sequence numbers when the link is up again;
+  - sequence numbers, acks and credit counts restart at zero in both directions.
+
+* In down, the side sends ``LINK_REQ`` once, or ``LINK_REQ_ACK`` if it entered
+  clearing because of the peer's request. It answers a ``LINK_REQ`` with
+  ``LINK_REQ_ACK`` if it has not yet received an acknowledgement, and with
+  ``LINK_ACK`` otherwise. It goes up when it has both received an acknowledgement
+  (``LINK_ACK`` or ``LINK_REQ_ACK``) and sent one. A ``LINK_ACK`` received while up is
+  ignored.
+* A side that entered clearing for a protocol error sends ``LINK_ERROR`` before its
+  ``LINK_REQ``.
+* The exchange needs no repeats. A word is lost only when the receiving side is in
+  reset, and that side sends its own ``LINK_REQ`` when its reset ends.
+
+What a core reset loses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset of one die clears everything the agent holds: staged beats, replay
+buffers, receive buffers, hazard entries and counts. Flits in flight in either
+direction are dropped. The peer then delivers every beat already in its receive
+buffers to its ring and closes any message cut in half with an error beat, drops the
+flits still in its replay buffer and releases their hazard entries. Writebacks that
+the peer had not yet sent survive and are sent after the exchange. Snoops held at the
+peer are released only by writebacks that are delivered.
+
+Clocks and resets
+-----------------
+
+* ``core_clk`` runs the ring ports, arbitration, hazard table and receive buffers.
+  ``flit_clk`` (core/2) runs the flit ports, the packer output, the replay buffers
+  and the flit input and check stages. ``sb_clk`` (core/4) runs the sideband port and
+  link control. ``apb_clk`` runs only the APB bridge.
+* All three core-derived clocks leave the root through matched clock gates. An enable
+  counter on ``core_clk`` enables the flit gate every second and the sideband gate
+  every fourth core cycle. The core gate is enabled by a register that is 1 from
+  reset on. ``scan_mode`` drives the test enables of all three gates, which bypasses
+  the division in scan shift.
+* The core logic takes its "next core edge is a flit edge" enable from the same
+  counter, so paths among the three clocks are timed as synchronous.
+
+Reset
+~~~~~
+
+* ``core_rst_n`` resets the core, flit and sideband domains through a synchronizer on
+  ``core_clk``. While it is asserted, the enable counter is held at a fixed phase and
+  both divided clocks run at the core rate, so the flit and sideband domains are
+  reset and no register is left unknown. It must be held low for at least 16 core
+  cycles.
+* When the core reset ends, the enable counter runs freely. The flit and sideband
+  domains stay in reset until the first ``div_align`` pulse after the core reset has
+  been applied and the divided clocks have their aligned phase, so the sideband is
+  never used before the two dies' dividers agree. The top must send ``div_align``
+  after every core reset.
+* ``apb_rst_n`` resets the APB bridge alone. Traffic and the configuration are left as
+  they are.
+* Every register is reset synchronously, because the kit's scan flops have no
+  asynchronous reset.
+* No port accepts a transfer while the logic behind it is in reset. The ring ports
+  ignore ``ring_in_valid`` and ``ring_out_credit`` while the core domain is in reset.
+  The flit and sideband inputs are ignored while their domains are in reset. APB
+  accesses to the core registers end at once with ``apb_pslverr`` while the core
+  domain is in reset.
+* Ring credits start at zero on both sides. The block accepts egress credits from
+  the first cycle after its reset ends, and sends its first ingress credits 16 core
+  cycles after its reset ends, so a ring stop whose reset ends up to 15 cycles later
+  still sees them. The ring stop must do the same.
+
+APB bridge
+----------
+
+The configuration has one copy, in the core domain. An APB access raises a request
+level that is synchronized into the core domain, where the access is performed once
+on the request's rising edge. The acknowledge level returns through a synchronizer,
+and the request and acknowledge both fall before the next access starts. After a core
+reset the core side waits for the request to be low before it takes a new one, so a
+request that was pending across the reset is never performed late. Event counters
+count in the domain of their event and are read through the same handshake.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Contents
+   * - ``ring_ingress``
+     - core
+     - ring input register, four staging FIFOs of four beats, ingress credits
+   * - ``hazard_table``
+     - core
+     - line address queue, snoop masks, search
+   * - ``tx_arbiter``
+     - core
+     - round robin with link credits, replay priority and the hazard hold
+   * - ``flit_packer``
+     - core, flit
+     - packer register, sequence numbers, count insertion, CRC, flit output register
+   * - ``replay_buffer``
+     - flit
+     - two macros per channel, go-back-N replay on nak or timeout
+   * - ``rx_unpacker``
+     - flit, core
+     - flit input register, CRC and sequence check, acks and naks
+   * - ``rx_buffer``
+     - core
+     - two macros per channel, write and read phases, credit counts
+   * - ``ring_egress``
+     - core
+     - channel arbitration with ring credits, error beats, output register
+   * - ``link_ctrl``
+     - sb
+     - link state machine and sideband messages
+   * - ``apb_regs``
+     - apb, core
+     - APB bridge, handshake, registers and counters
+   * - ``clock_reset``
+     - core
+     - root clock gates, enable counter, alignment, reset synchronizers
