@@ -180,9 +180,11 @@ Reset
   domains stay in reset until the first ``div_align`` pulse after the core reset has
   been applied and the divided clocks have their aligned phase, so the sideband is
   never used before the two dies' dividers agree. The top must send ``div_align``
-  after every core reset.
+  after every core reset, at least four core cycles after ``core_rst_n`` rises so
+  that the reset synchronizer has released. A pulse while the core domain is in
+  reset is ignored.
 * ``apb_rst_n`` resets the APB bridge alone. Traffic and the configuration are left as
-  they are.
+  they are. It must be held low for at least four ``apb_clk`` cycles.
 * Every register is reset synchronously, because the kit's scan flops have no
   asynchronous reset.
 * No port accepts a transfer while the logic behind it is in reset. The ring ports

@@ -1,0 +1,546 @@
+viseu-ioa plan
+==============
+
+viseu-ioa is the coherence ordering agent between one ring stop of the split-ring
+processor and one die-to-die link adapter. It is built in ASAP7 for an 800 MHz core
+clock at the SS corner (0.63 V, 100 C) and is signed off flat as one level,
+``viseu_ioa``. Its behaviour is given in the specification, and its ports, flit format
+and registers in the interface note.
+
+Design
+------
+
+The block is a transmit path and a receive path built around sixteen
+``fakeram7_64x256`` macros. Each channel has a replay pair on ``flit_clk`` and a
+receive pair on ``core_clk``, with one macro for flit bits 255:0 and one for 511:256.
+The units, their first cell estimates and their place in the floorplan are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells (estimate)
+     - Placed in
+   * - ``ring_ingress``
+     - 8,000
+     - logic region, under ``ring_in_*``
+   * - ``hazard_table``
+     - 4,000
+     - logic region, below staging
+   * - ``tx_arbiter``
+     - 800
+     - logic region, below staging
+   * - ``flit_packer``
+     - 5,000
+     - packer register in the logic region, count insertion, CRC and flit output
+       register at the south end of the transmit channel
+   * - ``replay_buffer``
+     - 3,500
+     - transmit channel
+   * - ``rx_unpacker``
+     - 5,500
+     - south end of the receive channel
+   * - ``rx_buffer``
+     - 4,500
+     - receive channel
+   * - ``ring_egress``
+     - 1,500
+     - north end of the receive channel, under ``ring_out_*``
+   * - ``link_ctrl``
+     - 1,200
+     - logic region, above the sideband pins
+   * - ``apb_regs``
+     - 2,500
+     - west strip
+   * - ``clock_reset``
+     - 300
+     - root gates and enable counter at the centre of the logic region,
+       reset synchronizers in the west strip
+   * - Total
+     - 36,800
+     -
+
+These are synthesis figures. Placement adds repeaters on the 512-bit buses, hold
+buffers at the crossings between the core and divided clocks, the clock trees and the
+scan logic. We allow about a third for these (some 13,000 cells), so the plan counts
+about 50,000 placed cells. All cell figures in this plan are estimates until trial
+synthesis.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+     - Setup uncertainty
+   * - ``core_clk``
+     - port, uncore PLL
+     - 800 MHz
+     - 1.25 ns
+     - 38 ps
+   * - ``flit_clk``
+     - generated, core/2
+     - 400 MHz
+     - 2.5 ns
+     - 75 ps
+   * - ``sb_clk``
+     - generated, core/4
+     - 200 MHz
+     - 5.0 ns
+     - 150 ps
+   * - ``apb_clk``
+     - port, asynchronous
+     - 100 MHz
+     - 10 ns
+     - 300 ps
+
+The setup uncertainty is 3% of each period. Hold uncertainty is 10 ps on all clocks.
+
+``core_clk`` enters at the middle of the west edge and runs as a trunk to a single
+root at the centre of the logic region. There, three integrated clock gates of the same
+cell, placed side by side, start the core, flit and sideband trees. The flit gate is
+enabled every second core cycle and the sideband gate every fourth by the enable
+counter, and the core gate by a register that is 1 from reset on, so each branch
+carries one gate. The counter, its reset phase and its alignment by
+``div_align`` are described in the specification, section Clocks and resets.
+
+* ``flit_clk`` and ``sb_clk`` are generated clocks on the gate outputs, with
+  ``-edges {1 2 5}`` and ``-edges {1 2 9}`` of ``core_clk``. Their high phase is one
+  core half period (625 ps). No path uses the falling edge.
+* Paths among ``core_clk``, ``flit_clk`` and ``sb_clk`` are timed as synchronous, with
+  no exception between them. The timer takes the closest pair of edges, so every
+  core-to-flit and flit-to-core path is one core period. The core logic launches and
+  samples flit-domain data with the counter's flit-edge enable.
+* ``apb_clk`` is asynchronous to the rest. Its crossings go through two-flop
+  synchronizers and the request/acknowledge handshake, and are bounded by
+  ``set_max_delay -ignore_clock_latency`` of one core period with no hold check.
+
+There are two modes:
+
+* ``func``: the four clocks above, with ``scan_mode`` and ``scan_en`` held low.
+* ``shift``: ``core_clk`` and ``apb_clk`` at 100 MHz, ``scan_mode`` = 1 and
+  ``scan_en`` = 1. ``scan_mode`` drives the test enables of the three root gates, so
+  the flit and sideband trees run at the core clock without a mux in the clock path.
+  There are eight chains, chain 7 on ``apb_clk``. Each chain stays within one clock
+  tree branch or has a lockup latch where it changes branch. All ports have 5.0 ns in
+  and 5.0 ns out.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a 3:2 rectangle sized at 52% starting utilization, with the macros
+counted.
+
+* Macros: 16 x 33.25 x 46.8 um = 16 x 1,556.1 um² = 24,898 um². We count the LEF
+  footprint. The macro's Liberty gives 1,517.4 um², which we do not use.
+* Cells: 50,000 x 0.17 um² = 8,500 um². We take 0.17 um² as the average ASAP7 cell in
+  this design, where about a fifth of the cells are scan flops (``SDFHx1``, 0.36 um²)
+  and the rest are mostly gates of 0.06 to 0.13 um².
+* Core area: (24,898 + 8,500) / 0.52 = 64,230 um². At 3:2 the height is
+  sqrt(64,230 / 1.5) = 206.9 um, so the core is 310 x 207 um (64,170 um²).
+
+Working back from the chosen core, 52% of 64,170 um² is 33,368 um². The macros take
+24,898 um² of it (38.8% of the core), which leaves 8,470 um² (13.2%) for standard cells,
+or about 49,800 cells at 0.17 um². The planned 50,000 cells just fill it, so the
+starting outline has no spare cell area. The die adds a margin of 2.16 um (eight rows)
+on each side, which makes the block about 314.3 x 211.3 um.
+
+Over the 39,272 um² not under macros the cells reach only about 22% density, because
+the strip and the channels are sized for tracks rather than cells. A change in cell area
+mostly moves the width of the logic region. Each 1,000 cells (170 um²) add
+170 / 0.52 = 327 um² of core, about 0.8 um of width and 0.5 um of height.
+
+The 50,000 are placed cells. The final outline is fixed at RTL freeze from the
+synthesized area at the same 52%, and synthesis gives fewer cells than placement
+(36,800 by the unit estimates). For those the rule gives a height of 199.9 um, which is
+below the 4 x 46.8 + 2 x 8 = 203.2 um that a column needs with 8 um at each end. The
+core is then held at 304.8 x 203.2 um with a 71.8 um logic region, and placement raises
+utilization to about 54% once the 50,000 cells are in.
+
+Macro columns and regions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand in two column pairs, each column four macros high. Each row of a pair
+holds one channel's two macros, and each row has a read mux in the channel. The macro
+pins are on the left edge on M4, so the west column of each pair is mirrored about the
+vertical axis, and both columns' pins face the channel between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x from the core's west edge (um)
+     - x to (um)
+     - Width (um)
+   * - West strip (APB registers, reset synchronizers, scan ports)
+     - 0
+     - 20
+     - 20
+   * - Transmit west column, mirrored (replay)
+     - 20
+     - 53.25
+     - 33.25
+   * - Transmit channel
+     - 53.25
+     - 93.25
+     - 40
+   * - Transmit east column (replay)
+     - 93.25
+     - 126.5
+     - 33.25
+   * - Logic region
+     - 126.5
+     - 203.5
+     - 77
+   * - Receive west column, mirrored
+     - 203.5
+     - 236.75
+     - 33.25
+   * - Receive channel
+     - 236.75
+     - 276.75
+     - 40
+   * - Receive east column, flush with the east edge
+     - 276.75
+     - 310
+     - 33.25
+
+The pairs and the strip take 20 + 2 x (2 x 33.25 + 40) = 233 um, which leaves
+310 - 233 = 77 um for the logic region. A column is 4 x 46.8 = 187.2 um high, and the
+remaining 19.8 um of height is split evenly above and below the columns. That leaves
+about 9.9 um at each end of a channel for its end stages and for the pin wiring to turn
+into it, more than the 8 um kept as the least.
+
+The logic region holds ring ingress and staging under ``ring_in_*``, the hazard table
+and arbiter below them, the packer south of those, and link control above the sideband
+pins. The transmit channel holds the replay write and read datapath, with the flit
+output stage at its south end above ``flit_tx_*``. The receive channel holds the flit
+input stage and unpacker at its south end above ``flit_rx_*`` and the ring egress stage
+at its north end below ``ring_out_*``.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - Pins
+     - Span
+     - Layer
+   * - North
+     - ring ingress, then ring egress, each with bit 0 westmost (the ring stop's order)
+     - 328 + 328
+     - ingress over the logic region (about 0.22 um a pin), egress over the receive pair
+       (about 0.31 um a pin)
+     - M5
+   * - South
+     - ``flit_tx_*``, sideband, ``flit_rx_*``, west to east
+     - 514, 66, 513
+     - flit groups centred on their channel at 0.096 um (49 um wide), sideband at the
+       centre of the edge at 0.192 um
+     - M5
+   * - West
+     - scan, ``div_align`` and ``core_rst_n`` below ``core_clk``, ``apb_clk``,
+       ``apb_rst_n`` and APB above it
+     - 20 + 1 + 83
+     - ``core_clk`` at mid-height, others at 0.96 um
+     - M4
+
+On M5 (48 nm pitch) the flit groups use one track in two, so each flit bit runs
+straight up into its channel's south end.
+
+Routing layers and channel tracks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry power. The macro LEF obstructs M1 to M4
+over the whole footprint. Over a column, M5 and M7 run vertically and M5 also carries
+the supply straps, so a bus crosses a column from east to west on M6 only. M6 at 64 nm
+gives 187.2 / 0.064 = 2,925 tracks over a column, against the few hundred bits that
+cross one (the packer's beat fields, about 330 bits, into the transmit channel).
+
+Each 40 um channel carries about 1,050 vertical signals at its lowest row (design
+review R8). The vertical tracks through it are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks in 40 um
+   * - M3
+     - 36 nm
+     - 1,111
+   * - M5
+     - 48 nm
+     - 833
+   * - M7, two of every three tracks
+     - 64 nm
+     - 417 of 625
+   * - Total
+     -
+     - 2,361
+
+With 75% of these usable for signals, after the supply straps, pin access and via
+blockage, a channel offers about 1,770 tracks, so the 1,050 signals take about 59% of
+them. The first 20 um channels gave 1,180 tracks and 885 usable, which was short.
+
+On M7 the block uses two of every three tracks and leaves every third track, over the
+whole block, to the top for its neighbours' die-crossing buses. M7 tracks lie at
+x = 0.016 + 0.064 k um from the die's west edge, and the top owns those with
+k mod 3 = 2. About 4,910 M7 tracks
+cross the block, and about 1,640 of them belong to the top. The block puts no wire and
+no via on them.
+
+Power grid
+~~~~~~~~~~
+
+* M1 and M2 rails follow the cell rows.
+* M5 straps run vertically over the cell area and over the macros, where they land on
+  the macros' M4 supply stripes.
+* M8 (horizontal) and M9 (vertical) form the mesh. The block's supply pins are on M9.
+* Via stacks from M5 to M8 pass M6 and M7 and land only on the block's own M7 tracks.
+
+For IR analysis each macro is taken as 3 mW, 48 mW for all sixteen, or 76 mA at
+0.63 V. This is an assumption, and the macro has only a typical model, so the macro
+share of the drop is an estimate. The cells' load comes from the workload run's
+activity. The limit is a static drop of 3% of the supply on each of VDD and VSS
+(18.9 mV at 0.63 V), fed at the M9 pins. The integration notes give how the limit is
+shared with the top.
+
+Clock trees
+-----------
+
+The three core-derived trees are built from the matched gates at the root. The targets
+are:
+
+* skew at most 80 ps within each clock,
+* skew at most 80 ps between the core and the divided clocks at crossing registers,
+* insertion delay, pin to sink, at most 350 ps for ``core_clk`` and 420 ps for
+  ``flit_clk`` and ``sb_clk``.
+
+The trunk from the west pin to the root is about 165 um long and crosses both transmit
+columns on M6. No cell may sit over a macro, so its buffers stand in the west strip,
+the transmit channel and the logic region. Registers on port paths must lie within 5%
+of the period of the mean arrival at every corner (62 ps for ``core_clk``), so port
+registers, ``div_align``'s first register included, are leaf registers.
+
+We aim for far less than 80 ps between the core and divided clocks at the crossing
+registers, because late capture costs hold buffers. At FF a scan flop's clock-to-q is
+about 37 ps, so with 80 ps of late capture and 10 ps hold uncertainty a crossing bit
+needs some 50 ps of added minimum delay, about three small buffers, on more than a
+thousand bits.
+
+Timing budgets
+--------------
+
+Setup and hold must be met in both modes at SS with 5% OCV, and hold also at FF. The
+port budgets are given with the ports in the interface note. The table shows what they
+leave inside the block at SS, with a scan flop's clock-to-q of 80 ps and setup of
+30 ps (``SDFHx1``, LVT) and before OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - Input / output budget
+     - Left for the input path
+     - Left for the output path
+   * - Ring
+     - 1.25 ns
+     - 560 / 560 ps
+     - 622 ps
+     - 572 ps
+   * - Flit
+     - 2.5 ns
+     - 1.25 / 1.10 ns
+     - 1,145 ps
+     - 1,245 ps
+   * - Sideband
+     - 5.0 ns
+     - 2.25 / 2.25 ns
+     - 2,570 ps
+     - 2,520 ps
+   * - APB
+     - 10 ns
+     - 5.0 / 5.0 ns
+     - 4,670 ps
+     - 4,620 ps
+
+Each port is registered at the boundary, so these remainders carry only the wire and
+buffers between pin and register.
+
+Core-to-flit crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The hardest path is from the packer register (``core_clk``) through the replay
+multiplexer, count insertion and the CRC to the flit output register (``flit_clk``).
+It has one core period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Core period
+     - 1,250
+   * - Setup uncertainty of the capturing ``flit_clk``
+     - -75
+   * - Clock-to-q
+     - -80
+   * - Setup
+     - -30
+   * - OCV on the clock branches, 5% of 350 + 420 ps
+     - -39
+   * - Left, before the data derate
+     - 1,026
+   * - Left for logic and wire, after the 5% data derate (1,026 / 1.05)
+     - 977
+
+The clock OCV term is taken before pessimism removal on the shared trunk, so it is
+slightly high. If the capturing clock arrives up to 80 ps before the launching one,
+about 900 ps remain. That must hold the 512-bit replay mux, the count fields, a CRC
+tree of about nine levels of two-input XOR over 496 bits, and the wire across the
+transmit east column into the channel. Flit-to-core crossings are captured with
+``core_clk``'s 38 ps uncertainty and keep about 1,010 ps.
+
+Other one-cycle paths, worked the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Left for logic and wire
+   * - Hazard search with the grant (core to core)
+     - about 1,015 ps
+   * - Packer register to replay macro write (core to flit)
+     - about 950 ps (estimate)
+   * - Flit check stage to receive macro write (flit to core)
+     - about 990 ps (estimate)
+   * - Receive macro read to the egress stage (core to core)
+     - about 860 ps (estimate)
+
+The macro rows are estimates because ``fakeram7_64x256`` has only a typical model
+(0.7 V, 25 C), with 218 ps read and 50 ps setup. Sign-off derates an instance that has
+only a typical view by 10%, which gives 240 ps and 55 ps. The true SS figures may be
+larger.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the default and is unrestricted. SLVT may be used on at most 25% of the cells,
+about 12,500 of 50,000. It is spent first on the hazard search with the grant and on
+the CRC at the core-to-flit crossing.
+
+Hazard table size
+-----------------
+
+``HAZARD_ENTRIES`` is 32 as built and may be set from 16 to 40. It bounds the
+writebacks in flight before the writeback channel stalls at the ring.
+
+A writeback is two beats, and at the full link rate the writeback channel sends one
+every 4 core cycles. An entry is held from staging until the peer's credit covers the
+last flit, so with N entries a writeback stream stalls once that round trip exceeds
+4N core cycles. At 32 entries that is 128 core cycles (160 ns), the same as the 64-flit
+credit window of the channel. At 16 entries it is 64 core cycles. More than 32
+entries gains little, since the credit window stalls the channel first.
+
+Each entry costs about 4,000 / 32 = 125 cells (a 40-bit address, its sequence number,
+a comparator and its bit in each snoop mask), about 21 um². A step of 8 entries moves
+about 1,000 cells, or 0.26 points of utilization. The value is set from cell counts at
+the first placement:
+
+* Build and place with 32. Take the placed cell count of the whole block and of
+  ``hazard_table`` alone, and divide the latter by 32 for the cost per entry.
+* If the placed utilization is over 52% by no more than the table can give back, lower
+  ``HAZARD_ENTRIES`` in steps of 8 to the smallest value that brings it to 52%, and
+  not below 16.
+* If even 16 would not bring it back, keep 32 and let the outline grow at RTL freeze.
+* Raise it above 32 only if the workload run shows the writeback channel stalling on
+  a full table while its link credits are not used up.
+
+Estimates
+---------
+
+The following figures rest on the macro's typical-only model and are estimates until a
+slow-corner model exists:
+
+* the macro read and setup times in the path budgets above,
+* the 3 mW per macro in the IR analysis, and with it the macro share of the drop,
+* any timing figure reported for a path that starts or ends at a macro pin.
+
+The cell counts, the 0.17 um² average cell and the placement allowance are estimates
+until trial synthesis.
+
+Measured
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan or limit
+     - Measured
+   * - Core outline
+     - 310 x 207 um
+     - not yet measured
+   * - Placed cells
+     - about 50,000
+     - not yet measured
+   * - Standard-cell area
+     - 8,470 um²
+     - not yet measured
+   * - Utilization, macros counted
+     - 52%
+     - not yet measured
+   * - ``HAZARD_ENTRIES`` as built
+     - 32 (16 to 40)
+     - not yet measured
+   * - Global route overflow, transmit and receive channels
+     - none
+     - not yet measured
+   * - Setup WNS, ``func``, SS
+     - 0 or better
+     - not yet measured
+   * - Setup WNS, ``shift``, SS
+     - 0 or better
+     - not yet measured
+   * - Hold WNS, both modes, SS and FF
+     - 0 or better
+     - not yet measured
+   * - Core-to-flit crossing, worst slack (macro paths are estimates)
+     - 0 or better
+     - not yet measured
+   * - Skew within ``core_clk``, ``flit_clk``, ``sb_clk``
+     - 80 ps
+     - not yet measured
+   * - Skew between core and divided clocks at crossing registers
+     - 80 ps
+     - not yet measured
+   * - Insertion delay, ``core_clk``
+     - 350 ps
+     - not yet measured
+   * - Insertion delay, ``flit_clk`` and ``sb_clk``
+     - 420 ps
+     - not yet measured
+   * - SLVT share of cells
+     - 25%
+     - not yet measured
+   * - Static IR drop, VDD and VSS (estimate, typical-only macro)
+     - 3%
+     - not yet measured
+   * - Transmit and receive flits per core cycle
+     - 0.5
+     - not yet measured
+   * - Ring-to-flit latency, core cycles
+     - 10
+     - not yet measured
