@@ -1,0 +1,179 @@
+source flow/setup.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $macro_lef
+read_libraries
+read_verilog $build_dir/synth/$design.v
+link_design $design
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+# Cells and macros together fill the utilization target; the core keeps its aspect ratio,
+# but never gets lower than a macro column with room for the stages at both of its ends.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {double([$macro_master getWidth]) / $dbu}]
+set macro_height [expr {double([$macro_master getHeight]) / $dbu}]
+
+set core_height [expr {sqrt(($cell_area + $macro_area) / $utilization / $aspect_ratio)}]
+set least_height [expr {$macro_column_rows * $macro_height + 2 * $macro_end_room}]
+if {$core_height < $least_height} {
+    puts "Floorplan: core height [format %.1f $core_height] um raised to $least_height um for the macro columns"
+    set core_height $least_height
+}
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
+
+# TRACKS
+# As the kit's, but M7 keeps only the block's own two tracks of each group of three.
+make_tracks M1 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+foreach y_offset {0.045 0.081 0.117 0.153 0.189 0.225 0.270} {
+    make_tracks M2 -x_offset 0.009 -x_pitch 0.036 -y_offset $y_offset -y_pitch 0.270
+}
+make_tracks M3 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.009 -y_pitch 0.036
+make_tracks M4 -x_offset 0.009 -x_pitch 0.036 -y_offset 0.012 -y_pitch 0.048
+make_tracks M5 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.012 -y_pitch 0.048
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.016 -y_pitch 0.064
+set m7_group_pitch [expr {$m7_group * $m7_pitch}]
+foreach track $m7_own {
+    make_tracks M7 -x_offset [expr {$m7_offset + $track * $m7_pitch}] -x_pitch $m7_group_pitch \
+        -y_offset $m7_offset -y_pitch $m7_pitch
+}
+make_tracks M8 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+make_tracks M9 -x_offset 0.116 -x_pitch 0.080 -y_offset 0.116 -y_pitch 0.080
+set_layers
+
+# MACROS
+# Each buffer is a column pair, one row per channel from the south, with the low half of the
+# flit in the west column. The west column is mirrored, so that both columns' pins face the
+# channel between them. The transmit pair stands off the west edge by the strip, the receive
+# pair is flush with the east edge.
+set core_x0 $core_margin
+set core_x1 [expr {$core_margin + $core_width}]
+set pin_grid 0.048
+set column_y [expr {$core_margin + ($core_height - $macro_column_rows * $macro_height) / 2}]
+set column_y [expr {round($column_y / $pin_grid) * $pin_grid}]
+set transmit_west [expr {$core_x0 + $west_strip}]
+set receive_west [expr {$core_x1 - 2 * $macro_width - $channel_width}]
+dict set column_x $transmit_buffer low $transmit_west
+dict set column_x $transmit_buffer high [expr {$transmit_west + $macro_width + $channel_width}]
+dict set column_x $receive_buffer low $receive_west
+dict set column_x $receive_buffer high [expr {$core_x1 - $macro_width}]
+set orientation [dict create low MY high R0]
+
+foreach inst $macros {
+    set name [$inst getName]
+    if {![regexp {^(\w+)\.g_channel\\?\[(\d+)\\?\]\.u_(low|high)\.u_macro$} $name -> unit channel half]} {
+        error "Floorplan: macro $name is not one of the buffer halves"
+    }
+    set x [dict get $column_x $unit $half]
+    set y [expr {$column_y + $channel * $macro_height}]
+    place_macro -macro_name $name -location [list $x $y] -orientation [dict get $orientation $half] -exact
+}
+
+# PINS
+# Ring ports run along the north edge in the ring stop's order, flit ports face their
+# buffer's channel on the south edge, the sideband sits at the centre of the south edge,
+# and the rest run up the west edge around the clock at its middle.
+proc port_bits {names} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set port [$bterm getName]
+        if {![regexp {^(\w+)\[(\d+)\]$} $port -> base index]} {
+            set base $port
+            set index 0
+        }
+        dict lappend ports $base [list $index $port]
+    }
+    set bits {}
+    foreach name $names {
+        if {![dict exists $ports $name]} {
+            error "Floorplan: no port $name"
+        }
+        foreach bit [lsort -integer -index 0 [dict get $ports $name]] {
+            lappend bits [lindex $bit 1]
+        }
+    }
+    return $bits
+}
+
+proc place_row {ports layer edge_position from to {vertical 0}} {
+    set count [llength $ports]
+    set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0}]
+    set index 0
+    foreach port $ports {
+        set along [expr {$from + $index * $step}]
+        set location [expr {$vertical ? [list $edge_position $along] : [list $along $edge_position]}]
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# Ring ingress runs over the core logic region that holds its staging, ring egress over the
+# receive pair whose channel holds the egress stage.
+set logic_west [expr {$transmit_west + 2 * $macro_width + $channel_width + $macro_halo}]
+set logic_east [expr {$receive_west - $macro_halo}]
+place_row [port_bits $ring_in_ports] $north_layer $die_height $logic_west $logic_east
+place_row [port_bits $ring_out_ports] $north_layer $die_height [expr {$receive_west + $macro_halo}] [expr {$core_x1 - $macro_halo}]
+
+proc place_centred {ports layer edge_position centre pitch {vertical 0}} {
+    set half_span [expr {([llength $ports] - 1) * $pitch / 2}]
+    place_row $ports $layer $edge_position [expr {$centre - $half_span}] [expr {$centre + $half_span}] $vertical
+}
+set transmit_channel [expr {$transmit_west + $macro_width + $channel_width / 2}]
+set receive_channel [expr {$receive_west + $macro_width + $channel_width / 2}]
+place_centred [port_bits $flit_tx_ports] $south_layer 0 $transmit_channel $south_pin_pitch
+place_centred [port_bits $flit_rx_ports] $south_layer 0 $receive_channel $south_pin_pitch
+place_centred [port_bits $sideband_ports] $south_layer 0 [expr {$die_width / 2}] [expr {2 * $south_pin_pitch}]
+
+set middle [expr {$die_height / 2}]
+place_pin -pin_name $clock_port -layer $west_layer -location [list 0 $middle] -force_to_die_boundary
+set south_bits [port_bits $west_south_ports]
+set north_bits [port_bits $west_north_ports]
+place_row $south_bits $west_layer 0 \
+    [expr {$middle - (1 + [llength $south_bits]) * $west_pin_pitch}] [expr {$middle - 2 * $west_pin_pitch}] 1
+place_row $north_bits $west_layer 0 \
+    [expr {$middle + 2 * $west_pin_pitch}] [expr {$middle + (1 + [llength $north_bits]) * $west_pin_pitch}] 1
+
+# KEEP-OUTS
+# Rows stop short of every macro by the halo, and a blockage over the same ring keeps the
+# global placer out of it too. Taps follow the kit's spacing.
+foreach inst $macros {
+    set box [$inst getBBox]
+    create_blockage -region [list \
+        [expr {max($core_x0, double([$box xMin]) / $dbu - $macro_halo)}] \
+        [expr {max($core_margin, double([$box yMin]) / $dbu - $macro_halo)}] \
+        [expr {min($core_x1, double([$box xMax]) / $dbu + $macro_halo)}] \
+        [expr {min($core_margin + $core_height, double([$box yMax]) / $dbu + $macro_halo)}]]
+}
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/power_grid.tcl
+
+save_stage floorplan
