@@ -9,7 +9,7 @@ SETTINGS := flow/config.tcl flow/setup.tcl
 # Items of the floorplan check that may fail for now: the chains, until scan is inserted.
 FLOORPLAN_ALLOW ?= chains
 
-.PHONY: synth floorplan global-place place flow-ci early check-floorplan test-floorplan-check pictures
+.PHONY: synth floorplan global-place place clock flow-ci early check-floorplan test-floorplan-check pictures
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -31,6 +31,11 @@ $(BUILD)/global_place.odb: $(BUILD)/floorplan.odb flow/global_place.tcl flow/rep
 
 $(BUILD)/placed.odb $(BUILD)/placed.def: $(BUILD)/global_place.odb flow/detail_place.tcl flow/reports.tcl
 	$(call layout_step,detail_place)
+
+clock: $(BUILD)/clock.odb
+
+$(BUILD)/clock.odb: $(BUILD)/placed.odb flow/clock.tcl flow/reports.tcl
+	$(call layout_step,clock)
 
 pictures: $(BUILD)/placed.def
 	$(call picture,floorplan)

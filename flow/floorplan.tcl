@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/reports.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -9,6 +10,8 @@ read_libraries
 read_verilog $build_dir/synth/$design.v
 link_design $design
 read_constraints
+file mkdir $build_dir/reports
+report_unit_cells $build_dir/reports/synth_cells.txt
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

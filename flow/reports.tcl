@@ -26,7 +26,8 @@ proc report_clock_slack {file} {
     puts [exec cat $file]
 }
 
-# Cells by unit, from the instance names' first level; cells added by the flow have none.
+# Cells by unit, from the instance names' first level. Synthesis names the top level's own
+# cells (mostly inverters at unit borders) _N_, and the flow's buffers have other names.
 proc report_unit_cells {file} {
     set counts {}
     set total 0
@@ -39,7 +40,13 @@ proc report_unit_cells {file} {
             continue
         }
         set name [$inst getName]
-        set unit [expr {[string first . $name] > 0 ? [lindex [split $name .] 0] : "(top and flow)"}]
+        if {[string first . $name] > 0} {
+            set unit [lindex [split $name .] 0]
+        } elseif {[regexp {^_\d+_$} $name]} {
+            set unit "(top level)"
+        } else {
+            set unit "(added by flow)"
+        }
         dict incr counts $unit
         incr total
     }
