@@ -1,0 +1,1841 @@
+`timescale 1ns/1ps
+
+module viseu_ioa_tb;
+
+  import ioa_bench_pkg::*;
+  import ioa_peer_pkg::*;
+  import ioa_ring_pkg::*;
+
+  localparam bit [11:0] ADDRESS_ID                   = 12'h000;
+  localparam bit [11:0] ADDRESS_CONTROL              = 12'h004;
+  localparam bit [11:0] ADDRESS_STATUS               = 12'h008;
+  localparam bit [11:0] ADDRESS_REPLAY_TIMEOUT       = 12'h00C;
+  localparam bit [11:0] ADDRESS_IDLE_ACK_INTERVAL    = 12'h010;
+  localparam bit [11:0] ADDRESS_CRC_ERROR_COUNT      = 12'h020;
+  localparam bit [11:0] ADDRESS_SEQUENCE_ERROR_COUNT = 12'h024;
+  localparam bit [11:0] ADDRESS_REPLAY_COUNT         = 12'h028;
+  localparam bit [11:0] ADDRESS_LINK_RESET_COUNT     = 12'h02C;
+  localparam bit [11:0] ADDRESS_HAZARD_HOLD_COUNT    = 12'h030;
+  localparam bit [11:0] ADDRESS_PROTOCOL_ERROR_COUNT = 12'h034;
+
+  localparam int HAZARD_ENTRIES = 32;
+
+  // CLOCKS
+  real core_period;
+  real apb_period;
+  logic core_clk;
+  logic apb_clk;
+
+  initial begin
+    core_period = 1.25;
+    apb_period = 10.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("apb_period_ns=%f", apb_period));
+    core_clk = 1'b0;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #(0.35);
+    forever #(apb_period / 2.0) apb_clk = ~apb_clk;
+  end
+
+  // DESIGN
+  logic         core_rst_n;
+  logic         apb_rst_n;
+  logic         div_align;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [7:0]   scan_in;
+  wire  [7:0]   scan_out;
+  logic         ring_in_valid;
+  logic [1:0]   ring_in_vc;
+  logic         ring_in_last;
+  logic [63:0]  ring_in_hdr;
+  logic [255:0] ring_in_data;
+  wire  [3:0]   ring_in_credit;
+  wire          ring_out_valid;
+  wire  [1:0]   ring_out_vc;
+  wire          ring_out_last;
+  wire  [63:0]  ring_out_hdr;
+  wire  [255:0] ring_out_data;
+  logic [3:0]   ring_out_credit;
+  wire          flit_tx_valid;
+  wire  [511:0] flit_tx_data;
+  logic         flit_tx_ready;
+  logic         flit_rx_valid;
+  logic [511:0] flit_rx_data;
+  wire          sb_tx_valid;
+  wire  [31:0]  sb_tx_data;
+  logic         sb_rx_valid;
+  logic [31:0]  sb_rx_data;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+
+  viseu_ioa dut (
+    .core_clk       (core_clk),
+    .apb_clk        (apb_clk),
+    .core_rst_n     (core_rst_n),
+    .apb_rst_n      (apb_rst_n),
+    .div_align      (div_align),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_vc     (ring_in_vc),
+    .ring_in_last   (ring_in_last),
+    .ring_in_hdr    (ring_in_hdr),
+    .ring_in_data   (ring_in_data),
+    .ring_in_credit (ring_in_credit),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_vc    (ring_out_vc),
+    .ring_out_last  (ring_out_last),
+    .ring_out_hdr   (ring_out_hdr),
+    .ring_out_data  (ring_out_data),
+    .ring_out_credit(ring_out_credit),
+    .flit_tx_valid  (flit_tx_valid),
+    .flit_tx_data   (flit_tx_data),
+    .flit_tx_ready  (flit_tx_ready),
+    .flit_rx_valid  (flit_rx_valid),
+    .flit_rx_data   (flit_rx_data),
+    .sb_tx_valid    (sb_tx_valid),
+    .sb_tx_data     (sb_tx_data),
+    .sb_rx_valid    (sb_rx_valid),
+    .sb_rx_data     (sb_rx_data),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr)
+  );
+
+  // MODELS
+  Scoreboard score;
+  Peer peer;
+  RingStop ring;
+  event tick_done;
+  string test_name;
+
+  // CORE RESET AND ALIGNMENT
+  int  edge_number;
+  int  reset_request;
+  int  reset_hold;
+  bit  reset_drive;
+  bit  block_reset;
+  int  reset_low_edges;
+  int  reset_end_edge;
+  bit  judging;
+  int  ring_offset;
+  int  ring_release_edge;
+  int  align_delay;
+  int  align_request_edge;
+  int  align_extra_edge;
+  bit  aligned;
+  int  align_edge;
+  bit  junk_in_reset;
+  int  ring_credits_after_reset [4];
+
+  // BLOCK LINK STATE AS SEEN AT THE PORTS
+  bit  block_up;
+  bit  block_sent_ack;
+  bit  block_got_ack;
+  int  block_down_edge;
+  int  block_epochs;
+  bit  flits_forbidden;
+
+  // OUTPUT CHANGE MONITOR
+  bit [512:0] flit_last;
+  bit [32:0]  sb_last;
+  int  flit_change_edge;
+  int  sb_change_edge;
+  int  wire_seen_edge;
+  bit  monitor_primed;
+
+  // LINK ERROR INJECTION
+  int  peer_drop_percent;
+  int  peer_corrupt_percent;
+  int  block_drop_percent;
+  int  block_corrupt_percent;
+  int  peer_corrupt_next;
+  int  peer_drop_ack_only;
+  int  block_drop_ack_only;
+  int  peer_drop_sequenced [4];
+  int  peer_drop_skip [4];
+  int  block_drop_sequenced [4];
+  int  block_drop_skip [4];
+  int  ready_low_percent;
+  bit  ready_forced_low;
+  bit  sideband_inject;
+  bit [31:0] sideband_inject_word;
+
+  // WHAT THE BLOCK RECEIVED
+  int  mirror_expected [4];
+  int  mirror_gaps;
+  int  bad_crc_delivered;
+  int  naks_delivered;
+
+  // LOGS
+  int  wire_log_edge [$];
+  int  wire_log_channel [$];
+  int  wire_log_seq [$];
+  int  new_flit_channels [$];
+  int  egress_channels [$];
+  int  block_ack_only_seen;
+  int  block_ack_only_edges [$];
+  bit [31:0] block_words [$];
+
+  // TRAFFIC
+  bit  generate_tx [4];
+  bit  generate_rx [4];
+  int  line_pool;
+  int  line_base;
+
+  // RESET FROM THE START
+  initial begin
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    div_align = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'h00;
+    ring_in_valid = 1'b0;
+    ring_in_vc = 2'd0;
+    ring_in_last = 1'b0;
+    ring_in_hdr = '0;
+    ring_in_data = '0;
+    ring_out_credit = 4'h0;
+    flit_tx_ready = 1'b1;
+    flit_rx_valid = 1'b0;
+    flit_rx_data = '0;
+    sb_rx_valid = 1'b0;
+    sb_rx_data = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+
+    edge_number = 0;
+    reset_request = 0;
+    reset_hold = 0;
+    reset_drive = 1'b0;
+    block_reset = 0;
+    reset_low_edges = 0;
+    reset_end_edge = -1000;
+    judging = 0;
+    ring_offset = 0;
+    ring_release_edge = -1;
+    align_delay = 0;
+    align_request_edge = -1;
+    align_extra_edge = -1;
+    aligned = 0;
+    align_edge = 0;
+    junk_in_reset = 0;
+    block_up = 0;
+    block_sent_ack = 0;
+    block_got_ack = 0;
+    block_down_edge = 0;
+    block_epochs = 0;
+    flits_forbidden = 0;
+    flit_last = '0;
+    sb_last = '0;
+    flit_change_edge = -100;
+    sb_change_edge = -100;
+    wire_seen_edge = -100;
+    monitor_primed = 0;
+    peer_drop_percent = 0;
+    peer_corrupt_percent = 0;
+    block_drop_percent = 0;
+    block_corrupt_percent = 0;
+    peer_corrupt_next = 0;
+    peer_drop_ack_only = 0;
+    block_drop_ack_only = 0;
+    ready_low_percent = 0;
+    ready_forced_low = 0;
+    sideband_inject = 0;
+    sideband_inject_word = '0;
+    mirror_gaps = 0;
+    bad_crc_delivered = 0;
+    naks_delivered = 0;
+    block_ack_only_seen = 0;
+    line_pool = 0;
+    line_base = 0;
+    for (int c = 0; c < 4; c++) begin
+      ring_credits_after_reset[c] = 0;
+      peer_drop_sequenced[c] = 0;
+      peer_drop_skip[c] = 0;
+      block_drop_sequenced[c] = 0;
+      block_drop_skip[c] = 0;
+      mirror_expected[c] = 0;
+      generate_tx[c] = 0;
+      generate_rx[c] = 0;
+    end
+  end
+
+  // CORE CYCLE
+  // Outputs are sampled and inputs driven at the falling edge of core_clk. Values sampled
+  // in the cycle after edge n are what the next rising edge n+1 transfers.
+  always @(negedge core_clk) begin
+    if ($realtime > 0.0) begin
+      tick();
+      -> tick_done;
+    end
+  end
+
+  function automatic void tick();
+    int n;
+    bit sampled_reset_low;
+    edge_number++;
+    n = edge_number;
+    edge_now = n;
+    sampled_reset_low = !reset_drive;
+
+    // reset bookkeeping for the edge just passed
+    if (sampled_reset_low) begin
+      if (!block_reset)
+        reset_low_edges = 0;
+      block_reset = 1;
+      reset_low_edges++;
+      if (reset_low_edges >= 16)
+        judging = 1;
+    end else if (block_reset) begin
+      block_reset = 0;
+      reset_end_edge = n;
+      note($sformatf("core reset ends at edge %0d", n));
+    end
+    if (n == align_request_edge) begin
+      aligned = 1;
+      align_edge = n;
+      note($sformatf("div_align sampled at edge %0d, %0d edges after the reset", n, n - reset_end_edge));
+    end
+
+    if (judging) begin
+      check_unknown();
+      check_reset_outputs(n);
+      monitor_changes(n);
+      egress_beat(n);
+    end
+
+    drive_ring(n);
+
+    if (judging && aligned && !block_reset && n - align_edge >= 4 && (n - align_edge) % 4 == 0)
+      word_launched(n);
+    if (aligned && !block_reset && n + 1 - align_edge >= 8 && (n + 1 - align_edge) % 2 == 0)
+      take_flit(n);
+    if (aligned && !block_reset && n + 1 - align_edge >= 8 && (n + 1 - align_edge) % 4 == 0)
+      take_word(n);
+    if (aligned && !block_reset && n - align_edge >= 6 && (n - align_edge) % 2 == 0)
+      drive_flit(n);
+    else if (!aligned || block_reset)
+      flit_rx_valid = 1'b0;
+    if (aligned && !block_reset && n - align_edge >= 4 && (n - align_edge) % 4 == 0)
+      drive_word(n);
+    else if (!aligned || block_reset)
+      sb_rx_valid = 1'b0;
+
+    drive_reset(n);
+    generate_traffic();
+
+    if (error_count > 40)
+      finish_bench();
+  endfunction
+
+  // RESET AND DIV_ALIGN DRIVE
+  function automatic void request_reset(int length, int offset, int delay);
+    reset_request = length;
+    ring_offset = offset;
+    align_delay = delay;
+  endfunction
+
+  function automatic void drive_reset(int n);
+    if (reset_request > 0) begin
+      int planned_end;
+      reset_hold = reset_request;
+      reset_request = 0;
+      planned_end = n + 1 + reset_hold;
+      ring_release_edge = planned_end + ring_offset;
+      align_request_edge = align_delay > 0 ? planned_end + align_delay : -1;
+      note($sformatf("core reset from edge %0d for %0d edges, ring stop offset %0d, div_align %0d edges after",
+                     n + 1, reset_hold, ring_offset, align_delay));
+      score.block_core_reset();
+      peer.block_core_reset();
+      ring.enter_reset();
+      aligned = 0;
+      block_went_down(n + 1);
+    end
+    if (reset_hold > 0) begin
+      reset_drive = 1'b0;
+      reset_hold--;
+    end else begin
+      reset_drive = 1'b1;
+    end
+    core_rst_n = reset_drive;
+
+    // A good flit and an acknowledgement that the block must ignore while it is in reset
+    if (junk_in_reset && !reset_drive && reset_low_edges >= 4) begin
+      bit [511:0] junk;
+      junk = counts_flit('0, '0, '0);
+      junk[255:0] = random_data();
+      junk[319:256] = {24'h000000, 40'(next_random())};
+      junk[320] = 1'b1;
+      junk[323] = 1'b1;
+      flit_rx_valid = 1'b1;
+      flit_rx_data = seal(junk);
+      sb_rx_valid = 1'b1;
+      sb_rx_data = sideband_word(LINK_REQ_ACK, 8'd64);
+    end else if (junk_in_reset && !aligned) begin
+      flit_rx_valid = 1'b0;
+      sb_rx_valid = 1'b0;
+    end
+    if (n + 1 == ring_release_edge) begin
+      ring.leave_reset(n + 1);
+      for (int c = 0; c < 4; c++)
+        ring_credits_after_reset[c] = 0;
+    end
+    div_align = (n + 1 == align_request_edge) || (n + 1 == align_extra_edge);
+  endfunction
+
+  // CHECKS ON OUTPUTS
+  function automatic void check_unknown();
+    if ($isunknown({ring_in_credit, ring_out_valid, ring_out_vc, ring_out_last, flit_tx_valid, sb_tx_valid}))
+      fail($sformatf("unknown control output: ring_in_credit %b ring_out_valid %b vc %b last %b flit_tx_valid %b sb_tx_valid %b",
+                     ring_in_credit, ring_out_valid, ring_out_vc, ring_out_last, flit_tx_valid, sb_tx_valid));
+    if (ring_out_valid === 1'b1 && $isunknown({ring_out_hdr, ring_out_data}))
+      fail("ring_out beat with unknown bits");
+    if (flit_tx_valid === 1'b1 && $isunknown(flit_tx_data))
+      fail("flit_tx_data has unknown bits while valid");
+    if (sb_tx_valid === 1'b1 && $isunknown(sb_tx_data))
+      fail("sb_tx_data has unknown bits while valid");
+  endfunction
+
+  function automatic void check_reset_outputs(int n);
+    if (block_reset && reset_low_edges >= 16) begin
+      if (ring_in_credit !== 4'h0)
+        fail("ring_in_credit pulses while core_rst_n is low");
+      if (ring_out_valid !== 1'b0)
+        fail("ring_out_valid while core_rst_n is low");
+      if (flit_tx_valid !== 1'b0)
+        fail("flit_tx_valid while core_rst_n is low");
+      if (sb_tx_valid !== 1'b0)
+        fail("sb_tx_valid while core_rst_n is low");
+    end
+    if (!block_reset && ring_in_credit !== 4'h0 && n + 1 < reset_end_edge + 16)
+      fail($sformatf("ingress credit sampled at edge %0d, %0d edges after the reset ended, before the 16 specified",
+                     n + 1, n + 1 - reset_end_edge));
+  endfunction
+
+  // Flit outputs may change only after even edges and sideband outputs after multiples of four,
+  // counted from the div_align edge, and a divided period is never shortened.
+  function automatic void monitor_changes(int n);
+    bit [512:0] flit_now;
+    bit [32:0] sb_now;
+    bit quiet_domain;
+    flit_now = {flit_tx_valid, flit_tx_data};
+    sb_now = {sb_tx_valid, sb_tx_data};
+    if (!monitor_primed) begin
+      monitor_primed = 1;
+      flit_last = flit_now;
+      sb_last = sb_now;
+      return;
+    end
+    quiet_domain = (block_reset && reset_low_edges > 8) || (!block_reset && !aligned);
+    if (flit_now != flit_last) begin
+      if (quiet_domain)
+        fail("flit outputs changed while the flit domain is held in reset");
+      else if (!block_reset) begin
+        if (aligned && n - align_edge >= 8 && (n - align_edge) % 2 != 0)
+          fail($sformatf("flit outputs changed after edge %0d counted from div_align, which is odd", n - align_edge));
+        if (n - flit_change_edge < 2)
+          fail($sformatf("flit outputs changed %0d core cycle after the previous change", n - flit_change_edge));
+      end
+      flit_change_edge = block_reset ? -100 : n;
+    end
+    if (sb_now != sb_last) begin
+      if (quiet_domain)
+        fail("sideband outputs changed while the sideband domain is held in reset");
+      else if (!block_reset) begin
+        if (aligned && n - align_edge >= 8 && (n - align_edge) % 4 != 0)
+          fail($sformatf("sideband outputs changed after edge %0d counted from div_align, not a multiple of four", n - align_edge));
+        if (n - sb_change_edge < 4)
+          fail($sformatf("sideband outputs changed %0d core cycles after the previous change", n - sb_change_edge));
+      end
+      sb_change_edge = block_reset ? -100 : n;
+    end
+    flit_last = flit_now;
+    sb_last = sb_now;
+  endfunction
+
+  // RING STOP
+  function automatic void egress_beat(int n);
+    if (ring_out_valid !== 1'b1 || block_reset)
+      return;
+    ring.take_beat(int'(ring_out_vc), ring_out_hdr, ring_out_data, ring_out_last, n + 1);
+    egress_channels.push_back(int'(ring_out_vc));
+    if (egress_channels.size() > 64)
+      void'(egress_channels.pop_front());
+  endfunction
+
+  function automatic void drive_ring(int n);
+    bit valid;
+    bit [1:0] vc;
+    bit last;
+    bit [63:0] header;
+    bit [255:0] data;
+    bit [3:0] credit;
+    ring.drive(n + 1, valid, vc, last, header, data, credit);
+    if (junk_in_reset && reset_hold > 0) begin
+      valid = 1;
+      vc = 2'(pick(0, 3));
+      last = 1;
+      header = {24'h000000, 40'(next_random())};
+      data = random_data();
+      credit = 4'hF;
+    end
+    ring_in_valid = valid;
+    ring_in_vc = vc;
+    ring_in_last = last;
+    ring_in_hdr = header;
+    ring_in_data = data;
+    ring_out_credit = credit;
+    if (judging && !block_reset && ring_in_credit !== 4'h0) begin
+      ring.take_credits(ring_in_credit, n + 1);
+      if (!ring.in_reset)
+        for (int c = 0; c < 4; c++)
+          ring_credits_after_reset[c] += ring_in_credit[c];
+    end
+  endfunction
+
+  // BLOCK LINK STATE
+  function automatic void block_went_down(int at_edge);
+    if (block_up)
+      note($sformatf("block leaves the link at edge %0d", at_edge));
+    block_up = 0;
+    block_sent_ack = 0;
+    block_got_ack = 0;
+    block_down_edge = at_edge;
+  endfunction
+
+  function automatic void block_check_up(int at_edge);
+    if (!block_up && block_sent_ack && block_got_ack) begin
+      block_up = 1;
+      block_epochs++;
+      note($sformatf("block link up at edge %0d", at_edge));
+      for (int c = 0; c < 4; c++) begin
+        mirror_expected[c] = 0;
+        if (score.rx_mid[c] && score.rx[c].size() > 0 && score.rx[c][0].cut)
+          fail($sformatf("ring_out channel %0d left %s open when the link came up again", c, score.rx[c][0].name()));
+      end
+      score.block_epoch_start();
+      score.rx_forget_lost();
+    end
+  endfunction
+
+  function automatic void block_word_sent(bit [31:0] word, int at_edge);
+    block_words.push_back(word);
+    case (word[31:28])
+      LINK_REQ: if (block_up) block_went_down(at_edge);
+      LINK_ERROR: if (block_up) block_went_down(at_edge);
+      LINK_ACK, LINK_REQ_ACK: if (!block_up) block_sent_ack = 1;
+      default: ;
+    endcase
+    block_check_up(at_edge);
+  endfunction
+
+  function automatic void block_word_received(bit [31:0] word, int at_edge);
+    case (word[31:28])
+      LINK_REQ: if (block_up) block_went_down(at_edge);
+      LINK_REQ_ACK: begin
+        if (block_up)
+          block_went_down(at_edge);
+        else
+          block_got_ack = 1;
+      end
+      LINK_ACK: if (!block_up) block_got_ack = 1;
+      default: ;
+    endcase
+    block_check_up(at_edge);
+  endfunction
+
+  // FLIT PORT
+  function automatic void take_flit(int n);
+    bit [511:0] flit;
+    bit damaged;
+    if (flit_tx_valid !== 1'b1)
+      return;
+    flit = flit_tx_data;
+    if (flits_forbidden || (!block_up && n > block_down_edge + 8))
+      fail("block presents a flit while its link is not up");
+    if (flit_change_edge > wire_seen_edge) begin
+      int high;
+      wire_seen_edge = flit_change_edge;
+      high = score.wire_high[flit[322:321]];
+      score.wire_flit(flit, flit_change_edge);
+      if (flit[320] && score.wire_high[flit[322:321]] > high) begin
+        new_flit_channels.push_back(int'(flit[322:321]));
+        if (new_flit_channels.size() > 64)
+          void'(new_flit_channels.pop_front());
+      end
+      if (flit[320] && peer.state == LINK_UP && block_up
+          && score.wire_high[flit[322:321]] >= peer.acks_sent[flit[322:321]] + WINDOW)
+        fail($sformatf("block sent channel %0d sequence %0d with 64 flits unacknowledged", flit[322:321], flit[330:324]));
+      if (flit[320]) begin
+        wire_log_edge.push_back(flit_change_edge);
+        wire_log_channel.push_back(int'(flit[322:321]));
+        wire_log_seq.push_back(int'(flit[330:324]));
+        if (wire_log_edge.size() > 400) begin
+          void'(wire_log_edge.pop_front());
+          void'(wire_log_channel.pop_front());
+          void'(wire_log_seq.pop_front());
+        end
+      end else begin
+        block_ack_only_seen++;
+        block_ack_only_edges.push_back(flit_change_edge);
+        if (block_ack_only_edges.size() > 100)
+          void'(block_ack_only_edges.pop_front());
+      end
+    end
+    if (flit_tx_ready !== 1'b1)
+      return;
+
+    damaged = 0;
+    if (!flit[320] && block_drop_ack_only > 0) begin
+      block_drop_ack_only--;
+      return;
+    end
+    if (flit[320]) begin
+      int c;
+      c = int'(flit[322:321]);
+      if (block_drop_sequenced[c] > 0) begin
+        if (block_drop_skip[c] > 0) begin
+          block_drop_skip[c]--;
+        end else begin
+          block_drop_sequenced[c]--;
+          note($sformatf("bench drops block flit channel %0d sequence %0d", c, flit[330:324]));
+          return;
+        end
+      end
+    end
+    if (chance(block_drop_percent))
+      return;
+    if (chance(block_corrupt_percent)) begin
+      int position;
+      position = pick(0, 511);
+      flit[position] = !flit[position];
+      damaged = 1;
+    end
+    peer.receive_flit(flit, damaged);
+  endfunction
+
+  function automatic void drive_flit(int n);
+    bit [511:0] flit;
+    bit ack_only;
+    bit valid;
+    bit damaged;
+    peer.far_drain(n);
+    valid = peer.flit_cycle(flit, ack_only);
+    damaged = 0;
+    if (valid && ack_only && peer_drop_ack_only > 0) begin
+      peer_drop_ack_only--;
+      valid = 0;
+    end
+    if (valid && flit[320]) begin
+      int c;
+      c = int'(flit[322:321]);
+      if (peer_drop_sequenced[c] > 0) begin
+        if (peer_drop_skip[c] > 0) begin
+          peer_drop_skip[c]--;
+        end else begin
+          peer_drop_sequenced[c]--;
+          note($sformatf("bench drops peer flit channel %0d sequence %0d", c, flit[330:324]));
+          valid = 0;
+        end
+      end
+    end
+    if (valid && chance(peer_drop_percent))
+      valid = 0;
+    if (valid && (peer_corrupt_next > 0 || chance(peer_corrupt_percent))) begin
+      int position;
+      if (peer_corrupt_next > 0)
+        peer_corrupt_next--;
+      position = pick(0, 511);
+      flit[position] = !flit[position];
+      damaged = 1;
+    end
+    flit_rx_valid = valid;
+    flit_rx_data = valid ? flit : '0;
+    flit_tx_ready = !ready_forced_low && !chance(ready_low_percent);
+
+    if (valid && damaged) begin
+      bad_crc_delivered++;
+    end else if (valid && block_up) begin
+      for (int c = 0; c < 4; c++)
+        if (flit[359 + c])
+          naks_delivered++;
+      if (flit[320]) begin
+        int c;
+        int distance;
+        c = int'(flit[322:321]);
+        distance = (int'(flit[330:324]) - mirror_expected[c]) & 127;
+        if (distance == 0)
+          mirror_expected[c]++;
+        else if (distance < WINDOW)
+          mirror_gaps++;
+      end
+    end
+  endfunction
+
+  // SIDEBAND PORT
+  // The block is up as soon as its acknowledgement leaves, so its state follows the launch edge.
+  function automatic void word_launched(int n);
+    if (sb_tx_valid !== 1'b1)
+      return;
+    note($sformatf("block sends %s", word_name(sb_tx_data)));
+    block_word_sent(sb_tx_data, n);
+  endfunction
+
+  function automatic void take_word(int n);
+    if (sb_tx_valid !== 1'b1)
+      return;
+    peer.receive_word(sb_tx_data, n + 1);
+  endfunction
+
+  function automatic void drive_word(int n);
+    bit [32:0] word;
+    word = peer.sideband_cycle();
+    if (sideband_inject && !word[32]) begin
+      sideband_inject = 0;
+      word = {1'b1, sideband_inject_word};
+    end
+    sb_rx_valid = word[32];
+    sb_rx_data = word[31:0];
+    if (word[32]) begin
+      note($sformatf("peer sends %s", word_name(word[31:0])));
+      block_word_received(word[31:0], n + 4);
+    end
+  endfunction
+
+  // TRAFFIC
+  function automatic bit [39:0] random_line();
+    if (line_pool > 0)
+      return 40'(line_base + pick(0, line_pool - 1));
+    return {8'(next_random()), 32'(next_random())};
+  endfunction
+
+  function automatic Message send_tx(int c, int beats, bit [39:0] line);
+    Message m;
+    m = score.create(c, beats, line);
+    ring.send(m);
+    return m;
+  endfunction
+
+  function automatic Message send_rx(int c, int beats);
+    Message m;
+    m = score.create(c, beats, random_line());
+    peer.queue(m);
+    return m;
+  endfunction
+
+  function automatic void generate_traffic();
+    for (int c = 0; c < 4; c++) begin
+      if (generate_tx[c] && ring.waiting[c].size() < 2)
+        void'(send_tx(c, pick(1, 2), random_line()));
+      if (generate_rx[c] && peer.source[c].size() < 2)
+        void'(send_rx(c, pick(1, 2)));
+    end
+  endfunction
+
+  function automatic void traffic(bit tx, bit rx);
+    for (int c = 0; c < 4; c++) begin
+      generate_tx[c] = tx;
+      generate_rx[c] = rx;
+    end
+  endfunction
+
+  function automatic void errors_off();
+    peer_drop_percent = 0;
+    peer_corrupt_percent = 0;
+    block_drop_percent = 0;
+    block_corrupt_percent = 0;
+    ready_low_percent = 0;
+  endfunction
+
+  // WAITING
+  task automatic cycles(int count);
+    repeat (count) @(tick_done);
+  endtask
+
+  task automatic wait_up(int limit);
+    int start;
+    start = edge_number;
+    while (!(peer.state == LINK_UP && block_up)) begin
+      @(tick_done);
+      if (edge_number - start > limit) begin
+        fail($sformatf("link not up %0d core cycles after the request (peer state %0d, block up %0d)",
+                       limit, peer.state, block_up));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_reset_done();
+    while (reset_request > 0 || reset_hold > 0 || block_reset)
+      @(tick_done);
+  endtask
+
+  task automatic settle(int limit);
+    int start;
+    start = edge_number;
+    while (!(ring.queued() == 0 && score.tx_pending() == 0 && peer.quiet() && score.rx_pending() == 0)) begin
+      @(tick_done);
+      if (edge_number - start > limit) begin
+        fail($sformatf("traffic did not drain within %0d core cycles", limit));
+        score.report_pending();
+        return;
+      end
+    end
+  endtask
+
+  // APB
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, output bit ready_first, output bit aborted);
+    int waited;
+    rdata = 0;
+    slverr = 0;
+    ready_first = 0;
+    aborted = 0;
+    @(posedge apb_clk);
+    #1;
+    if (apb_rst_n !== 1'b1) begin
+      aborted = 1;
+      return;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = wdata;
+    @(posedge apb_clk);
+    #1;
+    if (apb_rst_n !== 1'b1) begin
+      apb_psel = 1'b0;
+      aborted = 1;
+      return;
+    end
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      @(negedge apb_clk);
+      if (apb_rst_n !== 1'b1) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        aborted = 1;
+        return;
+      end
+      if (apb_pready === 1'b1) begin
+        ready_first = waited == 0;
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        if ($isunknown({apb_pslverr, apb_prdata}) && !write)
+          fail($sformatf("APB read of %03h returns unknown bits", address));
+        @(posedge apb_clk);
+        #1;
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        return;
+      end
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("APB access to %03h never completed", address));
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        aborted = 1;
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit core_settled();
+    return !block_reset && edge_number - reset_end_edge > 80;
+  endfunction
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] data);
+    bit slverr;
+    bit first;
+    bit aborted;
+    apb_access(0, address, 0, data, slverr, first, aborted);
+    if (aborted)
+      return;
+    if (slverr)
+      fail($sformatf("APB read of %03h ends with pslverr", address));
+    if (first && core_settled())
+      fail($sformatf("APB read of %03h completes in its first access cycle", address));
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    bit slverr;
+    bit first;
+    bit aborted;
+    apb_access(1, address, data, unused, slverr, first, aborted);
+    if (aborted)
+      return;
+    if (slverr)
+      fail($sformatf("APB write of %03h ends with pslverr", address));
+    if (first && core_settled())
+      fail($sformatf("APB write of %03h completes in its first access cycle", address));
+  endtask
+
+  task automatic expect_read(input bit [11:0] address, input bit [31:0] expected, input string what);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input bit [11:0] address, input bit [31:0] wdata, input string what);
+    bit [31:0] data;
+    bit slverr;
+    bit first;
+    bit aborted;
+    apb_access(write, address, wdata, data, slverr, first, aborted);
+    if (!slverr)
+      fail($sformatf("%s: %s of %03h completes without pslverr", what, write ? "write" : "read", address));
+  endtask
+
+  // An access while the core domain is in reset ends at once, with pslverr and zero data.
+  task automatic expect_reset_error(input bit write, input bit [11:0] address, input bit [31:0] wdata);
+    bit [31:0] data;
+    bit slverr;
+    bit first;
+    bit aborted;
+    apb_access(write, address, wdata, data, slverr, first, aborted);
+    if (!first || !slverr || (!write && data !== 0))
+      fail($sformatf("%s of %03h during a core reset: pready in first cycle %0d, pslverr %0d, data %08h",
+                     write ? "write" : "read", address, first, slverr, data));
+  endtask
+
+  task automatic apb_reset(int length);
+    @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (length) @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+  endtask
+
+  // START
+  task automatic power_on(int delay, int peer_wait);
+    peer.request_wait = peer_wait;
+    request_reset(24, 0, delay);
+    fork
+      begin
+        repeat (3) @(posedge apb_clk);
+        #1;
+        apb_rst_n = 1'b1;
+      end
+    join_none
+    wait_reset_done();
+    wait_up(800);
+  endtask
+
+  function automatic void finish_bench();
+    $display("summary: %0d beats ring to link (%0d reached the far ring), %0d beats link to ring, %0d far and %0d near error beats",
+             score.tx_accepted, score.far_beats, score.rx_delivered, score.far_error_beats, score.near_error_beats);
+    $display("summary: %0d snoops checked against earlier writebacks at the far ring", score.r1_checks);
+    $display("FIGURE cycles %0d", edge_number);
+    $display("summary: peer took %0d flits (%0d ack-only), saw %0d CRC errors, %0d gaps, %0d duplicates, received %0d naks",
+             peer.flits_received, peer.ack_only_received, peer.crc_errors, peer.gaps, peer.duplicates, peer.naks_received);
+    $display("summary: peer sent %0d flits (%0d ack-only) and %0d naks, made %0d replays, %0d of them on timeout",
+             peer.flits_sent, peer.ack_only_sent, peer.naks_sent, peer.replays, peer.timeouts);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    #(60000.0);
+    fail("watchdog: the test did not finish in 60 us");
+    finish_bench();
+  end
+
+  // TEST SUPPORT
+  bit [31:0] fork_data;
+  bit fork_slverr;
+  bit fork_first;
+  bit fork_aborted;
+  bit fork_done;
+
+  task automatic apb_start(bit write, bit [11:0] address, bit [31:0] wdata);
+    fork_done = 0;
+    fork
+      begin
+        apb_access(write, address, wdata, fork_data, fork_slverr, fork_first, fork_aborted);
+        fork_done = 1;
+      end
+    join_none
+    #0;
+  endtask
+
+  task automatic wait_sent(Message m, int limit);
+    int start;
+    start = edge_number;
+    while (m.sent < m.beats) begin
+      @(tick_done);
+      if (edge_number - start > limit) begin
+        fail($sformatf("ring stop could not send %s", m.name()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_epoch(int previous, int limit);
+    int start;
+    start = edge_number;
+    while (!(block_epochs > previous && peer.state == LINK_UP && block_up)) begin
+      @(tick_done);
+      if (edge_number - start > limit) begin
+        fail($sformatf("link did not come back within %0d core cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic int next_aligned_edge(int from);
+    int e;
+    e = from;
+    while ((e - align_edge) % 4 != 0)
+      e++;
+    return e;
+  endfunction
+
+  // Edges of the first sending and of the replay of the last sequenced flit logged for a channel.
+  function automatic int replay_gap(int c, int mark);
+    int first;
+    int seq;
+    first = -1;
+    seq = -1;
+    for (int i = 0; i < wire_log_edge.size(); i++) begin
+      if (wire_log_edge[i] <= mark || wire_log_channel[i] != c)
+        continue;
+      if (first < 0) begin
+        first = wire_log_edge[i];
+        seq = wire_log_seq[i];
+      end else if (wire_log_seq[i] == seq) begin
+        return wire_log_edge[i] - first;
+      end
+    end
+    return -1;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    int start;
+    int tx_start;
+    int rx_start;
+    real tx_rate;
+    real rx_rate;
+    power_on(3, 0);
+    traffic(1, 1);
+    cycles(400);
+    start = edge_number;
+    tx_start = score.tx_accepted;
+    rx_start = score.rx_delivered;
+    cycles(1600);
+    tx_rate = real'(score.tx_accepted - tx_start) / real'(edge_number - start);
+    rx_rate = real'(score.rx_delivered - rx_start) / real'(edge_number - start);
+    traffic(0, 0);
+    settle(2000);
+    $display("FIGURE tx_flits_per_core_cycle %0.3f", tx_rate);
+    $display("FIGURE rx_flits_per_core_cycle %0.3f", rx_rate);
+    if (tx_rate < 0.5)
+      fail($sformatf("transmit path carries %0.3f flits per core cycle, below one flit per flit cycle", tx_rate));
+    if (rx_rate < 0.5)
+      fail($sformatf("receive path carries %0.3f flits per core cycle, below one flit per flit cycle", rx_rate));
+  endtask
+
+  // Every four consecutive choices cover all four channels while each has work waiting.
+  function automatic void check_round_robin(int choices [$], int first, int count, string what);
+    if (choices.size() < first + count)
+      fail($sformatf("%s: only %0d choices seen", what, choices.size()));
+    for (int i = first; i + 4 <= first + count && i + 4 <= choices.size(); i++) begin
+      bit [3:0] seen;
+      seen = 0;
+      for (int k = 0; k < 4; k++)
+        seen[choices[i + k]] = 1;
+      if (seen != 4'hF) begin
+        fail($sformatf("%s: choices %0d to %0d are channels %0d %0d %0d %0d, not a round robin",
+                       what, i, i + 3, choices[i], choices[i + 1], choices[i + 2], choices[i + 3]));
+        return;
+      end
+    end
+  endfunction
+
+  // LATENCY
+  task automatic test_latency();
+    power_on(2, 0);
+    cycles(60);
+    score.latency_enabled = 1;
+    for (int i = 0; i < 48; i++) begin
+      void'(send_tx(i % 4, (i / 4) % 2 + 1, random_line()));
+      cycles(26 + i % 7);
+    end
+    settle(400);
+    score.latency_enabled = 0;
+    if (score.latency_count != 48)
+      fail($sformatf("latency measured on %0d of 48 messages", score.latency_count));
+    $display("FIGURE tx_latency_cycles %0d", score.latency_worst);
+    if (score.latency_worst > 10)
+      fail($sformatf("a last beat took %0d core cycles from ring_in to flit_tx_data, more than 10", score.latency_worst));
+
+    // transmit arbitration with every staging FIFO full
+    cycles(100);
+    ready_forced_low = 1;
+    cycles(20);
+    for (int c = 0; c < 4; c++)
+      repeat (6) void'(send_tx(c, 1, random_line()));
+    cycles(80);
+    new_flit_channels.delete();
+    ready_forced_low = 0;
+    cycles(40);
+    check_round_robin(new_flit_channels, 2, 14, "flits from full staging");
+    settle(600);
+
+    // egress arbitration with beats waiting in every receive buffer
+    for (int c = 0; c < 4; c++)
+      ring.hold_returns[c] = 1;
+    for (int c = 0; c < 4; c++)
+      repeat (18) void'(send_rx(c, 1));
+    cycles(400);
+    egress_channels.delete();
+    for (int c = 0; c < 4; c++)
+      ring.hold_returns[c] = 0;
+    cycles(60);
+    check_round_robin(egress_channels, 0, 24, "ring_out beats from full receive buffers");
+    settle(600);
+  endtask
+
+  // LINK ERRORS
+  task automatic test_errors();
+    bit [31:0] value;
+    int gaps_before;
+    int bad_before;
+    int naks_before;
+    int count;
+    int mark;
+    int gap;
+    power_on(4, 1);
+    apb_write(ADDRESS_REPLAY_TIMEOUT, 96);
+    peer.replay_timeout = 96;
+    peer.idle_interval = 12;
+
+    // loss and damage in both directions with adapter backpressure
+    traffic(1, 1);
+    peer_drop_percent = 3;
+    peer_corrupt_percent = 4;
+    block_drop_percent = 3;
+    block_corrupt_percent = 3;
+    ready_low_percent = 15;
+    cycles(1500);
+    traffic(0, 0);
+    cycles(100);
+    errors_off();
+    settle(4000);
+    note($sformatf("random phase: peer saw %0d gaps and %0d CRC errors and made %0d replays",
+                   peer.gaps, peer.crc_errors, peer.replays));
+
+    apb_write(ADDRESS_CRC_ERROR_COUNT, 0);
+    apb_write(ADDRESS_SEQUENCE_ERROR_COUNT, 0);
+    apb_write(ADDRESS_REPLAY_COUNT, 0);
+    gaps_before = mirror_gaps;
+    bad_before = bad_crc_delivered;
+    naks_before = naks_delivered;
+
+    // a peer flit lost in a burst is naked by the block
+    count = peer.naks_received;
+    peer_drop_skip[REQUEST] = 1;
+    peer_drop_sequenced[REQUEST] = 1;
+    repeat (6) void'(send_rx(REQUEST, 1));
+    settle(800);
+    if (peer.naks_received == count)
+      fail("block did not nak the sequence gap left by a lost flit");
+
+    // a block flit lost in a burst is replayed on the peer's nak
+    count = peer.naks_sent;
+    block_drop_skip[SNOOP] = 1;
+    block_drop_sequenced[SNOOP] = 1;
+    repeat (6) void'(send_tx(SNOOP, 1, random_line()));
+    settle(800);
+    if (peer.naks_sent == count)
+      fail("bench: the peer sent no nak for the lost block flit");
+
+    // the last block flit lost: only the replay timeout brings it back
+    mark = edge_number;
+    block_drop_sequenced[RESPONSE] = 1;
+    void'(send_tx(RESPONSE, 1, random_line()));
+    settle(1000);
+    gap = replay_gap(RESPONSE, mark);
+    if (gap < 2 * 96 || gap > 2 * 96 + 16)
+      fail($sformatf("replay by timeout came %0d core cycles after the flit, REPLAY_TIMEOUT is 96 flit cycles", gap));
+
+    // the last peer flit lost: the block takes the peer's replay
+    peer_drop_sequenced[WRITEBACK] = 1;
+    void'(send_rx(WRITEBACK, 1));
+    settle(1000);
+
+    // a duplicate is answered by an ack-only flit without waiting for the idle interval
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 255);
+    cycles(80);
+    count = block_ack_only_seen;
+    peer.duplicate_request = 1 + REQUEST;
+    cycles(40);
+    if (block_ack_only_seen == count)
+      fail("block did not answer a duplicate flit with an ack-only flit");
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 32);
+
+    // twenty CRC errors in a row are all counted
+    traffic(0, 1);
+    peer_corrupt_next = 20;
+    while (peer_corrupt_next > 0)
+      @(tick_done);
+    traffic(0, 0);
+    settle(2000);
+    expect_read(ADDRESS_CRC_ERROR_COUNT, bad_crc_delivered - bad_before, "CRC errors counted");
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, mirror_gaps - gaps_before, "sequence gaps counted");
+    apb_read(ADDRESS_REPLAY_COUNT, value);
+    if (value < naks_delivered - naks_before + 1)
+      fail($sformatf("REPLAY_COUNT %0d, but %0d naks and one timeout reached the block", value, naks_delivered - naks_before));
+
+    // credits that come back only in ack-only flits, the first six of them lost
+    peer.far_hold[RESPONSE] = 1;
+    repeat (70) void'(send_tx(RESPONSE, 1, random_line()));
+    count = edge_number;
+    while (peer.buffered(RESPONSE) < WINDOW && edge_number - count < 800)
+      @(tick_done);
+    cycles(200);
+    if (score.tx_pending() == 0)
+      fail("bench: the response channel did not stall on the full far buffer");
+    peer_drop_ack_only = 6;
+    peer.far_hold[RESPONSE] = 0;
+    settle(1500);
+    if (peer_drop_ack_only != 0)
+      note("fewer ack-only flits than expected were dropped");
+
+    // the block's ack-only flits lost after its receive buffer drained
+    ring.hold_returns[RESPONSE] = 1;
+    repeat (80) void'(send_rx(RESPONSE, 1));
+    count = edge_number;
+    while (!(peer.next_seq[RESPONSE] - peer.credit[RESPONSE] >= WINDOW && peer.pending_message[RESPONSE].size() == 0)
+           && edge_number - count < 1200)
+      @(tick_done);
+    if (edge_number - count >= 1200)
+      fail("bench: the block's receive buffer did not fill");
+    block_drop_ack_only = 3;
+    ring.hold_returns[RESPONSE] = 0;
+    settle(1500);
+    if (block_drop_ack_only != 0)
+      note("fewer block ack-only flits than expected were dropped");
+  endtask
+
+  // CORE RESET
+  task automatic test_core_reset();
+    bit [31:0] data;
+    bit slverr;
+    bit first;
+    bit aborted;
+    power_on(5, 0);
+    apb_write(ADDRESS_REPLAY_TIMEOUT, 32'h0AB);
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 32'h1A);
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 32'h0AB, "written value");
+    traffic(1, 1);
+    cycles(300);
+
+    // long reset with junk on the ring ports, the ring stop leaving reset 15 cycles late
+    junk_in_reset = 1;
+    request_reset(96, 15, 6);
+    while (!(block_reset && reset_low_edges >= 40))
+      @(tick_done);
+    expect_reset_error(0, ADDRESS_ID, 0);
+    expect_reset_error(1, ADDRESS_IDLE_ACK_INTERVAL, 32'h11);
+    wait_reset_done();
+    junk_in_reset = 0;
+    cycles(48);
+    for (int c = 0; c < 4; c++)
+      if (ring_credits_after_reset[c] < 4)
+        fail($sformatf("a ring stop leaving reset 15 cycles after the block saw %0d ingress credits on channel %0d",
+                       ring_credits_after_reset[c], c));
+    wait_up(800);
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 32'h100, "REPLAY_TIMEOUT after a core reset");
+    expect_read(ADDRESS_IDLE_ACK_INTERVAL, 32'h20, "IDLE_ACK_INTERVAL after a core reset and a write during it");
+    expect_read(ADDRESS_LINK_RESET_COUNT, 1, "LINK_RESET_COUNT after a core reset");
+    cycles(300);
+
+    // short reset, the ring stop leaving reset 15 cycles early: its first egress credit
+    // comes in the first cycle after the block's reset ends
+    traffic(0, 0);
+    settle(2000);
+    for (int c = 0; c < 4; c++)
+      ring.hold_returns[c] = 1;
+    request_reset(24, -15, 2);
+    wait_reset_done();
+    apb_access(0, ADDRESS_ID, 0, data, slverr, first, aborted);
+    if (!(slverr && first && data == 0) && !(!slverr && data == 32'h5649_0001))
+      fail($sformatf("read of ID right after a core reset: pslverr %0d, first cycle %0d, data %08h", slverr, first, data));
+    wait_up(800);
+    for (int c = 0; c < 4; c++)
+      repeat (8) void'(send_rx(c, 1));
+    settle(1000);
+    for (int c = 0; c < 4; c++) begin
+      if (ring.given[c] != 0)
+        fail($sformatf("block left %0d egress credits of channel %0d unused", ring.given[c], c));
+      ring.hold_returns[c] = 0;
+    end
+
+    // reset in the middle of an APB write
+    traffic(1, 1);
+    cycles(200);
+    apb_start(1, ADDRESS_REPLAY_TIMEOUT, 32'h0CD);
+    while (apb_psel !== 1'b1)
+      @(tick_done);
+    request_reset(40, 0, 4);
+    while (!fork_done)
+      @(tick_done);
+    if (!fork_slverr)
+      fail("an APB write cut by a core reset did not end with pslverr");
+    wait_reset_done();
+    wait_up(800);
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 32'h100, "a write cut by a core reset taking effect after it");
+    cycles(300);
+    traffic(0, 0);
+    settle(2000);
+    expect_read(ADDRESS_LINK_RESET_COUNT, 1, "LINK_RESET_COUNT after the last core reset");
+  endtask
+
+  // APB RESET
+  task automatic test_apb_reset();
+    bit [31:0] value;
+    bit [31:0] again;
+    power_on(3, 0);
+    apb_write(ADDRESS_REPLAY_TIMEOUT, 32'h0F0);
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 32'h18);
+    traffic(1, 1);
+    cycles(200);
+
+    // alone, then an access in the first cycle after it
+    apb_reset(3);
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 32'h0F0, "configuration after an APB reset");
+    expect_read(ADDRESS_IDLE_ACK_INTERVAL, 32'h18, "configuration after an APB reset");
+
+    // in the middle of a write
+    apb_start(1, ADDRESS_IDLE_ACK_INTERVAL, 32'h1C);
+    while (apb_penable !== 1'b1)
+      @(tick_done);
+    apb_reset(3);
+    while (!fork_done)
+      @(tick_done);
+    apb_read(ADDRESS_IDLE_ACK_INTERVAL, value);
+    if (value != 32'h18 && value != 32'h1C)
+      fail($sformatf("IDLE_ACK_INTERVAL reads %08h after a write cut by an APB reset", value));
+    repeat (20) @(posedge apb_clk);
+    apb_read(ADDRESS_IDLE_ACK_INTERVAL, again);
+    if (again != value)
+      fail($sformatf("a write cut by an APB reset took effect late (%08h then %08h)", value, again));
+
+    // in the middle of a read
+    apb_start(0, ADDRESS_ID, 0);
+    while (apb_penable !== 1'b1)
+      @(tick_done);
+    apb_reset(2);
+    while (!fork_done)
+      @(tick_done);
+    expect_read(ADDRESS_ID, 32'h5649_0001, "ID after an APB reset");
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 32'h0F0, "configuration after APB resets");
+
+    cycles(200);
+    traffic(0, 0);
+    settle(2000);
+    expect_read(ADDRESS_LINK_RESET_COUNT, 1, "link restarts across APB resets");
+    expect_read(ADDRESS_CRC_ERROR_COUNT, 0, "CRC errors across APB resets");
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 0, "protocol errors across APB resets");
+  endtask
+
+  // DIV_ALIGN
+  task automatic test_div_align();
+    power_on(2, 0);
+    for (int delay = 3; delay <= 9; delay++) begin
+      traffic(1, 1);
+      cycles(120);
+      traffic(0, 0);
+      request_reset(18 + delay % 3, 0, delay);
+      wait_reset_done();
+      wait_up(800);
+      settle(1500);
+    end
+    request_reset(20, 0, 37);
+    wait_reset_done();
+    wait_up(900);
+
+    // a pulse that finds the phase right changes nothing
+    traffic(1, 1);
+    cycles(100);
+    align_extra_edge = next_aligned_edge(edge_number + 2);
+    cycles(300);
+    traffic(0, 0);
+    settle(1500);
+
+    // div_align in the first cycle after the reset ends
+    request_reset(20, 0, 1);
+    wait_reset_done();
+    wait_up(800);
+    traffic(1, 1);
+    cycles(100);
+    traffic(0, 0);
+  endtask
+
+  // HAZARD TABLE
+  task automatic test_hazard();
+    Message writeback;
+    Message snoop;
+    Message other;
+    Message filler;
+    bit [31:0] value;
+    int started;
+    power_on(3, 0);
+    cycles(40);
+
+    // a snoop waits until its earlier writeback has left the far receive buffer
+    apb_write(ADDRESS_HAZARD_HOLD_COUNT, 0);
+    peer.far_hold[WRITEBACK] = 1;
+    writeback = send_tx(WRITEBACK, 2, 40'h00_1000_0040);
+    cycles(60);
+    other = send_tx(SNOOP, 1, 40'h00_1000_0041);
+    snoop = send_tx(SNOOP, 1, 40'h00_1000_0040);
+    cycles(300);
+    if (other.far_first < 0)
+      fail("a snoop to another line was held");
+    if (snoop.far_first >= 0)
+      fail("the snoop left the far side while its writeback was held there");
+    apb_read(ADDRESS_STATUS, value);
+    if (value != 32'h0000_0103)
+      fail($sformatf("STATUS %08h with one writeback pending, expected 00000103", value));
+    apb_read(ADDRESS_HAZARD_HOLD_COUNT, value);
+    if (value < 250 || value > edge_number - snoop.ring_edge[0])
+      fail($sformatf("HAZARD_HOLD_COUNT %0d for a snoop held about %0d core cycles", value, edge_number - snoop.ring_edge[0]));
+    peer.far_hold[WRITEBACK] = 0;
+    settle(800);
+    if (snoop.far_first <= writeback.far_last)
+      fail("the snoop reached the far ring before its writeback");
+
+    // a snoop is not held by a later writeback to its line
+    cycles(60);
+    apb_write(ADDRESS_HAZARD_HOLD_COUNT, 0);
+    peer.far_hold[WRITEBACK] = 1;
+    void'(send_tx(SNOOP, 1, 40'h00_1000_0100));
+    void'(send_tx(SNOOP, 1, 40'h00_1000_0101));
+    void'(send_tx(SNOOP, 1, 40'h00_1000_0102));
+    snoop = send_tx(SNOOP, 1, 40'h00_1000_0080);
+    wait_sent(snoop, 100);
+    writeback = send_tx(WRITEBACK, 2, 40'h00_1000_0080);
+    cycles(300);
+    if (snoop.far_first < 0)
+      fail("a snoop was held by a writeback to its line that came after it");
+    if (writeback.far_last >= 0)
+      fail("bench: the far writeback ring was not held");
+    expect_read(ADDRESS_HAZARD_HOLD_COUNT, 0, "hold cycles with no earlier writeback");
+    peer.far_hold[WRITEBACK] = 0;
+    settle(800);
+
+    // a full table is not taken for an empty one
+    cycles(100);
+    peer.far_hold[WRITEBACK] = 1;
+    started = ring.writebacks_started;
+    writeback = send_tx(WRITEBACK, 2, 40'h00_1000_0200);
+    wait_sent(writeback, 100);
+    snoop = send_tx(SNOOP, 1, 40'h00_1000_0200);
+    wait_sent(snoop, 100);
+    for (int i = 0; i < 40; i++)
+      filler = send_tx(WRITEBACK, 1, 40'h00_1000_0300 + 40'(i));
+    cycles(500);
+    if (ring.writebacks_started - started != HAZARD_ENTRIES)
+      fail($sformatf("%0d writebacks accepted while none could leave, the table has %0d entries",
+                     ring.writebacks_started - started, HAZARD_ENTRIES));
+    apb_read(ADDRESS_STATUS, value);
+    if (value[13:8] != HAZARD_ENTRIES)
+      fail($sformatf("STATUS shows %0d hazard entries in use, expected %0d", value[13:8], HAZARD_ENTRIES));
+    if (snoop.far_first >= 0)
+      fail("the snoop was released while the table was full");
+    peer.far_hold[WRITEBACK] = 0;
+    settle(2000);
+    if (snoop.far_first <= writeback.far_last)
+      fail("the snoop reached the far ring before its writeback");
+  endtask
+
+  // LINK RESETS
+  task automatic test_link_reset();
+    Message held [4];
+    Message writeback_sent;
+    Message snoop_sent;
+    Message writeback_x;
+    Message snoop_x;
+    Message request;
+    bit [31:0] value;
+    int count;
+    int errors_before;
+    int words_before;
+    int epochs;
+    power_on(2, 0);
+    cycles(50);
+
+    // peer restart while the block's receive buffers hold beats and messages are cut
+    for (int c = 0; c < 4; c++) begin
+      ring.hold_returns[c] = 1;
+      peer.hold_after_first[c] = 1;
+      repeat (10) void'(send_rx(c, 1));
+      held[c] = send_rx(c, 2);
+    end
+    count = edge_number;
+    while (!(held[0].sent == 1 && held[1].sent == 1 && held[2].sent == 1 && held[3].sent == 1
+             && held[0].acked[0] && held[1].acked[0] && held[2].acked[0] && held[3].acked[0]) && edge_number - count < 800)
+      @(tick_done);
+    if (edge_number - count >= 800)
+      fail("bench: the block did not acknowledge the first beats");
+    errors_before = score.near_error_beats;
+    words_before = block_words.size();
+    epochs = block_epochs;
+    peer.restart();
+    cycles(120);
+    if (block_words.size() > words_before + 0 && block_words[block_words.size() - 1][31:28] != LINK_REQ)
+      fail("block answered the link request before delivering its receive buffers");
+    for (int c = 0; c < 4; c++)
+      ring.hold_returns[c] = 0;
+    wait_epoch(epochs, 800);
+    if (score.near_error_beats - errors_before != 4)
+      fail($sformatf("%0d error beats closed the four cut messages", score.near_error_beats - errors_before));
+    for (int c = 0; c < 4; c++)
+      peer.hold_after_first[c] = 0;
+    traffic(1, 1);
+    cycles(300);
+    traffic(0, 0);
+    settle(1500);
+
+    // peer restart while writebacks wait unsent with a snoop to one of them held behind
+    cycles(100);
+    peer.far_hold[WRITEBACK] = 1;
+    writeback_sent = send_tx(WRITEBACK, 2, 40'h00_2000_0010);
+    cycles(60);
+    snoop_sent = send_tx(SNOOP, 1, 40'h00_2000_0010);
+    cycles(60);
+    ready_forced_low = 1;
+    cycles(40);
+    void'(send_tx(REQUEST, 1, random_line()));
+    request = send_tx(REQUEST, 1, random_line());
+    wait_sent(request, 100);
+    cycles(4);
+    writeback_x = send_tx(WRITEBACK, 2, 40'h00_2000_0020);
+    wait_sent(writeback_x, 100);
+    void'(send_tx(WRITEBACK, 1, 40'h00_2000_0030));
+    snoop_x = send_tx(SNOOP, 1, 40'h00_2000_0020);
+    void'(send_tx(SNOOP, 1, 40'h00_2000_0040));
+    cycles(60);
+    epochs = block_epochs;
+    peer.restart();
+    while (peer.state != LINK_CLEARING)
+      @(tick_done);
+    peer.far_hold[WRITEBACK] = 0;
+    while (peer.state == LINK_CLEARING)
+      @(tick_done);
+    peer.far_hold[WRITEBACK] = 1;
+    wait_epoch(epochs, 800);
+    ready_forced_low = 0;
+    cycles(300);
+    if (snoop_sent.far_first < 0)
+      fail("a snoop stayed held by a writeback that the link reset had already sent");
+    if (snoop_x.far_first >= 0)
+      fail("a snoop overtook its unsent writeback across the link reset");
+    if (writeback_x.done != 2)
+      fail("the unsent writeback was not sent after the link reset");
+    peer.far_hold[WRITEBACK] = 0;
+    settle(1500);
+    if (snoop_x.far_first <= writeback_x.far_last)
+      fail("the snoop reached the far ring before its writeback");
+
+    // out-of-window ack: the block reports the error and restarts the link
+    cycles(60);
+    apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 0);
+    errors_before = peer.link_errors_seen;
+    epochs = block_epochs;
+    peer.bad_ack_request = 1;
+    wait_epoch(epochs, 1000);
+    if (peer.link_errors_seen != errors_before + 1 || peer.last_error_code != 1)
+      fail($sformatf("expected one LINK_ERROR with code 1, saw %0d, last code %0d",
+                     peer.link_errors_seen - errors_before, peer.last_error_code));
+    else if (peer.last_request_edge <= peer.last_error_edge)
+      fail("LINK_ERROR did not come before the block's LINK_REQ");
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 1, "protocol errors");
+    traffic(1, 1);
+    cycles(200);
+
+    // link_enable clear takes the link down and keeps it down
+    apb_write(ADDRESS_CONTROL, 0);
+    cycles(40);
+    flits_forbidden = 1;
+    cycles(300);
+    apb_read(ADDRESS_STATUS, value);
+    if (value[1:0] != 2'd0 && value[1:0] != 2'd1)
+      fail($sformatf("STATUS link state %0d with link_enable clear, expected down or clearing", value[1:0]));
+    flits_forbidden = 0;
+    epochs = block_epochs;
+    apb_write(ADDRESS_CONTROL, 1);
+    wait_epoch(epochs, 1200);
+    cycles(200);
+    traffic(0, 0);
+    settle(2500);
+
+    // LINK_ACK while up is ignored, LINK_REQ_ACK while up restarts the link
+    words_before = block_words.size();
+    epochs = block_epochs;
+    sideband_inject_word = sideband_word(LINK_ACK, 8'd64);
+    sideband_inject = 1;
+    cycles(120);
+    if (block_words.size() != words_before || block_epochs != epochs)
+      fail("block answered a LINK_ACK received while up");
+    traffic(1, 1);
+    sideband_inject_word = sideband_word(LINK_REQ_ACK, 8'd64);
+    sideband_inject = 1;
+    cycles(20);
+    wait_epoch(epochs, 1200);
+    cycles(200);
+    traffic(0, 0);
+    settle(2500);
+    expect_read(ADDRESS_LINK_RESET_COUNT, 6, "link restarts");
+  endtask
+
+  // REGISTERS
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [11:0] unused [8];
+    Message writeback;
+    Message snoop;
+    int mark;
+    int gap;
+    int gaps_before;
+    power_on(3, 0);
+    cycles(100);
+
+    expect_read(ADDRESS_ID, 32'h5649_0001, "reset value");
+    expect_read(ADDRESS_CONTROL, 32'h1, "reset value");
+    expect_read(ADDRESS_STATUS, 32'h3, "link up and idle");
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 32'h100, "reset value");
+    expect_read(ADDRESS_IDLE_ACK_INTERVAL, 32'h20, "reset value");
+    expect_read(ADDRESS_CRC_ERROR_COUNT, 0, "reset value");
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, 0, "reset value");
+    expect_read(ADDRESS_REPLAY_COUNT, 0, "reset value");
+    expect_read(ADDRESS_LINK_RESET_COUNT, 1, "one link start");
+    expect_read(ADDRESS_HAZARD_HOLD_COUNT, 0, "reset value");
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 0, "reset value");
+
+    // widths
+    apb_write(ADDRESS_REPLAY_TIMEOUT, 32'hFFFF_FFFF);
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 32'h0000_0FFF, "unused bits read zero");
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 32'hFFFF_FFFF);
+    expect_read(ADDRESS_IDLE_ACK_INTERVAL, 32'h0000_00FF, "unused bits read zero");
+    apb_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    expect_read(ADDRESS_CONTROL, 32'h0000_0001, "unused bits read zero");
+    apb_write(ADDRESS_REPLAY_TIMEOUT, 40);
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 12);
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 40, "written value");
+    expect_read(ADDRESS_IDLE_ACK_INTERVAL, 12, "written value");
+
+    // unused addresses and read-only registers
+    unused[0] = 12'h014;
+    unused[1] = 12'h018;
+    unused[2] = 12'h01C;
+    unused[3] = 12'h038;
+    unused[4] = 12'h03C;
+    unused[5] = 12'h100;
+    unused[6] = 12'h7FC;
+    unused[7] = 12'hFFC;
+    for (int i = 0; i < 8; i++) begin
+      expect_error(0, unused[i], 0, "unused address");
+      expect_error(1, unused[i], 32'h5A5A_5A5A, "unused address");
+    end
+    expect_error(1, ADDRESS_ID, 32'h0, "read-only register");
+    expect_error(1, ADDRESS_STATUS, 32'hFFFF_FFFF, "read-only register");
+    expect_read(ADDRESS_ID, 32'h5649_0001, "ID after a refused write");
+    expect_read(ADDRESS_STATUS, 32'h3, "STATUS after a refused write");
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 40, "after accesses to unused addresses");
+
+    // idle ack-only flits follow IDLE_ACK_INTERVAL
+    cycles(300);
+    for (int i = block_ack_only_edges.size() - 4; i < block_ack_only_edges.size(); i++) begin
+      gap = block_ack_only_edges[i] - block_ack_only_edges[i - 1];
+      if (gap < 2 * 12 || gap > 2 * 14)
+        fail($sformatf("idle ack-only flits %0d core cycles apart with IDLE_ACK_INTERVAL 12", gap));
+    end
+
+    // a replay by timeout follows REPLAY_TIMEOUT and is counted once
+    apb_write(ADDRESS_REPLAY_COUNT, 0);
+    mark = edge_number;
+    block_drop_sequenced[RESPONSE] = 1;
+    void'(send_tx(RESPONSE, 1, random_line()));
+    settle(600);
+    gap = replay_gap(RESPONSE, mark);
+    if (gap < 2 * 40 || gap > 2 * 40 + 16)
+      fail($sformatf("replay by timeout came %0d core cycles after the flit, REPLAY_TIMEOUT is 40 flit cycles", gap));
+    expect_read(ADDRESS_REPLAY_COUNT, 1, "one replay by timeout");
+    apb_write(ADDRESS_REPLAY_COUNT, 32'h0000_0005);
+    expect_read(ADDRESS_REPLAY_COUNT, 0, "cleared by a write");
+
+    // CRC_ERROR_COUNT
+    peer_corrupt_next = 3;
+    cycles(120);
+    expect_read(ADDRESS_CRC_ERROR_COUNT, 3, "three damaged flits");
+    apb_write(ADDRESS_CRC_ERROR_COUNT, 32'h0000_FFFF);
+    expect_read(ADDRESS_CRC_ERROR_COUNT, 0, "cleared by a write");
+
+    // SEQUENCE_ERROR_COUNT
+    gaps_before = mirror_gaps;
+    peer_drop_skip[SNOOP] = 1;
+    peer_drop_sequenced[SNOOP] = 1;
+    repeat (6) void'(send_rx(SNOOP, 1));
+    settle(600);
+    if (mirror_gaps == gaps_before)
+      fail("bench: the lost flit left no gap");
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, mirror_gaps - gaps_before, "flits after a lost one");
+    apb_write(ADDRESS_SEQUENCE_ERROR_COUNT, 32'h1234);
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, 0, "cleared by a write");
+
+    // HAZARD_HOLD_COUNT and the hazard entries in STATUS
+    peer.far_hold[WRITEBACK] = 1;
+    writeback = send_tx(WRITEBACK, 2, 40'h00_3000_0000);
+    cycles(50);
+    snoop = send_tx(SNOOP, 1, 40'h00_3000_0000);
+    cycles(150);
+    expect_read(ADDRESS_STATUS, 32'h0000_0103, "one hazard entry in use");
+    apb_read(ADDRESS_HAZARD_HOLD_COUNT, value);
+    if (value < 140 || value > edge_number - snoop.ring_edge[0])
+      fail($sformatf("HAZARD_HOLD_COUNT %0d for a snoop held about %0d core cycles", value, edge_number - snoop.ring_edge[0]));
+    peer.far_hold[WRITEBACK] = 0;
+    settle(600);
+    cycles(60);
+    apb_write(ADDRESS_HAZARD_HOLD_COUNT, 32'hFFFF);
+    expect_read(ADDRESS_HAZARD_HOLD_COUNT, 0, "cleared by a write");
+    expect_read(ADDRESS_STATUS, 32'h3, "no hazard entry left");
+
+    // LINK_RESET_COUNT clears
+    apb_write(ADDRESS_LINK_RESET_COUNT, 0);
+    expect_read(ADDRESS_LINK_RESET_COUNT, 0, "cleared by a write");
+
+    // a sideband word of an unknown type is counted as a protocol error
+    sideband_inject_word = 32'h7000_0040;
+    sideband_inject = 1;
+    cycles(60);
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 1, "unknown sideband type");
+    apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 32'h1);
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 0, "cleared by a write");
+    wait_up(800);
+    traffic(1, 1);
+    cycles(200);
+    traffic(0, 0);
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    int event_phase;
+    int delay;
+    int wait_words;
+    delay = pick(2, 8);
+    wait_words = pick(0, 2);
+    power_on(delay, wait_words);
+    line_pool = 6;
+    line_base = 32'h0010_0000;
+    apb_write(ADDRESS_REPLAY_TIMEOUT, 80);
+    peer.replay_timeout = 80;
+    peer.idle_interval = pick(6, 20);
+    event_phase = pick(2, 5);
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int c = 0; c < 4; c++) begin
+        generate_tx[c] = chance(75);
+        generate_rx[c] = chance(75);
+        peer.far_hold[c] = chance(15);
+        ring.hold_returns[c] = chance(15);
+      end
+      ring.send_percent = pick(40, 100);
+      peer_drop_percent = pick(0, 3);
+      peer_corrupt_percent = pick(0, 3);
+      block_drop_percent = pick(0, 3);
+      block_corrupt_percent = pick(0, 3);
+      ready_low_percent = pick(0, 30);
+      cycles(300);
+      for (int c = 0; c < 4; c++) begin
+        peer.far_hold[c] = 0;
+        ring.hold_returns[c] = 0;
+      end
+      if (phase == event_phase) begin
+        peer.restart();
+        cycles(20);
+        wait_up(1500);
+      end
+      if (phase == event_phase + 2) begin
+        int length;
+        int offset;
+        length = pick(16, 40);
+        offset = pick(-8, 8);
+        delay = pick(2, 8);
+        request_reset(length, offset, delay);
+        wait_reset_done();
+        wait_up(1500);
+      end
+    end
+    errors_off();
+    traffic(0, 0);
+    ring.send_percent = 100;
+    settle(6000);
+  endtask
+
+  initial begin
+    int seed;
+    score = new();
+    peer = new(score);
+    ring = new(score);
+    crc_setup();
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
+    $display("test %s seed %0d core period %0.3f ns apb period %0.3f ns", test_name, seed, core_period, apb_period);
+    #0;
+    case (test_name)
+      "workload":   test_workload();
+      "latency":    test_latency();
+      "errors":     test_errors();
+      "core_reset": test_core_reset();
+      "apb_reset":  test_apb_reset();
+      "div_align":  test_div_align();
+      "hazard":     test_hazard();
+      "link_reset": test_link_reset();
+      "registers":  test_registers();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    settle(3000);
+    finish_bench();
+  end
+
+endmodule
