@@ -1,9 +1,16 @@
-THREADS ?= 8
+# Every tool runs on a fixed thread count, so that a run repeats exactly.
+THREADS ?= 4
 
 SYNTH_TOOL := gatesyn
 LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 PICTURE_TOOL := openroad
+SIM_TOOL := poppy
+
+# Versions, which the stamps of the stages hold
+SYNTH_VERSION := $(SYNTH_TOOL) --version
+LAYOUT_VERSION := $(LAYOUT_TOOL) -version
+EQUIV_VERSION := $(EQUIV_TOOL) --version
 
 # Messages that mean a constraint named nothing: the synthesis tool's SDC-002, and the
 # timer's "not found" and "does nothing" warnings in the layout tool.
@@ -30,4 +37,37 @@ floorplan_check = CHECK_DB=$(1) CHECK_ALLOW="$(2)" CHECK_CASE="$(3)" \
 
 # $(call picture,STAGE): PNG files of a stage's DEF.
 picture = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) STAGE=$(1) \
-	$(PICTURE_TOOL) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_$(1).log 2>&1
+	$(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_$(1).log 2>&1
+
+# $(call scan_shift_sim,NETLIST,REPORT,DIR): the scan shift test of a layout netlist, in the
+# simulator with the kit's cell models and no timing, logged in DIR.
+scan_shift_sim = scripts/scan_shift_sim --netlist $(1) --report $(2) --work $(3) \
+	--simulator "$(SIM_TOOL) sim --top scan_shift_tb --seed 1 -nospecify --threads 4 --build-threads 4"
+
+# EQUIVALENCE
+# The scan chains end on scan_out, which the RTL ties low, so scan_out is compared in neither
+# design. Scan enable and test mode are held off.
+EQUIV_CLOCKS := core_clk apb_clk
+EQUIV_CONSTANTS := scan_en=0 scan_mode=0
+EQUIV_REMOVED_PORTS := scan_out
+EQUIV_BUDGET := 300
+EQUIV_SETTINGS = $(EQUIV_VERSION); $(SYNTH_VERSION); $(LAYOUT_VERSION); \
+	echo clocks $(EQUIV_CLOCKS) constants $(EQUIV_CONSTANTS) removed $(EQUIV_REMOVED_PORTS) budget $(EQUIV_BUDGET)
+
+# $(call equivalence,STAGE,DIR): the netlist of a stage against the RTL, in DIR. The checker
+# refuses a path through a link and inputs in its own folder, so it runs in the real folder
+# with its inputs in in/. Only its exit 0 passes, since 2 means no answer within the budget.
+equivalence = set -e; rm -rf $(2); mkdir -p $(2)/in; dir=$$(readlink -e $(2)); \
+	$(if $(filter synth,$(1)),cp $(BUILD)/synth/$(DESIGN).v $$dir/in/$(1).v, \
+		export NETLIST_STAGE=$(1) NETLIST_FILE=$$dir/in/$(1).v; $(call layout_step,write_netlist)); \
+	tclsh tools/equiv.tcl strip $$dir/in/$(1).v $$dir/in/net.v "$(EQUIV_REMOVED_PORTS)"; \
+	cp -r $(BUILD)/synth/stages $$dir/in/stages; \
+	$(SYNTH_TOOL) ref --top $(DESIGN) $$(tclsh tools/equiv.tcl libraries) --threads $(THREADS) \
+		$(addprefix --remove-port ,$(EQUIV_REMOVED_PORTS)) --findings $$dir/in/findings.txt \
+		-o $$dir/in/ref.v $(RTL_FILES) > $$dir/ref.log 2>&1 || { cat $$dir/ref.log; exit 1; }; \
+	tclsh tools/equiv.tcl job in/ref.v in/net.v in/stages "$(EQUIV_CLOCKS)" "$(EQUIV_CONSTANTS)" \
+		$(EQUIV_BUDGET) $(THREADS) > $$dir/job.yaml; \
+	status=0; (cd $$dir && timeout $$(($(EQUIV_BUDGET) + 300)) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1) || status=$$?; \
+	grep -h 'Verdict' $$dir/eqcheck.log || tail -20 $$dir/run.log; \
+	[ $$status -eq 0 ] || { echo "$(2): the equivalence check exited $$status"; exit 1; }; \
+	grep -h 'Verdict' $$dir/eqcheck.log > $$dir/verdict.txt
