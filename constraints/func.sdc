@@ -60,8 +60,9 @@ set_output_delay {*}$sb_outside -min 0 $sb_outputs
 
 # APB INTERFACE
 set apb_outside [at_mean_arrival apb_clk]
-set apb_inputs [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
-set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+# Scan chain 7 holds the APB registers, so its scan ports are budgeted here.
+set apb_inputs [get_ports {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[7]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[7]}]
 set_input_delay {*}$apb_outside -max 5000 $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 5000 $apb_outputs
@@ -70,8 +71,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # RESET, ALIGNMENT AND TEST PORTS
 # div_align and core_rst_n are budgeted like ring inputs. The test ports get the same
 # budget, so their paths stay timed where the flow leaves them free.
-set core_inputs [get_ports {core_rst_n div_align scan_en scan_mode scan_in*}]
-set core_outputs [get_ports scan_out*]
+set core_inputs [get_ports {core_rst_n div_align scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+    scan_in[4] scan_in[5] scan_in[6]}]
+set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 560 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 560 $core_outputs

@@ -96,4 +96,4 @@ set m7_own {0 1}
 
 # PLACEMENT
 set place_density 0.60
-set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/reports.tcl
-load_stage global_place
+load_stage scan_chains
 file mkdir $build_dir/reports
 
 # REPAIR

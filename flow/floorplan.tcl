@@ -79,7 +79,11 @@ set_layers
 set core_x0 $core_margin
 set core_x1 [expr {$core_margin + $core_width}]
 set pin_grid 0.048
-set column_y [expr {$core_margin + ($core_height - $macro_column_rows * $macro_height) / 2}]
+# Stacked macros stand two M4 pitches apart. A memory's lowest pin lies 48 nm above its
+# edge, inside the 72 nm that wide metal needs from the obstruction of the macro below.
+set macro_gap [expr {2 * $pin_grid}]
+set column_height [expr {$macro_column_rows * $macro_height + ($macro_column_rows - 1) * $macro_gap}]
+set column_y [expr {$core_margin + ($core_height - $column_height) / 2}]
 set column_y [expr {round($column_y / $pin_grid) * $pin_grid}]
 set transmit_west [expr {$core_x0 + $west_strip}]
 set receive_west [expr {$core_x1 - 2 * $macro_width - $channel_width}]
@@ -95,7 +99,7 @@ foreach inst $macros {
         error "Floorplan: macro $name is not one of the buffer halves"
     }
     set x [dict get $column_x $unit $half]
-    set y [expr {$column_y + $channel * $macro_height}]
+    set y [expr {$column_y + $channel * ($macro_height + $macro_gap)}]
     place_macro -macro_name $name -location [list $x $y] -orientation [dict get $orientation $half] -exact
 }
 
@@ -176,6 +180,10 @@ foreach inst $macros {
 }
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# SCAN FLOPS
+source flow/scan.tcl
+swap_scan_flops
 
 source flow/power_grid.tcl
 

@@ -421,62 +421,111 @@ foreach bterm [$block getBTerms] {
 verdict m7_tracks $faults "$own_count own M7 tracks, $shapes M7 shapes clear of the top's tracks"
 
 # CHAINS
-# Every register is a scan flop on one of the eight chains from scan_in to scan_out.
+# Every register is a scan flop on one of the eight chains. Each chain is traced back from
+# scan_out to scan_in, through buffers, inverters and lockup latches, and must match its
+# line in the chain report beside the database. No synchronizer's first stage may feed a
+# lockup or a scan output, where it would drive more than its second stage.
 set faults {}
 set plain 0
 set scan 0
+set latches {}
 foreach inst $cells {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
         incr scan
-    } elseif {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+    } elseif {[string match DFF* $master]} {
         incr plain
+    } elseif {[string match DHL* $master] || [string match DLL* $master]} {
+        lappend latches [$inst getName]
     }
 }
+set chain_report [file join [file dirname $::env(CHECK_DB)] reports scan_chains.txt]
 if {$plain} {
     lappend faults "not stitched yet: $plain registers are not scan flops ($scan are)"
+} elseif {![file exists $chain_report]} {
+    lappend faults "no chain report $chain_report"
 } else {
+    set reported {}
+    set in [open $chain_report]
+    gets $in
+    while {[gets $in line] >= 0} {
+        set fields [regexp -all -inline {\S+} $line]
+        dict set reported [lindex $fields 0] $fields
+    }
+    close $in
+    set lengths {}
+    set lockups {}
     for {set chain 0} {$chain < 8} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
         set length 0
-        set done 0
-        while {!$done && $length <= $scan} {
-            set next ""
+        set inversions 0
+        set chain_lockups 0
+        set flops {}
+        set segment_end 1
+        while {![llength [$net getBTerms]] || [[lindex [$net getBTerms] 0] getIoType] ne "INPUT"} {
+            set driver ""
             foreach iterm [$net getITerms] {
-                set pin [[$iterm getMTerm] getName]
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[$iterm isInputSignal] && ($pin eq "SI" || [string match BUF* $master] || [string match INV* $master])} {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                            set next [$out getNet]
-                        }
-                    }
-                    if {$pin eq "SI"} {
-                        incr length
-                    }
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
                 }
             }
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} {
-                    set done 1
+            set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+            if {[string match SDF* $master]} {
+                incr length
+                incr inversions
+                lappend flops [string map {\\ {}} [$driver getName]]
+                if {$segment_end && [string match *.first_stage* [$driver getName]]} {
+                    lappend faults "chain $chain: synchronizer first stage [$driver getName] ends a run of its branch"
                 }
+                set segment_end 0
+                set pin SI
+            } elseif {[string match DLL* $master] || [string match DHL* $master]} {
+                incr chain_lockups
+                lappend lockups [$driver getName]
+                set segment_end 1
+                set pin D
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                set pin A
+            } elseif {[string match INV* $master]} {
+                incr inversions
+                set pin A
+            } else {
+                lappend faults "chain $chain stops at net [$net getName] after $length flops, short of scan_in\[$chain\]"
+                break
             }
-            if {!$done} {
-                if {$next eq ""} {
-                    lappend faults "chain $chain ends after $length flops, short of scan_out\[$chain\]"
-                    break
-                }
-                set net $next
+            set net [[$driver findITerm $pin] getNet]
+            if {$net eq "NULL" || $length > $scan} {
+                lappend faults "chain $chain is open at [$driver getName]/$pin after $length flops"
+                break
             }
         }
+        if {$net ne "NULL" && [llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] ne "scan_in\[$chain\]"} {
+            lappend faults "chain $chain starts at [[lindex [$net getBTerms] 0] getName], not scan_in\[$chain\]"
+        }
         lappend lengths $length
+        if {![dict exists $reported $chain]} {
+            lappend faults "chain $chain is not in the chain report"
+            continue
+        }
+        lassign [dict get $reported $chain] - - - report_length polarity first last report_lockups
+        set traced [list $length [expr {$inversions % 2 ? "inverted" : "true"}] [lindex $flops end] [lindex $flops 0] \
+            $chain_lockups]
+        set expected [list $report_length $polarity $first $last \
+            [expr {$report_lockups eq "-" ? 0 : [llength [split $report_lockups ,]]}]]
+        if {$traced ne $expected} {
+            lappend faults "chain $chain traces as {$traced}, reported as {$expected} (length, polarity, first, last, lockups)"
+        }
     }
     if {![llength $faults] && [tcl::mathop::+ {*}$lengths] != $scan} {
         lappend faults "the chains hold [tcl::mathop::+ {*}$lengths] of $scan scan flops"
     }
+    foreach latch $latches {
+        if {$latch ni $lockups} {
+            lappend faults "latch $latch is on no chain"
+        }
+    }
 }
-verdict chains $faults "eight chains from scan_in to scan_out"
+verdict chains $faults "eight chains from scan_in to scan_out, as the chain report gives them"
 
 if {$failed} {
     puts "FLOORPLAN CHECK FAIL"

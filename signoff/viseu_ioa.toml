@@ -24,6 +24,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan; the RTL carries the scan ports with outputs tied low"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree branch to another"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "apb_rst_n"]

@@ -20,3 +20,11 @@ place_pin -pin_name ring_in_valid -layer M5 -location {150.0 0.0} -force_to_die_
 set tech [ord::get_db_tech]
 set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
 odb::dbSBox_create $swire [$tech findLayer M7] 1136 10000 1168 20000 STRIPE
+
+# A chain cut: the first scan flop found loses its scan input.
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        [$inst findITerm SI] disconnect
+        break
+    }
+}
