@@ -25,6 +25,7 @@ module ring_egress (
 
   localparam CREDIT_BITS = 8;
 
+  reg  [3:0]               credit_pulse;   // ring_out_credit one cycle late
   reg  [4*CREDIT_BITS-1:0] credit;
   reg  [3:0]               has_credit;
   reg  [3:0]               open;           // last beat out did not end its message
@@ -41,12 +42,22 @@ module ring_egress (
   wire [3:0]               candidate;
   wire                     issue;
   reg  [3:0]               grant;
-  reg  [1:0]               grant_channel;
-  reg  [1:0]               position;
-  integer                  offset;
+  wire [1:0]               grant_channel;
+  reg                      ahead;
   integer                  index;
+  integer                  channel;
+  integer                  other;
 
   // RING CREDITS
+  // Credit pulses are first registered without a reset. A pulse in the
+  // first cycle after core_rst_n rises arrives in the last cycle of the
+  // synchronized reset, and this register carries it to the first cycle
+  // that counts. Pulses taken while core_rst_n is low are cleared with the
+  // count.
+  always @(posedge clk_core) begin
+    credit_pulse <= ring_out_credit;
+  end
+
   // A grant is charged in the following cycle, while no new grant can be
   // made, so the credit adder stays off the grant path. A full count takes no
   // more credits, so a ring stop that grants without bound cannot wrap it.
@@ -54,7 +65,7 @@ module ring_egress (
 
   always @* begin
     for (index = 0; index < 4; index = index + 1) begin
-      credit_in[index] = ring_out_credit[index] & ~&credit[CREDIT_BITS*index +: CREDIT_BITS];
+      credit_in[index] = credit_pulse[index] & ~&credit[CREDIT_BITS*index +: CREDIT_BITS];
       credit_next[CREDIT_BITS*index +: CREDIT_BITS] = credit[CREDIT_BITS*index +: CREDIT_BITS]
                                                       + {{(CREDIT_BITS-1){1'b0}}, credit_in[index]}
                                                       - {{(CREDIT_BITS-1){1'b0}}, taken[index]};
@@ -80,17 +91,21 @@ module ring_egress (
   assign issue        = ~flit_edge_next & ~pending;
 
   // ROUND ROBIN
+  // A channel is granted when no candidate lies between the channel granted
+  // last and itself. The order terms depend on the pointer register alone.
   always @* begin
-    grant         = 4'd0;
-    grant_channel = 2'd0;
-    for (offset = 3; offset >= 0; offset = offset - 1) begin
-      position = pointer + 2'd1 + offset[1:0];
-      if (issue & candidate[position]) begin
-        grant         = 4'b0001 << position;
-        grant_channel = position;
+    for (channel = 0; channel < 4; channel = channel + 1) begin
+      ahead = 1'b0;
+      for (other = 0; other < 4; other = other + 1) begin
+        if (candidate[other] & ((other[1:0] - pointer - 2'd1) < (channel[1:0] - pointer - 2'd1))) begin
+          ahead = 1'b1;
+        end
       end
+      grant[channel] = issue & candidate[channel] & ~ahead;
     end
   end
+
+  assign grant_channel = {grant[3] | grant[2], grant[3] | grant[1]};
 
   assign read_grant  = grant & beat_available;
   assign egress_busy = pending | (|open);

@@ -57,20 +57,38 @@ module rx_unpacker (
   wire [3:0]  nak_new;
   wire [3:0]  nak_sent;
   integer     index;
+  genvar      check;
 
-  // CRC-16, polynomial 0x1021, bit 495 first
-  function [15:0] crc16;
-    input [495:0] bits;
-    integer position;
-    reg     feedback;
+  // CRC-16 CONSTANTS
+  // Every check bit is a fixed parity of the 496 message bits, reserved bits
+  // included, and is built as an XOR tree rather than a shift loop to keep
+  // the check stage short. Message bit i passes through i shifts after it
+  // enters, because bit 495 enters first.
+  function [495:0] crc_mask;
+    input [3:0] check_bit;
+    reg [15:0] column;
+    integer    position;
     begin
-      crc16 = 16'hFFFF;
-      for (position = 495; position >= 0; position = position - 1) begin
-        feedback = crc16[15] ^ bits[position];
-        crc16    = {crc16[14:0], 1'b0} ^ ({16{feedback}} & 16'h1021);
+      column = 16'h1021;
+      for (position = 0; position < 496; position = position + 1) begin
+        crc_mask[position] = column[check_bit];
+        column = {column[14:0], 1'b0} ^ (column[15] ? 16'h1021 : 16'h0000);
       end
     end
   endfunction
+
+  function [15:0] crc_start;
+    input integer length;
+    integer position;
+    begin
+      crc_start = 16'hFFFF;
+      for (position = 0; position < length; position = position + 1) begin
+        crc_start = {crc_start[14:0], 1'b0} ^ (crc_start[15] ? 16'h1021 : 16'h0000);
+      end
+    end
+  endfunction
+
+  localparam [15:0] CRC_START = crc_start(496);
 
   // INPUT REGISTER
   always @(posedge clk_flit) begin
@@ -88,7 +106,13 @@ module rx_unpacker (
   end
 
   // CHECK STAGE
-  assign crc_computed = crc16(input_flit[495:0]);
+  generate
+    for (check = 0; check < 16; check = check + 1) begin : g_crc
+      localparam [495:0] MASK = crc_mask(check);
+      assign crc_computed[check] = CRC_START[check] ^ (^(input_flit[495:0] & MASK));
+    end
+  endgenerate
+
   assign crc_good     = crc_computed == input_flit[511:496];
   assign flit_used    = input_valid & crc_good & link_up;
 

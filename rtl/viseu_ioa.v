@@ -8,9 +8,11 @@ module viseu_ioa #(
   input  wire         core_rst_n,
   input  wire         apb_rst_n,
   input  wire         div_align,
-  input  wire         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire         scan_en,              // used once the chains are stitched
   input  wire         scan_mode,
-  input  wire [7:0]   scan_in,
+  input  wire [7:0]   scan_in,              // used once the chains are stitched
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [7:0]   scan_out,
 
   // RING INGRESS
