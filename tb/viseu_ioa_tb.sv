@@ -141,9 +141,11 @@ module viseu_ioa_tb;
   int  align_delay;
   int  align_request_edge;
   int  align_extra_edge;
+  int  align_early;
   bit  aligned;
   int  align_edge;
   bit  junk_in_reset;
+  bit  first_credit_pending;
   int  ring_credits_after_reset [4];
 
   // BLOCK LINK STATE AS SEEN AT THE PORTS
@@ -177,6 +179,7 @@ module viseu_ioa_tb;
   int  ready_low_percent;
   bit  ready_forced_low;
   bit  sideband_inject;
+  bit  inject_when_down;
   bit [31:0] sideband_inject_word;
 
   // WHAT THE BLOCK RECEIVED
@@ -239,9 +242,11 @@ module viseu_ioa_tb;
     align_delay = 0;
     align_request_edge = -1;
     align_extra_edge = -1;
+    align_early = 0;
     aligned = 0;
     align_edge = 0;
     junk_in_reset = 0;
+    first_credit_pending = 0;
     block_up = 0;
     block_sent_ack = 0;
     block_got_ack = 0;
@@ -264,6 +269,7 @@ module viseu_ioa_tb;
     ready_low_percent = 0;
     ready_forced_low = 0;
     sideband_inject = 0;
+    inject_when_down = 0;
     sideband_inject_word = '0;
     mirror_gaps = 0;
     bad_crc_delivered = 0;
@@ -312,6 +318,7 @@ module viseu_ioa_tb;
     end else if (block_reset) begin
       block_reset = 0;
       reset_end_edge = n;
+      first_credit_pending = 1;
       note($sformatf("core reset ends at edge %0d", n));
     end
     if (n == align_request_edge) begin
@@ -353,6 +360,8 @@ module viseu_ioa_tb;
 
   // RESET AND DIV_ALIGN DRIVE
   function automatic void request_reset(int length, int offset, int delay);
+    if (delay > 0 && delay < 4)
+      fail($sformatf("bench: div_align planned %0d core cycles after core_rst_n rises, under four", delay));
     reset_request = length;
     ring_offset = offset;
     align_delay = delay;
@@ -366,6 +375,11 @@ module viseu_ioa_tb;
       planned_end = n + 1 + reset_hold;
       ring_release_edge = planned_end + ring_offset;
       align_request_edge = align_delay > 0 ? planned_end + align_delay : -1;
+      if (align_early > 0) begin
+        align_extra_edge = planned_end - align_early;
+        note($sformatf("div_align also sampled at edge %0d, while core_rst_n is low", align_extra_edge));
+        align_early = 0;
+      end
       note($sformatf("core reset from edge %0d for %0d edges, ring stop offset %0d, div_align %0d edges after",
                      n + 1, reset_hold, ring_offset, align_delay));
       score.block_core_reset();
@@ -433,6 +447,12 @@ module viseu_ioa_tb;
     if (!block_reset && ring_in_credit !== 4'h0 && n + 1 < reset_end_edge + 16)
       fail($sformatf("ingress credit sampled at edge %0d, %0d edges after the reset ended, before the 16 specified",
                      n + 1, n + 1 - reset_end_edge));
+    if (!block_reset && first_credit_pending && ring_in_credit !== 4'h0) begin
+      first_credit_pending = 0;
+      if (n + 1 - reset_end_edge != 18)
+        fail($sformatf("first ingress credits sampled %0d edges after the reset ended, 18 in this design",
+                       n + 1 - reset_end_edge));
+    end
   endfunction
 
   // Flit outputs may change only after even edges and sideband outputs after multiples of four,
@@ -494,6 +514,13 @@ module viseu_ioa_tb;
     bit [255:0] data;
     bit [3:0] credit;
     ring.drive(n + 1, valid, vc, last, header, data, credit);
+    if (!valid) begin
+      vc = 2'(next_random());
+      last = next_random() % 2;
+      header[63:32] = next_random();
+      header[31:0] = next_random();
+      data = random_data();
+    end
     if (junk_in_reset && reset_hold > 0) begin
       valid = 1;
       vc = 2'(pick(0, 3));
@@ -543,16 +570,32 @@ module viseu_ioa_tb;
 
   function automatic void block_word_sent(bit [31:0] word, int at_edge);
     block_words.push_back(word);
+    if (!block_up && word[31:28] == LINK_ACK && !block_got_ack)
+      fail("block sent LINK_ACK before it had received an acknowledgement");
+    if (!block_up && word[31:28] == LINK_REQ_ACK && block_got_ack)
+      fail("block sent LINK_REQ_ACK after it had received an acknowledgement");
     case (word[31:28])
-      LINK_REQ: if (block_up) block_went_down(at_edge);
-      LINK_ERROR: if (block_up) block_went_down(at_edge);
+      LINK_REQ, LINK_ERROR: begin
+        if (block_up)
+          block_went_down(at_edge);
+        block_sent_ack = 0;
+        block_got_ack = 0;
+      end
       LINK_ACK, LINK_REQ_ACK: if (!block_up) block_sent_ack = 1;
       default: ;
     endcase
     block_check_up(at_edge);
   endfunction
 
+  // A link word with a wrong depth is a protocol error, which sends the block to clearing.
   function automatic void block_word_received(bit [31:0] word, int at_edge);
+    if (word[31:28] >= LINK_REQ && word[31:28] <= LINK_REQ_ACK && word[7:0] != 8'd64) begin
+      if (block_up)
+        block_went_down(at_edge);
+      block_sent_ack = 0;
+      block_got_ack = 0;
+      return;
+    end
     case (word[31:28])
       LINK_REQ: if (block_up) block_went_down(at_edge);
       LINK_REQ_ACK: begin
@@ -673,7 +716,7 @@ module viseu_ioa_tb;
       damaged = 1;
     end
     flit_rx_valid = valid;
-    flit_rx_data = valid ? flit : '0;
+    flit_rx_data = valid ? flit : {random_data(), random_data()};
     flit_tx_ready = !ready_forced_low && !chance(ready_low_percent);
 
     if (valid && damaged) begin
@@ -713,12 +756,12 @@ module viseu_ioa_tb;
   function automatic void drive_word(int n);
     bit [32:0] word;
     word = peer.sideband_cycle();
-    if (sideband_inject && !word[32]) begin
+    if (sideband_inject && !word[32] && (!inject_when_down || (!block_up && block_sent_ack))) begin
       sideband_inject = 0;
       word = {1'b1, sideband_inject_word};
     end
     sb_rx_valid = word[32];
-    sb_rx_data = word[31:0];
+    sb_rx_data = word[32] ? word[31:0] : next_random();
     if (word[32]) begin
       note($sformatf("peer sends %s", word_name(word[31:0])));
       block_word_received(word[31:0], n + 4);
@@ -1050,7 +1093,9 @@ module viseu_ioa_tb;
     int rx_start;
     real tx_rate;
     real rx_rate;
-    power_on(3, 0);
+    int gaps;
+    int duplicates;
+    power_on(7, 0);
     traffic(1, 1);
     cycles(400);
     start = edge_number;
@@ -1067,6 +1112,20 @@ module viseu_ioa_tb;
       fail($sformatf("transmit path carries %0.3f flits per core cycle, below one flit per flit cycle", tx_rate));
     if (rx_rate < 0.5)
       fail($sformatf("receive path carries %0.3f flits per core cycle, below one flit per flit cycle", rx_rate));
+
+    // adapter backpressure alone loses and repeats nothing
+    gaps = peer.gaps;
+    duplicates = peer.duplicates;
+    ready_low_percent = 40;
+    traffic(1, 1);
+    cycles(800);
+    traffic(0, 0);
+    settle(2000);
+    ready_low_percent = 0;
+    if (peer.gaps != gaps || peer.duplicates != duplicates)
+      fail($sformatf("%0d gaps and %0d duplicates at the peer with only adapter backpressure on the link",
+                     peer.gaps - gaps, peer.duplicates - duplicates));
+    expect_read(ADDRESS_REPLAY_COUNT, 0, "replays with a lossless link");
   endtask
 
   // Every four consecutive choices cover all four channels while each has work waiting.
@@ -1088,7 +1147,7 @@ module viseu_ioa_tb;
 
   // LATENCY
   task automatic test_latency();
-    power_on(2, 0);
+    power_on(4, 0);
     cycles(60);
     score.latency_enabled = 1;
     for (int i = 0; i < 48; i++) begin
@@ -1291,7 +1350,7 @@ module viseu_ioa_tb;
     settle(2000);
     for (int c = 0; c < 4; c++)
       ring.hold_returns[c] = 1;
-    request_reset(24, -15, 2);
+    request_reset(24, -15, 4);
     wait_reset_done();
     apb_access(0, ADDRESS_ID, 0, data, slverr, first, aborted);
     if (!(slverr && first && data == 0) && !(!slverr && data == 32'h5649_0001))
@@ -1330,7 +1389,7 @@ module viseu_ioa_tb;
   task automatic test_apb_reset();
     bit [31:0] value;
     bit [31:0] again;
-    power_on(3, 0);
+    power_on(6, 0);
     apb_write(ADDRESS_REPLAY_TIMEOUT, 32'h0F0);
     apb_write(ADDRESS_IDLE_ACK_INTERVAL, 32'h18);
     traffic(1, 1);
@@ -1376,8 +1435,8 @@ module viseu_ioa_tb;
 
   // DIV_ALIGN
   task automatic test_div_align();
-    power_on(2, 0);
-    for (int delay = 3; delay <= 9; delay++) begin
+    power_on(4, 0);
+    for (int delay = 4; delay <= 10; delay++) begin
       traffic(1, 1);
       cycles(120);
       traffic(0, 0);
@@ -1398,13 +1457,23 @@ module viseu_ioa_tb;
     traffic(0, 0);
     settle(1500);
 
-    // div_align in the first cycle after the reset ends
-    request_reset(20, 0, 1);
-    wait_reset_done();
-    wait_up(800);
-    traffic(1, 1);
-    cycles(100);
-    traffic(0, 0);
+    // pulses while core_rst_n is low are ignored, and the domains wait for the next one
+    for (int early = 1; early <= 9; early += 8) begin
+      align_early = early;
+      request_reset(20, 0, 40);
+      wait_reset_done();
+      while (edge_number < align_request_edge) begin
+        if (sb_tx_valid !== 1'b0 || flit_tx_valid !== 1'b0)
+          fail($sformatf("flit or sideband output valid %0d edges after the reset, before the first div_align after it",
+                         edge_number - reset_end_edge));
+        @(tick_done);
+      end
+      wait_up(800);
+      traffic(1, 1);
+      cycles(100);
+      traffic(0, 0);
+      settle(1500);
+    end
   endtask
 
   // HAZARD TABLE
@@ -1415,7 +1484,7 @@ module viseu_ioa_tb;
     Message filler;
     bit [31:0] value;
     int started;
-    power_on(3, 0);
+    power_on(5, 0);
     cycles(40);
 
     // a snoop waits until its earlier writeback has left the far receive buffer
@@ -1440,6 +1509,21 @@ module viseu_ioa_tb;
     settle(800);
     if (snoop.far_first <= writeback.far_last)
       fail("the snoop reached the far ring before its writeback");
+
+    // every entry in turn holds a snoop behind its writeback
+    for (int i = 0; i < HAZARD_ENTRIES + 3; i++) begin
+      peer.far_hold[WRITEBACK] = 1;
+      writeback = send_tx(WRITEBACK, 1 + i % 2, 40'h00_1000_1000 + 40'(i));
+      wait_sent(writeback, 100);
+      snoop = send_tx(SNOOP, 1, writeback.line);
+      cycles(40);
+      if (snoop.far_first >= 0)
+        fail($sformatf("snoop %0d of the walk left the far side while its writeback was held there", i));
+      peer.far_hold[WRITEBACK] = 0;
+      settle(400);
+      if (snoop.far_first <= writeback.far_last)
+        fail($sformatf("snoop %0d of the walk reached the far ring before its writeback", i));
+    end
 
     // a snoop is not held by a later writeback to its line
     cycles(60);
@@ -1498,7 +1582,7 @@ module viseu_ioa_tb;
     int errors_before;
     int words_before;
     int epochs;
-    power_on(2, 0);
+    power_on(6, 0);
     cycles(50);
 
     // peer restart while the block's receive buffers hold beats and messages are cut
@@ -1574,6 +1658,33 @@ module viseu_ioa_tb;
     if (snoop_x.far_first <= writeback_x.far_last)
       fail("the snoop reached the far ring before its writeback");
 
+    // peer restart between the beats of a writeback: the second beat is dropped from staging
+    cycles(60);
+    writeback_x = send_tx(WRITEBACK, 2, 40'h00_2000_0050);
+    while (writeback_x.sent < 1)
+      @(tick_done);
+    ring.pause[WRITEBACK] = 1;
+    count = edge_number;
+    while (writeback_x.done < 1 && edge_number - count < 200)
+      @(tick_done);
+    if (writeback_x.done < 1)
+      fail("bench: the first beat of the writeback did not reach the peer");
+    ready_forced_low = 1;
+    repeat (3) request = send_tx(REQUEST, 1, random_line());
+    wait_sent(request, 100);
+    cycles(10);
+    ring.pause[WRITEBACK] = 0;
+    wait_sent(writeback_x, 100);
+    snoop_x = send_tx(SNOOP, 1, 40'h00_2000_0050);
+    cycles(20);
+    epochs = block_epochs;
+    peer.restart();
+    wait_epoch(epochs, 800);
+    ready_forced_low = 0;
+    settle(1500);
+    if (snoop_x.far_first < 0)
+      fail("a snoop stayed held by a writeback whose last beat the link reset dropped");
+
     // out-of-window ack: the block reports the error and restarts the link
     cycles(60);
     apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 0);
@@ -1587,6 +1698,71 @@ module viseu_ioa_tb;
     else if (peer.last_request_edge <= peer.last_error_edge)
       fail("LINK_ERROR did not come before the block's LINK_REQ");
     expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 1, "protocol errors");
+
+    // out-of-window writeback credit, the same
+    cycles(60);
+    errors_before = peer.link_errors_seen;
+    epochs = block_epochs;
+    peer.bad_credit_request = 1 + WRITEBACK;
+    wait_epoch(epochs, 1000);
+    if (peer.link_errors_seen != errors_before + 1 || peer.last_error_code != 1)
+      fail($sformatf("expected one LINK_ERROR with code 1, saw %0d, last code %0d",
+                     peer.link_errors_seen - errors_before, peer.last_error_code));
+    else if (peer.last_request_edge <= peer.last_error_edge)
+      fail("LINK_ERROR did not come before the block's LINK_REQ");
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 2, "protocol errors");
+
+    // a link word with a depth other than 64 is a protocol error, also while clearing
+    cycles(60);
+    apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 0);
+    for (int c = 0; c < 4; c++) begin
+      ring.hold_returns[c] = 1;
+      repeat (12) void'(send_rx(c, 1));
+    end
+    count = edge_number;
+    while (!peer.quiet() && edge_number - count < 800)
+      @(tick_done);
+    while (peer.pending_message[0].size() + peer.pending_message[1].size() + peer.pending_message[2].size()
+           + peer.pending_message[3].size() > 0 && edge_number - count < 800)
+      @(tick_done);
+    errors_before = peer.link_errors_seen;
+    epochs = block_epochs;
+    sideband_inject_word = sideband_word(LINK_ACK, 8'd32);
+    sideband_inject = 1;
+    cycles(80);
+    if (peer.link_errors_seen != errors_before + 1 || peer.last_error_code != 2)
+      fail($sformatf("expected one LINK_ERROR with code 2 for a depth of 32, saw %0d, last code %0d",
+                     peer.link_errors_seen - errors_before, peer.last_error_code));
+    sideband_inject_word = sideband_word(LINK_REQ, 8'd128);
+    sideband_inject = 1;
+    cycles(80);
+    for (int c = 0; c < 4; c++)
+      ring.hold_returns[c] = 0;
+    wait_epoch(epochs, 1500);
+    if (peer.last_error_code != 2)
+      fail($sformatf("LINK_ERROR code %0d for a wrong depth, expected 2", peer.last_error_code));
+    else if (peer.last_request_edge <= peer.last_error_edge)
+      fail("LINK_ERROR did not come before the block's LINK_REQ");
+    settle(1500);
+
+    // and while the block waits in down for the acknowledgement of its answer
+    errors_before = peer.link_errors_seen;
+    epochs = block_epochs;
+    sideband_inject_word = sideband_word(LINK_ACK, 8'd16);
+    inject_when_down = 1;
+    sideband_inject = 1;
+    peer.restart();
+    wait_epoch(epochs, 1500);
+    inject_when_down = 0;
+    if (sideband_inject)
+      fail("bench: the block was never seen waiting for an acknowledgement");
+    if (peer.link_errors_seen != errors_before + 1 || peer.last_error_code != 2)
+      fail($sformatf("expected one LINK_ERROR with code 2 for a depth of 16, saw %0d, last code %0d",
+                     peer.link_errors_seen - errors_before, peer.last_error_code));
+    else if (peer.last_request_edge <= peer.last_error_edge)
+      fail("LINK_ERROR did not come before the block's LINK_REQ");
+    settle(1500);
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 3, "link words with a wrong depth");
     traffic(1, 1);
     cycles(200);
 
@@ -1609,7 +1785,7 @@ module viseu_ioa_tb;
     // LINK_ACK while up is ignored, LINK_REQ_ACK while up restarts the link
     words_before = block_words.size();
     epochs = block_epochs;
-    sideband_inject_word = sideband_word(LINK_ACK, 8'd64);
+    sideband_inject_word = sideband_word(LINK_ACK, 8'd64) | 32'h0ABC_DE00;
     sideband_inject = 1;
     cycles(120);
     if (block_words.size() != words_before || block_epochs != epochs)
@@ -1622,7 +1798,7 @@ module viseu_ioa_tb;
     cycles(200);
     traffic(0, 0);
     settle(2500);
-    expect_read(ADDRESS_LINK_RESET_COUNT, 6, "link restarts");
+    expect_read(ADDRESS_LINK_RESET_COUNT, 10, "link restarts");
   endtask
 
   // REGISTERS
@@ -1634,7 +1810,9 @@ module viseu_ioa_tb;
     int mark;
     int gap;
     int gaps_before;
-    power_on(3, 0);
+    int epochs;
+    int words_before;
+    power_on(7, 0);
     cycles(100);
 
     expect_read(ADDRESS_ID, 32'h5649_0001, "reset value");
@@ -1741,11 +1919,22 @@ module viseu_ioa_tb;
     apb_write(ADDRESS_LINK_RESET_COUNT, 0);
     expect_read(ADDRESS_LINK_RESET_COUNT, 0, "cleared by a write");
 
-    // a sideband word of an unknown type is counted as a protocol error
-    sideband_inject_word = 32'h7000_0040;
-    sideband_inject = 1;
+    // sideband words of unknown types are ignored and counted as protocol errors
+    epochs = block_epochs;
+    words_before = block_words.size();
+    for (int kind = 0; kind < 16; kind++) begin
+      if (kind >= LINK_REQ && kind <= LINK_ERROR)
+        continue;
+      sideband_inject_word = sideband_word(4'(kind), 8'd64);
+      sideband_inject_word[27:8] = 20'(next_random());
+      sideband_inject = 1;
+      while (sideband_inject)
+        @(tick_done);
+    end
     cycles(60);
-    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 1, "unknown sideband type");
+    if (block_epochs != epochs || block_words.size() != words_before)
+      fail("block answered a sideband word of an unknown type or left the link");
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 12, "unknown sideband types");
     apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 32'h1);
     expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 0, "cleared by a write");
     wait_up(800);
@@ -1759,7 +1948,7 @@ module viseu_ioa_tb;
     int event_phase;
     int delay;
     int wait_words;
-    delay = pick(2, 8);
+    delay = pick(4, 8);
     wait_words = pick(0, 2);
     power_on(delay, wait_words);
     line_pool = 6;
@@ -1796,7 +1985,7 @@ module viseu_ioa_tb;
         int offset;
         length = pick(16, 40);
         offset = pick(-8, 8);
-        delay = pick(2, 8);
+        delay = pick(4, 8);
         request_reset(length, offset, delay);
         wait_reset_done();
         wait_up(1500);
