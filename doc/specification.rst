@@ -90,7 +90,7 @@ carries old counts.
 Hazard table
 ------------
 
-The hazard table is a circular queue of ``HAZARD_ENTRIES`` line addresses (32 built,
+The hazard table is a circular queue of ``HAZARD_ENTRIES`` line addresses (40 built,
 16 to 40 accepted), allocated and released in order.
 
 * An entry is allocated when a writeback's first beat is written into staging.
@@ -192,10 +192,13 @@ Reset
   The flit and sideband inputs are ignored while their domains are in reset. APB
   accesses to the core registers end at once with ``apb_pslverr`` while the core
   domain is in reset.
+* A reset ends at the first ``core_clk`` edge that samples ``core_rst_n`` high, as
+  seen at the port.
 * Ring credits start at zero on both sides. The block accepts egress credits from
-  the first cycle after its reset ends, and sends its first ingress credits 16 core
-  cycles after its reset ends, so a ring stop whose reset ends up to 15 cycles later
-  still sees them. The ring stop must do the same.
+  the first cycle after its reset ends, and sends its first ingress credits no earlier
+  than 16 core cycles after its reset ends (18 in this design, 16 after the reset
+  synchronizer releases), so a ring stop whose reset ends up to 15 cycles later still
+  sees them. The ring stop must do the same.
 
 APB bridge
 ----------

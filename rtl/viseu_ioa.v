@@ -1,6 +1,6 @@
 // Coherence ordering agent between a ring stop and a die-to-die link adapter.
 module viseu_ioa #(
-  parameter HAZARD_ENTRIES = 32
+  parameter HAZARD_ENTRIES = 40
 ) (
   // CLOCKS, RESETS, TEST
   input  wire         core_clk,

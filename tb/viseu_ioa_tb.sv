@@ -18,7 +18,7 @@ module viseu_ioa_tb;
   localparam bit [11:0] ADDRESS_HAZARD_HOLD_COUNT    = 12'h030;
   localparam bit [11:0] ADDRESS_PROTOCOL_ERROR_COUNT = 12'h034;
 
-  localparam int HAZARD_ENTRIES = 32;
+  localparam int HAZARD_ENTRIES = 40;
 
   // CLOCKS
   real core_period;
