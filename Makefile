@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/bench.mk
 
 DESIGN := viseu_ioa
 BUILD ?= build/flow
@@ -157,3 +158,34 @@ test-scan-sim: $(BUILD)/placed.v $(BUILD)/reports/scan_chains.txt tests/scan/sca
 
 early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+
+# CONTINUOUS INTEGRATION
+# Each step prints CI PASS or CI FAIL with its name; .ci/run counts them.
+.PHONY: ci ci-function ci-flow ci-floorplan-check ci-scan ci-early
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+
+ci_step = if $(2); then echo "CI PASS $(1)"; else echo "CI FAIL $(1)"; exit 1; fi
+
+ci: ci-function ci-flow ci-floorplan-check ci-scan ci-early
+
+ci-function:
+	@$(call ci_step,function,signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci-function)
+
+ci-flow:
+	@$(call ci_step,flow,$(MAKE) --no-print-directory flow-ci)
+
+ci-floorplan-check: ci-flow
+	@$(call ci_step,floorplan-check-fails-bad-input,$(MAKE) --no-print-directory test-floorplan-check)
+
+ci-scan: ci-flow
+	@$(call ci_step,scan-shift,$(MAKE) --no-print-directory scan-sim)
+	@$(call ci_step,scan-shift-fails-cut-chain,$(MAKE) --no-print-directory test-scan-sim)
+
+ci-early: ci-flow
+	@$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/ci-early)
+
+# RECORDS
+# A small picture of a stage's DEF for runs/ and the README: make run-picture STAGE=placed OUT=runs/name.png
+.PHONY: run-picture
+run-picture:
+	PICTURE_RESOLUTION=0.2 PICTURE_FILE=$(abspath $(basename $(OUT))) $(call picture,$(STAGE))

@@ -1,0 +1,52 @@
+Runs
+====
+
+One row per run that decided something. Timing is the flow's own report at SS (setup
+and hold WNS over all clocks, TNS of the worst clock), in ps, with ideal clocks before
+the clock tree and propagated clocks after it. Cells are placed standard cells without
+taps and fill. Area is the core. The records beside this table give the cause and the
+fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Core area
+   * - `001 <001-first-placement.rst>`_
+     - 5c76b13
+     - placement
+     - -868.3 (flit_clk)
+     - -355,178
+     - +8.2
+     - not routed
+     - not routed
+     - 48,903
+     - 305.0 x 203.3 um
+   * - `002 <002-receive-crc.rst>`_
+     - 26b759d
+     - placement
+     - +103.5 (flit_clk)
+     - 0
+     - 0.0 (apb_clk)
+     - not routed
+     - not routed
+     - 47,341
+     - 305.0 x 203.3 um
+   * - `003 <003-hazard-entries.rst>`_
+     - 6c4d1b8
+     - placement
+     - +123.4 (core_clk)
+     - 0
+     - +28.0
+     - not routed
+     - not routed
+     - 49,481
+     - 305.0 x 203.3 um
