@@ -77,5 +77,35 @@ reset-x: $(BENCH_CELLS) $(BENCH_DESIGN) tb/reset_x_tb.sv
 	$(bench_judge); \
 	exit $$failed
 
+# $(call reset_x_netlist,NETLIST,DIR): the four-state reset bench on a layout netlist, in DIR,
+# with the kit's cell models and no timing. The kit models only the RVT cells, so the L and SL
+# cells get copies of its models with their names changed. The primitives that the copies
+# share are guarded by ifdefs.
+FLOW_HOME ?= /opt/orfs/flow
+KIT_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS := asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v
+RESET_X_NETLIST_TIMEOUT := 1200
+
+define reset_x_netlist
+  test -s $(1) || { echo "no netlist $(1)"; exit 1; }; \
+  rm -rf $(2); \
+  for flavour in L SL; do \
+    mkdir -p $(2)/cells/$$flavour; \
+    for model in $(KIT_MODELS); do \
+      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(KIT_MODEL_DIR)/$$model > $(2)/cells/$$flavour/$$model || exit 1; \
+    done; \
+  done; \
+  printf '%s\n' $(addprefix $(KIT_MODEL_DIR)/,$(KIT_MODELS)) $(foreach flavour,L SL,$(addprefix $(2)/cells/$(flavour)/,$(KIT_MODELS))) \
+    models/fakeram7_64x256.v $(1) tb/reset_x_tb.sv > $(2)/files.f; \
+  failed=0; name=reset_x_netlist; log=$(2)/reset_x.log; \
+  start=$$(date +%s.%N); \
+  timeout $(RESET_X_NETLIST_TIMEOUT) $(POPPY) sim -f $(2)/files.f --top reset_x_tb --seed $(BENCH_SEED) -nospecify \
+    --threads 4 --build-threads 4 +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+  seconds=$$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$start }"); \
+  $(bench_judge); \
+  exit $$failed
+endef
+
 bench-clean:
-	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy $(BENCH_DIR)/reset_x
+	rm -rf $(BENCH_DIR)/verilator $(BENCH_DIR)/poppy $(BENCH_DIR)/reset_x $(BENCH_DIR)/reset_x_netlist

@@ -44,6 +44,14 @@ picture = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) STAGE=$(1) \
 scan_shift_sim = scripts/scan_shift_sim --netlist $(1) --report $(2) --work $(3) \
 	--simulator "$(SIM_TOOL) sim --top scan_shift_tb --seed 1 -nospecify --threads 4 --build-threads 4"
 
+# $(call clock_session,SCRIPT,CORNER,OUT,CASES): scripts/SCRIPT.tcl on the final layout at one
+# corner (ss or ff) in a session of its own, writing OUT, after the fault scripts CASES if any.
+# It logs to BUILD/logs under the name of OUT. Exit 2 means that the layout missed a target.
+clock_session = mkdir -p $(BUILD)/logs $(dir $(3)); \
+	CLOCK_CORNER=$(2) CLOCK_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_SPEF_DIR=build/signoff/$(DESIGN)/parasitics \
+	CLOCK_OUT=$(3) CLOCK_CASES="$(4)" $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
+	-log $(BUILD)/logs/$(notdir $(basename $(3))).log scripts/$(1).tcl > /dev/null 2>&1
+
 # EQUIVALENCE
 # The scan chains end on scan_out, which the RTL ties low, so scan_out is compared in neither
 # design. Scan enable and test mode are held off.
