@@ -104,6 +104,84 @@ pictures: $(BUILD)/placed.def
 	$(call picture,floorplan)
 	$(call picture,placed)
 
+# CLOCK TREE TARGETS AND LATENCY FILE
+# Skew, insertion and SLVT share of the final layout, and the latency file for the top, each
+# corner in a session of its own. A report is kept when a target is missed (exit 2), and
+# clock-report then fails on its summary.
+.PHONY: clock-report test-clock-report latency test-latency
+CLOCK_CORNERS := ss ff
+CLOCK_INPUTS := $(BUILD)/final/$(DESIGN).def scripts/clock_corner.tcl flow/config.tcl flow/corners.tcl \
+	flow/reports.tcl $(CONSTRAINTS)
+
+$(BUILD)/reports/clock_report_%.txt: scripts/clock_report.tcl $(CLOCK_INPUTS)
+	status=0; $(call clock_session,clock_report,$*,$@,) || status=$$?; \
+	[ $$status -eq 0 ] || [ $$status -eq 2 ] || { tail -20 $(BUILD)/logs/clock_report_$*.log; exit 1; }; \
+	$(call log_clean,$(BUILD)/logs/clock_report_$*.log,$(LAYOUT_LOG_FAULTS))
+
+clock-report: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/reports/clock_report_$(corner).txt)
+	for corner in $(CLOCK_CORNERS); do \
+		grep -E '^(PASS|FAIL) ' $(BUILD)/reports/clock_report_$$corner.txt | sed "s/^/$$(echo $$corner | tr a-z A-Z) /" || exit 1; \
+	done > $(BUILD)/reports/clock_report.txt
+	cat $(BUILD)/reports/clock_report.txt
+	! grep -q ' FAIL ' $(BUILD)/reports/clock_report.txt || { echo "clock tree targets missed"; exit 1; }
+
+# The report must miss the skew, crossing and insertion targets that the detours break, and
+# meet the apb_clk skew, which they leave alone.
+CLOCK_DETOURS := tests/cases/flit_root_detour.tcl tests/cases/core_register_detour.tcl
+
+test-clock-report: scripts/clock_report.tcl $(CLOCK_DETOURS) $(CLOCK_INPUTS)
+	rm -f $(BUILD)/tests/clock_report_detour.txt
+	status=0; $(call clock_session,clock_report,ss,$(BUILD)/tests/clock_report_detour.txt,$(CLOCK_DETOURS)) \
+		|| status=$$?; [ $$status -eq 2 ] || { tail -20 $(BUILD)/logs/clock_report_detour.log; \
+		echo "clock report exited $$status on the detour, not 2"; exit 1; }
+	for item in "skew core_clk" "insertion flit_clk" "skew core/divided crossings"; do \
+		grep -q "^FAIL $$item " $(BUILD)/tests/clock_report_detour.txt || { echo "clock report missed $$item"; exit 1; }; done
+	grep -q "^PASS skew apb_clk " $(BUILD)/tests/clock_report_detour.txt || { echo "clock report failed apb_clk skew"; exit 1; }
+	echo "clock report failed the detour as expected"
+
+# A latency file is kept only if flit_clk and sb_clk stand within 80 ps of core_clk.
+latency: $(foreach corner,$(CLOCK_CORNERS),$(BUILD)/final/$(DESIGN)_latency_$(corner).sdc)
+	for file in $^; do echo "$$file"; sed -n '/^# DIVIDED CLOCKS/,$$p' $$file; done
+
+$(BUILD)/final/$(DESIGN)_latency_%.sdc: scripts/latency_file.tcl $(CLOCK_INPUTS)
+	$(call clock_session,latency_file,$*,$@,) || { tail -20 $(BUILD)/logs/$(notdir $(basename $@)).log; exit 1; }
+	$(call log_clean,$(BUILD)/logs/$(notdir $(basename $@)).log,$(LAYOUT_LOG_FAULTS))
+
+# The late flit tree must miss the hand-off, and sb_clk must still meet it.
+test-latency: scripts/latency_file.tcl tests/cases/flit_root_detour.tcl $(CLOCK_INPUTS)
+	rm -f $(BUILD)/tests/latency_detour.sdc
+	status=0; $(call clock_session,latency_file,ss,$(BUILD)/tests/latency_detour.sdc,tests/cases/flit_root_detour.tcl) \
+		|| status=$$?; [ $$status -eq 2 ] || { tail -20 $(BUILD)/logs/latency_detour.log; \
+		echo "latency file exited $$status on the detour, not 2"; exit 1; }
+	grep -q "^# flit_clk .* no$$" $(BUILD)/tests/latency_detour.sdc || { echo "latency file passed flit_clk"; exit 1; }
+	grep -q "^# sb_clk .* yes$$" $(BUILD)/tests/latency_detour.sdc || { echo "latency file failed sb_clk"; exit 1; }
+	echo "latency file failed the detour as expected"
+
+# RESET FROM X ON THE NETLIST
+# The four-state reset bench on the final netlist, or on the placed one with
+# RESET_X_NETLIST=build/flow/placed.v.
+.PHONY: reset-x-netlist test-reset-x-netlist
+RESET_X_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+
+$(BUILD)/final/$(DESIGN).v: $(STAMPS)/route flow/write_netlist.tcl | $(BUILD)/route.odb
+	mkdir -p $(@D)
+	export NETLIST_STAGE=route NETLIST_FILE=$@; $(call layout_step,write_netlist)
+
+reset-x-netlist: $(RESET_X_NETLIST) tb/reset_x_tb.sv models/fakeram7_64x256.v
+	@$(call reset_x_netlist,$(RESET_X_NETLIST),$(BENCH_DIR)/reset_x_netlist)
+
+# The bench must fail a netlist whose core reset input is left open, on the ring, flit and
+# sideband outputs that reset makes known.
+test-reset-x-netlist: $(RESET_X_NETLIST) tb/reset_x_tb.sv models/fakeram7_64x256.v tests/cases/reset_open.py
+	mkdir -p $(BENCH_DIR)
+	python3 tests/cases/reset_open.py $(RESET_X_NETLIST) $(BENCH_DIR)/reset_x_open.v
+	if ($(call reset_x_netlist,$(BENCH_DIR)/reset_x_open.v,$(BENCH_DIR)/reset_x_open)) > $(BENCH_DIR)/reset_x_open.txt; then \
+		cat $(BENCH_DIR)/reset_x_open.txt; echo "reset bench passed a netlist with its reset open"; exit 1; fi
+	cat $(BENCH_DIR)/reset_x_open.txt
+	grep -q "BENCH ERROR .*ring_in_credit x.*flit_tx_valid x sb_tx_valid x" $(BENCH_DIR)/reset_x_open/reset_x.log \
+		|| { echo "reset bench failed the open reset for another reason"; exit 1; }
+	echo "reset bench failed the open reset as expected"
+
 # EQUIVALENCE
 # The netlist of EQUIV_STAGE, synth or a layout stage, against the RTL.
 EQUIV_STAGE ?= placed
