@@ -96,12 +96,14 @@ module reset_x_tb;
     edge_number++;
     if (!core_rst_n)
       low_edges++;
+    // Scan outputs are left out: in a netlist each shows the last register of its chain,
+    // a data register that holds a defined value only after a shift.
     if (low_edges >= 16 && $isunknown({ring_in_credit, ring_out_valid, ring_out_vc, ring_out_last,
-                                        flit_tx_valid, sb_tx_valid, scan_out})) begin
+                                        flit_tx_valid, sb_tx_valid})) begin
       errors++;
       if (errors <= 10)
-        $display("BENCH ERROR edge %0d: unknown control output: ring_in_credit %b ring_out_valid %b vc %b last %b flit_tx_valid %b sb_tx_valid %b scan_out %b",
-                 edge_number, ring_in_credit, ring_out_valid, ring_out_vc, ring_out_last, flit_tx_valid, sb_tx_valid, scan_out);
+        $display("BENCH ERROR edge %0d: unknown control output: ring_in_credit %b ring_out_valid %b vc %b last %b flit_tx_valid %b sb_tx_valid %b",
+                 edge_number, ring_in_credit, ring_out_valid, ring_out_vc, ring_out_last, flit_tx_valid, sb_tx_valid);
     end
     core_rst_n <= edge_number >= 24;
     div_align <= edge_number == 28;

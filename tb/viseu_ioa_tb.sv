@@ -1483,7 +1483,10 @@ module viseu_ioa_tb;
     Message other;
     Message filler;
     bit [31:0] value;
+    bit [6:0] credit_before;
     int started;
+    int released;
+    int credit_edge;
     power_on(5, 0);
     cycles(40);
 
@@ -1567,6 +1570,85 @@ module viseu_ioa_tb;
     settle(2000);
     if (snoop.far_first <= writeback.far_last)
       fail("the snoop reached the far ring before its writeback");
+
+    // a snoop stalled on link credit is not held by younger writebacks that wrap the table
+    cycles(100);
+    peer.far_hold[SNOOP] = 1;
+    for (int i = 0; i < WINDOW; i++)
+      filler = send_tx(SNOOP, 1, 40'h00_1000_0500 + 40'(i));
+    started = edge_number;
+    while (peer.buffered(SNOOP) < WINDOW && edge_number - started < 800)
+      @(tick_done);
+    if (peer.buffered(SNOOP) < WINDOW)
+      fail($sformatf("bench: the far snoop receive buffer holds %0d snoops, expected %0d", peer.buffered(SNOOP), WINDOW));
+    snoop = send_tx(SNOOP, 1, 40'h00_1000_0400);
+    wait_sent(snoop, 100);
+
+    // younger writebacks drain through the table three times over
+    started = ring.writebacks_started;
+    for (int i = 0; i < 3 * HAZARD_ENTRIES; i++)
+      writeback = send_tx(WRITEBACK, 1 + i % 2, i == 0 ? snoop.line : 40'h00_1000_0600 + 40'(i));
+    released = edge_number;
+    while (writeback.far_last < 0 && edge_number - released < 3000)
+      @(tick_done);
+    if (writeback.far_last < 0)
+      fail("the writebacks behind the stalled snoop did not drain");
+    cycles(60);
+    apb_read(ADDRESS_STATUS, value);
+    if (value[13:8] != 0)
+      fail($sformatf("STATUS shows %0d hazard entries in use after the writebacks drained", value[13:8]));
+
+    // After four tables' worth of allocations the allocation pointer is back where it was
+    // when the snoop was staged, and the full table then looks exactly like one of older
+    // entries. Every entry holds the snoop's line. The writebacks have one beat because a
+    // full table takes no second beat from the ring.
+    peer.far_hold[WRITEBACK] = 1;
+    for (int i = 0; i < HAZARD_ENTRIES; i++)
+      writeback = send_tx(WRITEBACK, 1, snoop.line);
+    released = edge_number;
+    while (writeback.done < writeback.beats && edge_number - released < 800)
+      @(tick_done);
+    if (ring.writebacks_started - started != 4 * HAZARD_ENTRIES || writeback.done < writeback.beats)
+      fail($sformatf("bench: %0d of %0d writebacks sent behind the stalled snoop",
+                     ring.writebacks_started - started, 4 * HAZARD_ENTRIES));
+    apb_read(ADDRESS_STATUS, value);
+    if (value[13:8] != HAZARD_ENTRIES)
+      fail($sformatf("STATUS shows %0d hazard entries in use, expected %0d", value[13:8], HAZARD_ENTRIES));
+    if (snoop.done > 0)
+      fail("the snoop left without link credit");
+
+    // The credit returns when the first filler leaves the far buffer. The snoop must be on
+    // the link within 18 core cycles of that flit, which is two flit cycles to receive and
+    // check it, the transmit path's 10 core cycles and two flit cycles of port sampling.
+    apb_write(ADDRESS_HAZARD_HOLD_COUNT, 0);
+    credit_before = 7'(peer.delivered[SNOOP]);
+    peer.far_hold[SNOOP] = 0;
+    released = edge_number;
+    credit_edge = -1;
+    while (snoop.done == 0 && edge_number - released < 400) begin
+      @(tick_done);
+      if (credit_edge < 0 && flit_rx_valid === 1'b1 && credit_field(flit_rx_data, SNOOP) != credit_before)
+        credit_edge = edge_number;
+    end
+    if (snoop.done == 0)
+      fail("a snoop stalled on link credit was held by younger writebacks once its credit returned");
+    else if (credit_edge < 0)
+      fail("bench: the snoop left before any snoop credit was returned");
+    else if (edge_number - credit_edge > 18)
+      fail($sformatf("the snoop left %0d core cycles after its link credit returned", edge_number - credit_edge));
+    else
+      note($sformatf("snoop left %0d core cycles after its link credit returned", edge_number - credit_edge));
+    released = edge_number;
+    while (snoop.far_first < 0 && edge_number - released < 400)
+      @(tick_done);
+    if (snoop.far_first < 0 || snoop.far_first > filler.far_last + 2)
+      fail($sformatf("the snoop reached the far ring at edge %0d, the last filler snoop at edge %0d",
+                     snoop.far_first, filler.far_last));
+    expect_read(ADDRESS_HAZARD_HOLD_COUNT, 0, "hold cycles for a snoop with only younger writebacks");
+    if (writeback.far_first >= 0)
+      fail("bench: the far writeback ring was not held");
+    peer.far_hold[WRITEBACK] = 0;
+    settle(2000);
   endtask
 
   // LINK RESETS
