@@ -25,11 +25,12 @@ synthesize = SYNTH_DIR=$(1) RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) \
 	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }; \
 	$(call log_clean,$(1)/synth.log,$(SYNTH_LOG_FAULTS))
 
-# $(call layout_step,SCRIPT): one step of flow/, logged under BUILD/logs.
+# $(call layout_step,SCRIPT,LOG): one step of flow/, logged under BUILD/logs as SCRIPT.log, or
+# as LOG.log where one script runs several times.
 layout_step = mkdir -p $(BUILD)/logs; FLOW_BUILD=$(BUILD) THREADS=$(THREADS) \
-	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
-	|| { tail -20 $(BUILD)/logs/$(1).log; exit 1; }; \
-	$(call log_clean,$(BUILD)/logs/$(1).log,$(LAYOUT_LOG_FAULTS))
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(BUILD)/logs/$(or $(2),$(1)).log flow/$(1).tcl > /dev/null 2>&1 \
+	|| { tail -20 $(BUILD)/logs/$(or $(2),$(1)).log; exit 1; }; \
+	$(call log_clean,$(BUILD)/logs/$(or $(2),$(1)).log,$(LAYOUT_LOG_FAULTS))
 
 # $(call floorplan_check,DB,ALLOW,CASE,LOG): the project's floorplan check on a database.
 floorplan_check = CHECK_DB=$(1) CHECK_ALLOW="$(2)" CHECK_CASE="$(3)" \
