@@ -1,6 +1,10 @@
 include tools/tools.mk
 include tools/bench.mk
 
+# The bench's include brings targets of its own, so the default goal is named.
+.DEFAULT_GOAL := all
+all: final views scan-sim clock-report latency
+
 DESIGN := viseu_ioa
 BUILD ?= build/flow
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
@@ -14,6 +18,7 @@ FLOORPLAN_ALLOW ?=
 .PHONY: synth floorplan global-place place clock flow-ci early check-floorplan test-floorplan-check pictures
 .PHONY: scan-chains scan-sim test-scan-sim
 .PHONY: equiv FORCE
+.PHONY: all views signoff
 .DELETE_ON_ERROR:
 
 # STAMPS
@@ -182,6 +187,52 @@ test-reset-x-netlist: $(RESET_X_NETLIST) tb/reset_x_tb.sv models/fakeram7_64x256
 		|| { echo "reset bench failed the open reset for another reason"; exit 1; }
 	echo "reset bench failed the open reset as expected"
 
+# HAND-OFF VIEWS
+# Everything the top reads of the block, in one folder. The timing models and parasitics are
+# written at each corner in a session of its own.
+VIEWS := $(BUILD)/views
+VIEW_COPIES := $(DESIGN).gds $(DESIGN).v $(foreach corner,$(CLOCK_CORNERS),$(DESIGN)_latency_$(corner).sdc)
+VIEW_FILES := $(addprefix $(VIEWS)/,$(VIEW_COPIES) $(DESIGN).lef \
+	$(foreach corner,$(CLOCK_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) $(DESIGN)_func.sdc $(DESIGN)_shift.sdc)
+VIEW_INPUTS := $(BUILD)/final/$(DESIGN).def flow/config.tcl
+
+# $(call nonempty,FILES): fails on a file that is missing or empty.
+nonempty = for file in $(1); do test -s $$file || { echo "$$file is missing or empty"; exit 1; }; done
+
+views: $(VIEW_FILES)
+	ls -l $^
+
+$(addprefix $(VIEWS)/,$(VIEW_COPIES)): $(VIEWS)/%: $(BUILD)/final/%
+	$(call nonempty,$<)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).lef: flow/abstract.tcl $(VIEW_INPUTS)
+	$(call layout_step,abstract)
+	$(call nonempty,$@)
+
+# The models are timed in the functional mode without the port drivers of common.sdc, so that
+# no arc holds the clock port's driver. This copy of the constraints is derived at each build.
+MODEL_SDC_DIR := $(BUILD)/timing_model
+$(MODEL_SDC_DIR)/func.sdc: constraints/func.sdc constraints/common.sdc
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
+	sed -e '/^[[:space:]]*set_driving_cell/d' -e 's|^source constraints/common.sdc$$|source $(@D)/common.sdc|' $< > $@
+	grep -qx 'source $(@D)/common.sdc' $@ || { echo "$<: no longer sources constraints/common.sdc"; exit 1; }
+	if grep -n 'set_driving_cell' $@ $(@D)/common.sdc $$(sed -n 's|^source \(constraints/.*\)|\1|p' $@); then \
+		echo "a driving cell is left in the model constraints"; exit 1; fi
+
+$(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: flow/timing_model.tcl flow/corners.tcl $(MODEL_SDC_DIR)/func.sdc \
+		$(CONSTRAINTS) $(VIEW_INPUTS)
+	export VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC_DIR)/func.sdc; $(call layout_step,timing_model,timing_model_$*)
+	$(call nonempty,$(VIEWS)/$(DESIGN)_$*.lib $(VIEWS)/$(DESIGN)_$*.spef)
+
+# Each mode's constraints are written flat from a session that read them, because the
+# committed files source each other and sign-off's helper by path.
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc flow/mode_sdc.tcl $(CONSTRAINTS) $(VIEW_INPUTS)
+	export VIEW_MODE=$*; $(call layout_step,mode_sdc,mode_sdc_$*)
+	$(call nonempty,$@)
+
 # EQUIVALENCE
 # The netlist of EQUIV_STAGE, synth or a layout stage, against the RTL.
 EQUIV_STAGE ?= placed
@@ -261,6 +312,21 @@ ci-scan: ci-flow
 
 ci-early: ci-flow
 	@$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/ci-early)
+
+# SIGN-OFF
+# The whole sign-off of this build, then the project's own checks. Each runs even when one
+# before it failed, and the verdicts are listed at the end.
+SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
+OWN_CHECKS := scan-sim clock-report latency reset-x-netlist reset-x bench-poppy
+
+signoff: all
+	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; \
+	if $(SIGNOFF_RUN); then echo "PASS sign-off" > $$verdicts; else echo "FAIL sign-off" > $$verdicts; fi; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; fi; \
+		echo "$$verdict $$check" >> $$verdicts; \
+	done; \
+	echo; cat $$verdicts; ! grep -q '^FAIL' $$verdicts
 
 # RECORDS
 # A small picture of a stage's DEF for runs/ and the README: make run-picture STAGE=placed OUT=runs/name.png

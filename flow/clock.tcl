@@ -146,8 +146,9 @@ estimate_parasitics -placement
 # BRANCH BALANCE
 # With the shared net held, the builder balances each branch on its own. The shorter
 # branches and the memory trees get buffers behind their head until their mean arrival at
-# SS is within half a buffer (14 ps) of the core branch's. The heads are dont_touch, so
-# each buffer goes in ahead of the head's loads.
+# SS is within half a buffer (14 ps) of the core branch's, or until one more would carry
+# their latest sink past the core branch's. The heads are dont_touch, so each buffer goes
+# in ahead of the head's loads.
 set branches [dict create flit [register_clock_pins flit_clk] sb [register_clock_pins sb_clk] ungated $ungated]
 set core_pins {}
 foreach pin [register_clock_pins core_clk] {
@@ -157,6 +158,7 @@ foreach pin [register_clock_pins core_clk] {
 }
 dict set branches core $core_pins
 set core_mean [mean_arrival $core_pins slow]
+set core_latest [tcl::mathfunc::max {*}[clock_arrivals $core_pins slow]]
 set heads [dict create flit u_clock_reset.u_flit_gate.u_icg sb u_clock_reset.u_sb_gate.u_icg ungated $ungated_buffer]
 dict for {gate tap} $taps {
     set branch [string map {u_clock_reset.u_ "" _gate.u_icg ""}  $gate]_macros
@@ -169,6 +171,11 @@ dict for {branch head} $heads {
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2 * $row_height}]]
     set count 0
     while {[set gap [expr {$core_mean - [mean_arrival $pins slow]}]] > 14.0 && $count < 16} {
+        # A pad buffer goes in only while the branch's latest sink stays one buffer under
+        # the core branch's latest, so padding never sets the insertion delay.
+        if {[tcl::mathfunc::max {*}[clock_arrivals $pins slow]] + 30.0 > $core_latest} {
+            break
+        }
         set head_net [get_nets -of_objects [get_pins -of_objects [get_cells $head] -filter "direction == output"]]
         set loads [get_pins -of_objects $head_net -filter "direction == input"]
         set head [get_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
@@ -193,7 +200,10 @@ report_clock_branches $build_dir/reports/clock_tree_before_repair.txt $branches
 report_corner_slack $build_dir/reports/clock_slack_before_repair.txt
 
 # REPAIR
-repair_timing -setup
+hold_port_buffers
+# Setup repair neither rebuilds logic cones nor removes buffers here: both passes ignore
+# the hold on the port buffers, and the slack does not need them.
+repair_timing -setup -skip_remap -skip_buffer_removal
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

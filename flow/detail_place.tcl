@@ -3,6 +3,12 @@ source flow/reports.tcl
 load_stage scan_chains
 file mkdir $build_dir/reports
 
+# PORT BUFFERS
+# The port buffers go in after global placement, whose timing-driven passes would fold them
+# into the logic or turn them into inverters, and after the scan stitch.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+hold_port_buffers
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -3,9 +3,6 @@ source flow/reports.tcl
 load_stage floorplan
 file mkdir $build_dir/reports
 
-# PORT BUFFERS
-buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 save_stage global_place

@@ -6,8 +6,8 @@ set_voltage_domain -power VDD -ground VSS
 
 # CORE GRID
 # Rails on M1 and M2 along the rows, M5 straps that also cross the macros' M4 supply bars,
-# and an M8/M9 mesh with the block pins on M9. Each M5 pair is centred on two of the block's
-# own M7 tracks, so that the stacked vias up to M8 land on them and never on the top's tracks.
+# and an M8/M9 mesh with the block pins on M9. Each M5 strap is centred on one of the block's
+# own M7 tracks, so that the stacked vias up to M8 land on it and never on the top's tracks.
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set core_left [expr {double([$core xMin]) / $dbu}]
@@ -25,7 +25,10 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_m8_pitch -of
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_m9_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch -ongrid {M6 M7}
+# The stack from an M5 strap to an M8 strap is a single cut of the kit's fixed vias. The
+# generated M7-M8 via has no M7 enclosure, which the V7 enclosure rule refuses on a pad
+# only one track wide, and a taller stack gives M6 pads over its 640 nm limit.
+add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -ongrid {M6 M7} -max_rows 1 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRID

@@ -10,8 +10,13 @@ estimate_parasitics -global_routing
 report_corner_slack $build_dir/reports/global_route_slack.txt
 
 # REPAIR
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+# Hold is repaired with 20 ps in hand at global route, because detailed routing took about
+# 10 ps of it back at FF on the first layouts.
+hold_port_buffers
+# Setup repair neither rebuilds logic cones nor removes buffers here: both passes ignore
+# the hold on the port buffers, and the slack does not need them.
+repair_timing -setup -skip_remap -skip_buffer_removal
+repair_timing -hold -hold_margin 20
 detailed_placement
 check_placement -verbose
 global_route -verbose

@@ -36,3 +36,20 @@ proc save_stage {name} {
     write_db $build_dir/$name.odb
     write_def $build_dir/$name.def
 }
+
+# The port buffers are held through every repair, because timing repair otherwise folds
+# some of them into the logic they drive and leaves a port on a logic gate. The hold is
+# not kept in the database, so each stage that repairs sets it again.
+proc hold_port_buffers {} {
+    set port_buffers {}
+    foreach port [get_ports -filter "direction == input || direction == output"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match "BUF*" [get_property $cell ref_name]]} {
+                lappend port_buffers $cell
+            }
+        }
+    }
+    set_dont_touch $port_buffers
+    puts "Port buffers held: [llength $port_buffers]"
+}
