@@ -76,7 +76,7 @@ set strap_m5_spacing 0.072
 set strap_m5_pitch 10.752
 set strap_m5_offset 1.0
 set mesh_width 1.6
-set mesh_m8_pitch 21.6
+set mesh_m8_pitch 10.8
 set mesh_m9_pitch 21.6
 set mesh_offset 5.0
 set stack_cut_pitch 0.08

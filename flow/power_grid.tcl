@@ -25,10 +25,11 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_m8_pitch -of
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_m9_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack from an M5 strap to an M8 strap is a single cut of the kit's fixed vias. The
-# generated M7-M8 via has no M7 enclosure, which the V7 enclosure rule refuses on a pad
-# only one track wide, and a taller stack gives M6 pads over its 640 nm limit.
-add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -ongrid {M6 M7} -max_rows 1 -max_columns 1
+# The stack from an M5 strap to an M8 strap is a column of at most four of the kit's fixed
+# vias. The generated M7-M8 via has no M7 enclosure, which the V7 enclosure rule refuses on
+# a pad only one track wide, and a taller stack gives M6 pads over their 640 nm limit. The
+# M8 straps are twice as dense as the M9 ones to make up the cuts for the memories' supply.
+add_pdn_connect -grid core -layers {M5 M8} -fixed_vias {VIA56 VIA67 VIA78} -cut_pitch $stack_cut_pitch -ongrid {M6 M7} -max_rows 4 -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # MACRO GRID
