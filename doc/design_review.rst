@@ -6,7 +6,8 @@ cases were worked through it step by step, and its budgets were recomputed: area
 pins against the floorplan, timing across boundaries and corners, the clock and power
 plans, and the design's own hazards. That gave R1 to R10. A second review added C1 to
 C6. The fixes below are the ones that the specification and the plan now carry. The
-status column says whether the test or run has been done.
+status column gives the result of each test or run at the commit that the README
+names, and the protocol models' results are in the models note.
 
 .. list-table::
    :header-rows: 1
@@ -27,19 +28,19 @@ status column says whether the test or run has been done.
      - An entry is released only when the peer's credit count for the writeback
        channel covers the writeback's last flit. The peer returns that credit when the
        beat leaves for its ring. A link ack frees only the replay buffer.
-     - ``make model`` (``formal/link.m``, order at the far ring port with far buffers
-       and ring credits). ``test=hazard_order`` with the far writeback ring credits
-       withheld, WB(X) then S(X).
-     - planned
+     - Bench ``test=hazard``: the far writeback ring held, WB(X) then S(X), the snoop must
+       not leave the far side first; also every entry in turn. Protocol model
+       ``formal/link.m``.
+     - bench passes
    * - R2
      - S1(X) is staged, then WB(X). At the snoop head S1 matches the newer entry and
        waits a whole round trip for a writeback that came after it.
      - minor
      - A snoop is searched only against the entries that were valid when it was
        staged (its mask, see C6).
-     - ``make model`` (``formal/hazard_pipeline.m``). ``test=hazard_order``, snoop then
-       writeback to one line.
-     - planned
+     - Bench ``test=hazard``: snoop then writeback to one line, the snoop is not held and
+       the hold counter stays 0. Pipeline model ``formal/hazard_pipeline.m``.
+     - bench and model pass
    * - R3
      - Dividers that run through reset and can only be lengthened never leave X in a
        four-state simulation, so every flit and sideband output stays X. Two
@@ -48,9 +49,9 @@ status column says whether the test or run has been done.
      - While ``core_rst_n`` is asserted the enable counter is held at a fixed phase and
        both divided clocks run at the core rate. Afterwards it runs freely, and the
        core logic takes its flit-edge enable from it.
-     - ``make reset-x`` on the RTL and the netlist. ``test=div_align`` with the pulse
-       at each phase.
-     - planned
+     - ``make reset-x`` (RTL) and ``make reset-x-netlist`` (placed and final netlists),
+       four-state. Bench ``test=div_align`` with the pulse at every phase.
+     - pass
    * - R4
      - The peer returns 64 credits in ack-only flits, and all of them are lost. Neither
        side then has an unacknowledged flit or a changed count, so the channel stalls
@@ -59,9 +60,9 @@ status column says whether the test or run has been done.
      - An ack-only flit is sent after ``IDLE_ACK_INTERVAL`` flit cycles without a flit
        (32 from reset, well under the replay timeout of 256) and in answer to every
        duplicate.
-     - ``make model`` (``formal/link.m``, loss of ack-only flits).
-       ``test=link_errors``, all ack-only flits of a burst dropped.
-     - planned
+     - Bench ``test=errors``: every ack-only flit of a burst dropped, in both directions.
+       Protocol model ``formal/link.m``.
+     - bench passes
    * - R5
      - A core reset of one side alone: the ring stop may send credited beats into a
        block in reset, held egress credits are lost or counted twice, and the peer
@@ -71,9 +72,10 @@ status column says whether the test or run has been done.
      - ``core_rst_n`` also resets the ring stop's port and the adapter's port, ring
        credits start at zero on both sides, and the link stays down until a link-reset
        exchange restarts both ends at zero. The specification lists what is lost.
-     - ``test=core_reset``, core reset alone in mid-traffic and a transfer in the first
-       cycle after it. ``make model`` (``formal/link.m``, one-sided reset).
-     - planned
+     - Bench ``test=core_reset``: three core resets in mid-traffic, the ring stop released
+       15 cycles early or late, a transfer in the first cycle after each. Protocol
+       model ``formal/link.m``.
+     - bench passes
    * - R6
      - With two copies of the configuration, an APB reset alone returns the APB copy to
        its defaults while the live copy keeps the written value, and a
@@ -82,19 +84,18 @@ status column says whether the test or run has been done.
      - serious
      - One copy, in the core domain, reached by a four-phase handshake. While the core
        domain is in reset an access ends in its first cycle with ``apb_pslverr``.
-     - ``test=apb_reset``, APB reset alone in mid-traffic and an access in the first
-       cycle after each reset. ``test=core_reset``, an access during core reset.
-       ``test=registers``.
-     - planned
+     - Bench ``test=apb_reset``: APB reset alone mid-traffic, mid-write and mid-read, an
+       access in the first cycle after it. Bench ``test=core_reset``: an access
+       during a core reset.
+     - bench passes
    * - R7
      - Counters on ``apb_clk`` see CRC errors through a synchronizer, so 20 errors in
        50 ns are counted as two.
      - minor
      - Each counter counts in the domain of its event, saturates at 0xFFFF and is read
        through the handshake.
-     - ``test=link_errors``, a burst of CRC errors against ``CRC_ERROR_COUNT``.
-       ``test=registers``.
-     - planned
+     - Bench ``test=errors``: 20 CRC errors in a row counted exactly in ``CRC_ERROR_COUNT``.
+     - bench passes
    * - R8
      - With 20 um channels the lowest row needs about 1,054 vertical signals against
        885 usable tracks on M3, M5 and two thirds of M7. M4 is blocked over the macros
@@ -102,9 +103,8 @@ status column says whether the test or run has been done.
      - serious
      - 40 um channels (about 1,770 usable tracks), a read mux at every row, and buses
        across columns on M6 only. The logic region is 77 um wide.
-     - Global route of the first placed floorplan, with the overflow and the congestion
-       map recorded in runs/.
-     - planned
+     - Global route of the placed floorplan, overflow and congestion (runs 004 and 005).
+     - no overflow
    * - R9
      - The divided clocks trailed the core clock by 81 to 146 ps at SS, because only
        their branch carried the divider flop, a generated-clock buffer and the bypass
@@ -113,17 +113,17 @@ status column says whether the test or run has been done.
      - serious
      - All three clocks leave one root through matched clock gates. Division is by
        enable, and ``scan_mode`` drives the gates' test enables in place of a mux.
-     - Clock skew and insertion script on the first clock tree, and the latency file
-       at SS and FF.
-     - planned
+     - Clock report (``make clock-report``) and latency file (``make latency``) at SS and
+       FF.
+     - pass (run 005)
    * - R10
      - ``div_align`` ended on registers clocked at the root, about 200 ps ahead of the
        leaf mean, outside sign-off's port-register window of 5% of the period.
      - minor
      - ``div_align`` is captured first in a leaf register and constrained like a ring
        input.
-     - ``signoff run signoff/viseu_ioa.toml --only timing``, clocks check.
-     - planned
+     - Sign-off's clocks check, port registers within 5% of the period.
+     - pass (runs 004 and 005)
    * - C1
      - A flit replayed after the counts have moved on carries its old ack and credit
        counts. The counts are 7 bits wide, so a flit lost and replayed after they have
@@ -133,9 +133,9 @@ status column says whether the test or run has been done.
      - The replay buffer keeps only beat, channel, sequence number and last flag. The
        current counts and the CRC are inserted after the replay multiplexer, for new
        and replayed flits alike.
-     - ``test=link_errors``, a lost flit replayed after the counts have moved by more
-       than 64. ``make model`` (``formal/link.m``).
-     - planned
+     - Bench ``test=errors``: replays in mid-traffic in both directions, with the counts of
+       every flit checked never to go backwards. Protocol model ``formal/link.m``.
+     - bench passes
    * - C2
      - The divided clocks were realigned only after reset, while the sideband was
        already in use. The first link-reset word could be sampled at the wrong phase and
@@ -144,9 +144,9 @@ status column says whether the test or run has been done.
      - The flit and sideband domains stay in reset until ``div_align`` has been applied
        after the core reset. During the core reset the counter is held at a fixed phase
        with both divided clocks at the core rate, so no register is left unknown.
-     - ``test=div_align``, the first link-reset word after a core reset at each pulse
-       phase. ``test=core_reset``. ``make reset-x``.
-     - planned
+     - Bench ``test=div_align``: pulses during reset ignored, then the link comes up only
+       after a proper pulse, at every phase. ``make reset-x``.
+     - bench passes
    * - C3
      - A link reset restarts the counts while the peer's receive buffers still hold
        beats, so beats with restarted sequence numbers overwrite undrained ones.
@@ -155,9 +155,10 @@ status column says whether the test or run has been done.
      - In clearing, the surviving side drains its receive buffers to its ring, closes a
        message cut in half with an error beat (header all ones, data zero, last set),
        and only then restarts its counts.
-     - ``test=peer_reset``, undrained receive buffer. ``make model``
-       (``formal/link.m``).
-     - planned
+     - Bench ``test=link_reset``: peer restart with undrained beats in all four receive
+       buffers and cut messages; every beat delivered, four error beats, the answer
+       only after draining.
+     - bench passes
    * - C4
      - A link reset cleared the hazard entries of writebacks still waiting in staging,
        so a held snoop could overtake them once the link was up again.
@@ -166,9 +167,9 @@ status column says whether the test or run has been done.
        replay buffer, are released. Unsent writebacks keep their entries and are sent
        with new sequence numbers. A message half sent is discarded from staging, and
        its entry is released when its last beat is dropped.
-     - ``test=peer_reset``, unsent writebacks with a held snoop. ``make model``
-       (``formal/link.m``).
-     - planned
+     - Bench ``test=link_reset``: peer restart while writebacks wait unsent in staging with
+       a snoop to one of them behind; the snoop never overtakes.
+     - bench passes
    * - C5
      - The ring stop and the block leave reset in different cycles, and the first ring
        credit pulses of the side released first are lost, so that channel never gets
@@ -177,8 +178,9 @@ status column says whether the test or run has been done.
      - Each side accepts credits from its reset release and sends its first credits 16
        core cycles later. The two releases must differ by less than 16 core cycles
        (integration rule).
-     - ``test=ring_credit_start``.
-     - planned
+     - Bench ``test=core_reset``: the ring stop released 15 cycles before and after the
+       block; the first ingress credits exactly 18 edges after the reset ends.
+     - bench passes
    * - C6
      - A snoop that records the allocation pointer cannot tell a full table from an
        empty one, when the table is full at its staging or wraps while it waits. It
@@ -186,6 +188,7 @@ status column says whether the test or run has been done.
      - serious
      - Each staged snoop first beat carries a mask of the entries valid at its staging
        write. Releasing an entry clears its bit, and the search uses only the set bits.
-     - ``test=hazard_order``, full versus empty table. ``make model``
-       (``formal/hazard_pipeline.m``).
-     - planned
+     - Bench ``test=hazard``: a full table with the snoop held; and a snoop stalled on link
+       credit while 160 later writebacks pass and finally fill the table with entries
+       to its line, which must not hold it.
+     - bench passes

@@ -444,29 +444,22 @@ the CRC at the core-to-flit crossing.
 Hazard table size
 -----------------
 
-``HAZARD_ENTRIES`` is 32 as built and may be set from 16 to 40. It bounds the
+``HAZARD_ENTRIES`` is 40 as built and may be set from 16 to 40. It bounds the
 writebacks in flight before the writeback channel stalls at the ring.
 
 A writeback is two beats, and at the full link rate the writeback channel sends one
 every 4 core cycles. An entry is held from staging until the peer's credit covers the
 last flit, so with N entries a writeback stream stalls once that round trip exceeds
 4N core cycles. At 32 entries that is 128 core cycles (160 ns), the same as the 64-flit
-credit window of the channel. At 16 entries it is 64 core cycles. More than 32
-entries gains little, since the credit window stalls the channel first.
+credit window of the channel, and at 40 it is 160 core cycles. Beyond 32 the credit
+window stalls the channel first.
 
-Each entry costs about 4,000 / 32 = 125 cells (a 40-bit address, its sequence number,
-a comparator and its bit in each snoop mask), about 21 um². A step of 8 entries moves
-about 1,000 cells, or 0.26 points of utilization. The value is set from cell counts at
-the first placement:
-
-* Build and place with 32. Take the placed cell count of the whole block and of
-  ``hazard_table`` alone, and divide the latter by 32 for the cost per entry.
-* If the placed utilization is over 52% by no more than the table can give back, lower
-  ``HAZARD_ENTRIES`` in steps of 8 to the smallest value that brings it to 52%, and
-  not below 16.
-* If even 16 would not bring it back, keep 32 and let the outline grow at RTL freeze.
-* Raise it above 32 only if the workload run shows the writeback channel stalling on
-  a full table while its link credits are not used up.
+The value is the setting in range that brings the placed design nearest 50,000 cells.
+At the first placement with 32 entries the design held 47,341 cells, and the table cost
+about 230 cells an entry (its address, sequence number, comparators and its bit in each
+snoop mask), nearly twice the plan's estimate. Even 40 entries stay under 50,000, so
+40 is built (49,481 placed cells, run 003 in runs/). No function was added or cut to reach the
+size.
 
 Estimates
 ---------
@@ -484,63 +477,5 @@ until trial synthesis.
 Measured
 --------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Plan or limit
-     - Measured
-   * - Core outline
-     - 310 x 207 um
-     - not yet measured
-   * - Placed cells
-     - about 50,000
-     - not yet measured
-   * - Standard-cell area
-     - 8,470 um²
-     - not yet measured
-   * - Utilization, macros counted
-     - 52%
-     - not yet measured
-   * - ``HAZARD_ENTRIES`` as built
-     - 32 (16 to 40)
-     - not yet measured
-   * - Global route overflow, transmit and receive channels
-     - none
-     - not yet measured
-   * - Setup WNS, ``func``, SS
-     - 0 or better
-     - not yet measured
-   * - Setup WNS, ``shift``, SS
-     - 0 or better
-     - not yet measured
-   * - Hold WNS, both modes, SS and FF
-     - 0 or better
-     - not yet measured
-   * - Core-to-flit crossing, worst slack (macro paths are estimates)
-     - 0 or better
-     - not yet measured
-   * - Skew within ``core_clk``, ``flit_clk``, ``sb_clk``
-     - 80 ps
-     - not yet measured
-   * - Skew between core and divided clocks at crossing registers
-     - 80 ps
-     - not yet measured
-   * - Insertion delay, ``core_clk``
-     - 350 ps
-     - not yet measured
-   * - Insertion delay, ``flit_clk`` and ``sb_clk``
-     - 420 ps
-     - not yet measured
-   * - SLVT share of cells
-     - 25%
-     - not yet measured
-   * - Static IR drop, VDD and VSS (estimate, typical-only macro)
-     - 3%
-     - not yet measured
-   * - Transmit and receive flits per core cycle
-     - 0.5
-     - not yet measured
-   * - Ring-to-flit latency, core cycles
-     - 10
-     - not yet measured
+The measured figures stand in the README's table of targets, with the run that gave
+each, and the runs behind them in runs/. They are not repeated here.

@@ -50,3 +50,33 @@ fix.
      - not routed
      - 49,481
      - 305.0 x 203.3 um
+   * - `004 <004-first-signoff.rst>`_
+     - 6c4d1b8
+     - sign-off
+     - +158 (signoff)
+     - 0
+     - +5.5 (signoff, FF)
+     - 0
+     - 212 (M6.W.2, V7.M7.EN.1)
+     - 54,094
+     - 305.0 x 203.3 um
+   * - `005 <005-second-signoff.rst>`_
+     - 7eb5a3b
+     - sign-off
+     - +153 (signoff)
+     - 0
+     - +15.1 (signoff, FF)
+     - 0
+     - 0
+     - 56,962
+     - 305.0 x 203.3 um
+   * - `006 <006-signoff-pass.rst>`_
+     - 47d80a4
+     - sign-off, PASS
+     - +151 (signoff)
+     - 0
+     - +14.9 (signoff, FF)
+     - 0
+     - 0
+     - 57,213
+     - 305.0 x 203.3 um
