@@ -14,7 +14,7 @@ POPPY          ?= poppy
 
 BENCH_VERILATOR_BIN := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
-.PHONY: bench bench-poppy reset-x bench-clean
+.PHONY: bench bench-four-state reset-x bench-clean
 
 $(BENCH_VERILATOR_BIN): $(BENCH_CELLS) $(BENCH_DESIGN) $(BENCH_SOURCES)
 	@mkdir -p $(BENCH_DIR)/verilator
@@ -49,7 +49,7 @@ bench: $(BENCH_VERILATOR_BIN)
 	echo "all runs: $$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$total_start }") s"; \
 	exit $$failed
 
-bench-poppy: $(BENCH_CELLS) $(BENCH_DESIGN) $(BENCH_SOURCES)
+bench-four-state: $(BENCH_CELLS) $(BENCH_DESIGN) $(BENCH_SOURCES)
 	@test -s $(BENCH_RUNS) || { echo "no runs in $(BENCH_RUNS)"; exit 1; }
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' $(BENCH_CELLS) $(BENCH_DESIGN) $(BENCH_SOURCES) > $(BENCH_DIR)/poppy/files.f
