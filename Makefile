@@ -317,7 +317,7 @@ ci-early: ci-flow
 # The whole sign-off of this build, then the project's own checks. Each runs even when one
 # before it failed, and the verdicts are listed at the end.
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
-OWN_CHECKS := scan-sim clock-report latency reset-x-netlist reset-x bench-poppy
+OWN_CHECKS := scan-sim clock-report latency reset-x-netlist reset-x bench-four-state
 
 signoff: all
 	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; \
