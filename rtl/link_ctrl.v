@@ -63,8 +63,10 @@ module link_ctrl (
   // WORD TO SEND IN DOWN
   // A peer request is answered with LINK_REQ_ACK until an acknowledgement has
   // arrived, so the answer also repeats a request the peer may have lost in reset.
+  // A plain LINK_REQ means the peer has started over, so an acknowledgement it
+  // sent before then no longer counts.
   assign owe_answer = answer_owed | rx_request;
-  assign have_ack   = ack_received | rx_ack;
+  assign have_ack   = rx_ack | (ack_received & ~rx_request);
   assign down_send  = owe_answer | ~request_sent;
   assign down_type  = ~owe_answer ? LINK_REQ : (have_ack ? LINK_ACK : LINK_REQ_ACK);
 
