@@ -42,7 +42,9 @@ must keep the following:
 
 * The same ``core_rst_n`` also resets the ring stop's port logic for this block and
   the adapter's flit and sideband port.
-* ``core_rst_n`` is held low for at least 16 core cycles, with ``core_clk`` running.
+* ``core_rst_n`` is held low for at least 16 core cycles, with ``core_clk`` running,
+  and for longer than a sideband round trip between the two agents through both
+  adapters.
 * Ring credits start at zero on both sides after the reset.
 * The block accepts egress credits on ``ring_out_credit`` from the first cycle after
   its reset ends, and sends its first ingress credits on ``ring_in_credit`` 16 core

@@ -137,10 +137,20 @@ state is one of down, clearing and up.
   ``LINK_ACK`` otherwise. It goes up when it has both received an acknowledgement
   (``LINK_ACK`` or ``LINK_REQ_ACK``) and sent one. A ``LINK_ACK`` received while up is
   ignored.
+* Only an acknowledgement sent after the peer's latest request counts. An
+  acknowledgement that arrives while the side is clearing is ignored, and a plain
+  ``LINK_REQ`` received in down cancels an acknowledgement received before it, because
+  the peer has started over. Without this rule an acknowledgement left over from before
+  the peer's reset lets a side go up alone.
 * A side that entered clearing for a protocol error sends ``LINK_ERROR`` before its
   ``LINK_REQ``.
 * The exchange needs no repeats. A word is lost only when the receiving side is in
   reset, and that side sends its own ``LINK_REQ`` when its reset ends.
+* No flit of the old link may arrive after the exchange. The adapter delivers a flit
+  sent before a sideband word ahead of that word (integration notes, Adapter ordering),
+  so every old flit reaches the far side while it is still down and is dropped there.
+* A core reset must last longer than a sideband round trip between the two agents, so
+  that no word sent to the side before its reset arrives after the reset ends.
 
 What a core reset loses
 ~~~~~~~~~~~~~~~~~~~~~~~
