@@ -28,6 +28,12 @@ package ioa_peer_pkg;
     int last_error_edge;
     int last_request_edge;
 
+    // SCRIPTED SIDEBAND
+    // While scripted, link state still follows the words in both directions, but every
+    // word sent comes from the script and none is queued in reply.
+    bit scripted;
+    bit [31:0] script [$];
+
     // TRANSMIT
     Message source [4][$];
     int next_seq [4];
@@ -93,6 +99,7 @@ package ioa_peer_pkg;
       own_error_code = 0;
       last_error_edge = -1;
       last_request_edge = -1;
+      scripted = 0;
       round_robin = 0;
       replay_robin = 0;
       idle = 0;
@@ -232,6 +239,13 @@ package ioa_peer_pkg;
       core_reset_seen = 1;
     endfunction
 
+    function void end_script();
+      scripted = 0;
+      script.delete();
+      words.delete();
+      request_done = 1;
+    endfunction
+
     function void receive_word(bit [31:0] word, int edge_number);
       bit [3:0] kind;
       kind = word[31:28];
@@ -265,18 +279,21 @@ package ioa_peer_pkg;
         default: begin
           if (kind == LINK_REQ) begin
             bit replaced;
+            got_ack = 0;
             replaced = 0;
-            foreach (words[i])
-              if (words[i][31:28] == LINK_REQ) begin
-                words[i] = sideband_word(LINK_REQ_ACK, 8'd64);
-                replaced = 1;
-              end
-            if (!replaced)
-              words.push_back(sideband_word(got_ack ? LINK_ACK : LINK_REQ_ACK, 8'd64));
+            if (!scripted) begin
+              foreach (words[i])
+                if (words[i][31:28] == LINK_REQ) begin
+                  words[i] = sideband_word(LINK_REQ_ACK, 8'd64);
+                  replaced = 1;
+                end
+              if (!replaced)
+                words.push_back(sideband_word(LINK_REQ_ACK, 8'd64));
+            end
             request_done = 1;
           end else begin
             got_ack = 1;
-            if (kind == LINK_REQ_ACK)
+            if (kind == LINK_REQ_ACK && !scripted)
               words.push_back(sideband_word(LINK_ACK, 8'd64));
           end
           if (got_ack && sent_ack)
@@ -290,11 +307,13 @@ package ioa_peer_pkg;
       if (state == LINK_CLEARING && clearing_done) begin
         reset_link_state();
         state = LINK_DOWN;
-        if (report_error)
-          words.push_back(sideband_word(LINK_ERROR, own_error_code));
-        words.push_back(sideband_word(answer_request ? LINK_REQ_ACK : LINK_REQ, 8'd64));
+        if (!scripted) begin
+          if (report_error)
+            words.push_back(sideband_word(LINK_ERROR, own_error_code));
+          words.push_back(sideband_word(answer_request ? LINK_REQ_ACK : LINK_REQ, 8'd64));
+        end
         request_done = 1;
-      end else if (state == LINK_DOWN && !request_done) begin
+      end else if (state == LINK_DOWN && !request_done && !scripted) begin
         if (request_wait > 0) begin
           request_wait--;
         end else begin
@@ -302,9 +321,19 @@ package ioa_peer_pkg;
           request_done = 1;
         end
       end
-      if (words.size() == 0)
-        return '0;
-      word = words.pop_front();
+      if (scripted) begin
+        if (script.size() == 0)
+          return '0;
+        word = script.pop_front();
+        if (word[31:28] == LINK_REQ) begin
+          got_ack = 0;
+          sent_ack = 0;
+        end
+      end else begin
+        if (words.size() == 0)
+          return '0;
+        word = words.pop_front();
+      end
       if (word[31:28] == LINK_ACK || word[31:28] == LINK_REQ_ACK)
         sent_ack = 1;
       if (state == LINK_DOWN && got_ack && sent_ack)

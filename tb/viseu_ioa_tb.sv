@@ -597,7 +597,12 @@ module viseu_ioa_tb;
       return;
     end
     case (word[31:28])
-      LINK_REQ: if (block_up) block_went_down(at_edge);
+      LINK_REQ: begin
+        if (block_up)
+          block_went_down(at_edge);
+        else
+          block_got_ack = 0;
+      end
       LINK_REQ_ACK: begin
         if (block_up)
           block_went_down(at_edge);
@@ -1311,6 +1316,16 @@ module viseu_ioa_tb;
       note("fewer block ack-only flits than expected were dropped");
   endtask
 
+  task automatic expect_no_flits(int count, string what);
+    repeat (count) begin
+      @(tick_done);
+      if (flit_tx_valid === 1'b1) begin
+        fail($sformatf("block presents a flit %s", what));
+        return;
+      end
+    end
+  endtask
+
   // CORE RESET
   task automatic test_core_reset();
     bit [31:0] data;
@@ -1660,6 +1675,8 @@ module viseu_ioa_tb;
     Message snoop_x;
     Message request;
     bit [31:0] value;
+    bit channel_seen [4];
+    int channel;
     int count;
     int errors_before;
     int words_before;
@@ -1881,6 +1898,66 @@ module viseu_ioa_tb;
     traffic(0, 0);
     settle(2500);
     expect_read(ADDRESS_LINK_RESET_COUNT, 10, "link restarts");
+
+    // stale LINK_ACK after a core reset, then a peer that starts over
+    peer.scripted = 1;
+    words_before = block_words.size();
+    request_reset(24, 0, 6);
+    wait_reset_done();
+    count = edge_number;
+    while (!(block_words.size() > words_before && peer.state == LINK_DOWN) && edge_number - count < 400)
+      @(tick_done);
+    if (block_words.size() == words_before || block_words[words_before][31:28] != LINK_REQ)
+      fail("block sent no LINK_REQ after its core reset");
+    else if (peer.state != LINK_DOWN)
+      fail("bench: the peer did not clear after the block's LINK_REQ");
+    for (int c = 0; c < 4; c++)
+      void'(send_tx(c, 1, random_line()));
+    words_before = block_words.size();
+    peer.script.push_back(sideband_word(LINK_ACK, 8'd64));
+    while (peer.script.size() > 0)
+      expect_no_flits(1, "before any acknowledgement");
+    expect_no_flits(48, "after a LINK_ACK, without having sent an acknowledgement");
+    if (block_words.size() != words_before)
+      fail($sformatf("block answered a LINK_ACK received in down with %s", word_name(block_words[words_before])));
+
+    peer.script.push_back(sideband_word(LINK_REQ, 8'd64));
+    while (peer.script.size() > 0)
+      expect_no_flits(1, "after a LINK_ACK, without having sent an acknowledgement");
+    count = edge_number;
+    while (block_words.size() == words_before && edge_number - count < 40)
+      expect_no_flits(1, "before answering the peer's new LINK_REQ");
+    if (block_words.size() == words_before)
+      fail("block did not answer a LINK_REQ that followed a LINK_ACK");
+    else if (block_words[words_before][31:28] != LINK_REQ_ACK)
+      fail($sformatf("block answered a LINK_REQ that followed a LINK_ACK with %s, expected LINK_REQ_ACK",
+                     word_name(block_words[words_before])));
+    expect_no_flits(48, "before the peer acknowledged its LINK_REQ_ACK");
+
+    epochs = block_epochs;
+    peer.script.push_back(sideband_word(LINK_ACK, 8'd64));
+    while (peer.script.size() > 0)
+      expect_no_flits(1, "before the peer acknowledged its LINK_REQ_ACK");
+    peer.end_script();
+    wait_epoch(epochs, 200);
+    for (int c = 0; c < 4; c++)
+      channel_seen[c] = 0;
+    count = edge_number;
+    while (!(channel_seen[0] && channel_seen[1] && channel_seen[2] && channel_seen[3]) && edge_number - count < 400) begin
+      @(tick_done);
+      if (flit_tx_valid === 1'b1 && flit_tx_data[320]) begin
+        channel = int'(flit_tx_data[322:321]);
+        if (!channel_seen[channel] && flit_tx_data[330:324] != 0)
+          fail($sformatf("first flit of channel %0d after the exchange has sequence %0d", channel, flit_tx_data[330:324]));
+        channel_seen[channel] = 1;
+      end
+    end
+    if (!(channel_seen[0] && channel_seen[1] && channel_seen[2] && channel_seen[3]))
+      fail("block did not send its staged messages after the exchange");
+    for (int c = 0; c < 4; c++)
+      void'(send_rx(c, 1));
+    settle(1500);
+    expect_read(ADDRESS_LINK_RESET_COUNT, 1, "link restarts after a stale LINK_ACK");
   endtask
 
   // REGISTERS
