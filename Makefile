@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/bench.mk
+include formal/model.mk
 
 # The bench's include brings targets of its own, so the default goal is named.
 .DEFAULT_GOAL := all

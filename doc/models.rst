@@ -1,10 +1,10 @@
 Protocol models
 ===============
 
-Two Murphi models check the parts of viseu-ioa whose ordering and replay rules can
-fail in ways that simulation finds only by luck. The message model (``formal/link.m``)
-holds two agents, their links and their rings, and checks data, order, loss and
-deadlock across replay, credits and one-sided core resets. The pipeline model
+Two Murphi models check the link protocol and the hazard table pipeline of
+viseu-ioa. The message model (``formal/link.m``) holds two agents, their links and
+their rings, and checks data, order, loss and deadlock across replay, credits and
+one-sided core resets. The pipeline model
 (``formal/hazard_pipeline.m``) follows the hazard table, staging, arbiter and packer
 register core cycle by core cycle. Both are checked with rumur.
 
@@ -19,8 +19,9 @@ Message model
 
 Agent 0 sends writebacks of two beats to agent 1. Besides them it sends snoops in one
 run, and agent 1 sends responses in the other. Both runs are explored in one check,
-chosen by the start state. An agent with nothing to send sends ack-only flits. Every
-line address is the same, so every snoop is ordered behind every earlier writeback.
+chosen by the start state. An agent with nothing to send sends ack-only flits. All
+messages use one line address, so every snoop is ordered behind every earlier
+writeback.
 
 The model follows the specification for sequence numbers, cumulative acks and
 credits, go-back-N replay on a nak or a timeout, duplicates answered by ack-only
@@ -56,7 +57,7 @@ and the peer has not yet seen the current counts, which stands for the idle ack 
      - 4 beats per channel
    * - Hazard entries
      - 1
-     - 32
+     - 40
    * - Flits in flight each way
      - 1
      - adapter pipeline
@@ -73,6 +74,9 @@ The checks are:
 * A snoop never reaches the far ring ahead of a writeback accepted before it (R1).
 * No receive buffer overflows, no count received lies outside its window, and no
   flit sent before its receiver cleared is accepted.
+* A message that the receiving state does not expect stops the check: a flit of a
+  channel that the agent does not receive, a last beat without its first, or a link
+  word beyond the sideband depth.
 * Drain: from every state with nothing in flight, resets, losses and new ring traffic
   stop and the agents run in a fixed order. Every message must then reach its ring
   and both agents must come up with all counts settled. Every state reaches such a
@@ -140,19 +144,19 @@ The runs below are ``make model`` with every fix in place.
    * - ``link.m``
      - 1,161,519
      - 7,838,017
-     - 58 s
+     - 59 s
      - 201 MB
      - no error, all covers hit
    * - ``hazard_pipeline.m``
      - 129,896
      - 978,224
-     - 29 s
+     - 28 s
      - 11 MB
      - no error, all covers hit, liveness proved
 
 Generating and compiling the checkers takes about 70 s more. The message model with
-two hazard entries and one writeback staging beat is too large for ``make model``;
-its run is recorded under Open points.
+two hazard entries and one writeback staging beat passed as well, with 7,170,078
+states in 402 s, which is over the limit for ``make model``.
 
 Findings
 --------
@@ -172,30 +176,31 @@ Flits of an ended link (L1)
 #. The old flit 0 reaches B, which is up and expects 0. B accepts half of a
    writeback that A has since discarded, and its ack of 1 is out of window at A.
 
-A core reset drops flits in flight, but clearing on a ``LINK_REQ`` does not. Fix: a
-side leaves clearing only when no flit it sent before clearing can still reach the
-peer, that is at least the flit latency of both adapters after its last flit. The
-sideband needs no ordering against the flits.
+A core reset drops flits in flight, but clearing on a ``LINK_REQ`` does not. The
+model's fix: a side leaves clearing only once no flit of the old link is in flight.
+The design gets the same from the adapter, which delivers a flit ahead of any
+sideband word sent after it, so flit 0 reaches B before A's ``LINK_REQ_ACK``, while B
+is still down.
 
 Link words from before a reset (L2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-#. Both agents are reset. B sends ``LINK_REQ`` and A, after a second reset, sends
-   ``LINK_REQ``. Each answers the other with ``LINK_REQ_ACK``.
-#. B is reset again before A's ``LINK_REQ_ACK`` reaches it, and after clearing sends
-   a new ``LINK_REQ``.
-#. A receives B's earlier ``LINK_REQ_ACK``, sends ``LINK_ACK``, goes up and sends a
-   writeback flit.
-#. A receives B's new ``LINK_REQ`` while up and clears. Its flit is still in flight.
-#. A's ``LINK_REQ_ACK`` from step 1, sent before B's second reset, reaches B after
-   that reset. B takes it as the answer to its new request, sends ``LINK_ACK`` and
-   goes up.
-#. A's flit reaches B, which accepts it into a link that A has already left.
+#. Both agents are reset and send ``LINK_REQ``. Each answers the other's request
+   with ``LINK_REQ_ACK``.
+#. A is reset again before B's ``LINK_REQ_ACK`` arrives, and after clearing sends a
+   second ``LINK_REQ``.
+#. B's ``LINK_REQ_ACK``, which answers A's first request, reaches A after the second
+   reset. A sends ``LINK_ACK`` and goes up. B receives A's ``LINK_REQ_ACK`` from step 1,
+   sends ``LINK_ACK`` and goes up.
+#. A sends a writeback flit. B receives A's second ``LINK_REQ`` while up, clears and
+   answers ``LINK_REQ_ACK``.
+#. A's ``LINK_ACK`` from step 3 reaches B in down. B takes it as the answer to its new
+   request and goes up.
+#. A's flit, sent before B cleared, reaches B and is accepted.
 
-Fix: a core reset must outlast a sideband round trip. After its reset ends, link
-control drops every sideband word for a quiet time of at least the adapters'
-sideband round trip, and only then sends ``LINK_REQ``. The model lets a reset end only
-when no link word is in flight either way.
+Fix: a core reset must outlast a sideband round trip, which the specification now
+asks of the chip. The model lets a reset end only when no link word is in flight
+either way.
 
 Acknowledgements kept across clearing (L3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +288,7 @@ Two variants confirm rules that the specification already has:
      - Counterexample
    * - L1
      - ``CLEAR_FLUSH`` off
-     - flit of an earlier link accepted
+     - ack out of window
    * - L2
      - ``RESET_QUIET`` off
      - flit of an earlier link accepted
@@ -298,7 +303,7 @@ Two variants confirm rules that the specification already has:
      - snoop waits only for a younger writeback
    * - P3
      - ``CREDIT_RESERVE`` off
-     - writeback credits outstanding exceed free entries
+     - writeback credits outstanding never exceed free entries (fails)
    * - Stored counts
      - ``STORED_COUNTS`` on
      - ack out of window
@@ -306,11 +311,45 @@ Two variants confirm rules that the specification already has:
      - ``HOLD_ON_ACK`` on
      - snoop reached the ring ahead of an earlier writeback
 
-Each counterexample is also a bench case: a flit held in the adapter across a peer's
-``LINK_REQ``, two resets of one die closer together than a sideband round trip, a
-reset during the other die's clearing, a link clear with a writeback's last beat in
-the packer register, a snoop staged in the cycle its writeback's entry is released,
-and a writeback first beat arriving with the table one entry short of full.
+How the design meets each finding, and the bench case for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - In the design
+     - Bench case
+   * - L1
+     - The adapter delivers a flit sent before a sideband word ahead of that word
+       (integration notes, Adapter ordering), so an old flit reaches the peer while it
+       is still down and is dropped. This gives the model's guarantee without a wait.
+     - none: the bench's adapter keeps that order, and a bench that broke it would
+       break an integration rule
+   * - L2
+     - A core reset must last longer than a sideband round trip (specification, Link
+       control, and integration notes, Reset contract).
+     - none: every bench reset is longer than the bench's sideband round trip
+   * - L3
+     - Link control fixed: a plain ``LINK_REQ`` in down clears a stored acknowledgement,
+       and acknowledgements are dropped in clearing (specification, Link control).
+     - ``test=link_reset``: a lone ``LINK_ACK``, then a plain ``LINK_REQ``; the block
+       must answer ``LINK_REQ_ACK`` and send no flit until acknowledged. It failed on
+       the link control before the fix.
+   * - P1
+     - A beat counts as sent when it is granted into the packer register, and clearing
+       drops the packer register, as the transmit path was built.
+     - ``test=link_reset``: a peer restart between the two beats of a writeback, with a
+       snoop to its line that must not stay held
+   * - P2
+     - The mask written at a snoop's staging leaves out the entry released in that
+       cycle, as the hazard table was built.
+     - ``test=hazard`` steps a snoop behind every entry in turn, but no case aims at the
+       exact release cycle
+   * - P3
+     - Writeback credits count as outstanding until their beat is written into
+       staging, where its entry is allocated, so a beat in the ring input register is
+       still counted.
+     - ``test=hazard``: exactly 40 writebacks accepted while none can leave
 
 Decisions
 ---------
@@ -338,25 +377,25 @@ Open points
 
 The models leave out the following:
 
-* ``link_enable`` and the restart after a protocol error are not exercised in the
-  message model. A switch (``LINK_RESTART``) adds a restart of either agent from up,
-  but the runs above keep it off to stay within the time limit.
+* ``make model`` does not exercise a link restart without core reset (a protocol
+  error or ``link_enable``). With the switch ``LINK_RESTART`` either agent may restart
+  from up whenever no link word is in flight, and the model passed with 3,550,635
+  states in 202 s. A restart that stays down until ``link_enable`` is set again is not
+  modelled.
 * Snoop flits are never lost on the wire, and the snoop and response channels run
   with a window of one flit. Loss, naks and replay of a longer window are checked on
   the writeback channel.
 * The message model has one hazard entry, so one writeback is pending per link at a
-  time. The multi-entry table is checked in the pipeline model. A run of the message
-  model with two entries and one writeback staging beat is kept in
-  ``build/model/extra`` and is not part of ``make model``.
-* The request and response channels of the design, the APB registers, the CRC and the
-  receive buffer addressing by sequence number are not modelled. Clock domains are
-  not modelled in the message model; the pipeline model has core cycles and flit
-  edges only.
+  time. The multi-entry table is checked in the pipeline model, and the run with two
+  entries above is not part of ``make model``.
+* The request channel, the APB registers, the CRC and the receive buffer addressing
+  by sequence number are not modelled. The message model has no clocks, and the
+  pipeline model has core cycles and flit edges only.
 * Timing assumptions stand in for fixed counters: the replay timeout fires only with
   nothing in flight, the idle ack timer may fire whenever nothing else is sent, and
   the quiet times of L1 and L2 are modelled as waiting until nothing is in flight.
   Their values must come from the adapters' flit and sideband latencies.
 * Two resets in quick succession can still produce one extra clearing round after
   the link first comes up, when a deferred ``LINK_REQ_ACK`` meets a newer request. The
-  model shows that it loses only flits of that short-lived link and ends with both
-  sides up.
+  checks above hold through it and the drain check brings both sides up, so it costs
+  only the flits of that short-lived link.
