@@ -31,7 +31,7 @@ names, and the protocol models' results are in the models note.
      - Bench ``test=hazard``: the far writeback ring held, WB(X) then S(X), the snoop must
        not leave the far side first; also every entry in turn. Protocol model
        ``formal/link.m``.
-     - bench passes
+     - bench and model pass
    * - R2
      - S1(X) is staged, then WB(X). At the snoop head S1 matches the newer entry and
        waits a whole round trip for a writeback that came after it.
@@ -62,7 +62,7 @@ names, and the protocol models' results are in the models note.
        duplicate.
      - Bench ``test=errors``: every ack-only flit of a burst dropped, in both directions.
        Protocol model ``formal/link.m``.
-     - bench passes
+     - bench and model pass
    * - R5
      - A core reset of one side alone: the ring stop may send credited beats into a
        block in reset, held egress credits are lost or counted twice, and the peer
@@ -75,7 +75,7 @@ names, and the protocol models' results are in the models note.
      - Bench ``test=core_reset``: three core resets in mid-traffic, the ring stop released
        15 cycles early or late, a transfer in the first cycle after each. Protocol
        model ``formal/link.m``.
-     - bench passes
+     - bench and model pass
    * - R6
      - With two copies of the configuration, an APB reset alone returns the APB copy to
        its defaults while the live copy keeps the written value, and a
@@ -135,7 +135,7 @@ names, and the protocol models' results are in the models note.
        and replayed flits alike.
      - Bench ``test=errors``: replays in mid-traffic in both directions, with the counts of
        every flit checked never to go backwards. Protocol model ``formal/link.m``.
-     - bench passes
+     - bench and model pass
    * - C2
      - The divided clocks were realigned only after reset, while the sideband was
        already in use. The first link-reset word could be sampled at the wrong phase and

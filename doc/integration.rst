@@ -104,7 +104,7 @@ Routing over the block
 * On M7 the block uses two of every three tracks and leaves every third track, over
   the whole block, to the top's die-crossing buses. With track k at
   x = 0.016 + 0.064 k um from the block's west edge, the top owns the tracks with
-  k mod 3 = 2, about 1,640 of the 4,910 that cross the block. The block puts no wire
+  k mod 3 = 2, 1,611 of the 4,833 that cross the block. The block puts no wire
   and no via on them, and the LEF leaves them free.
 * The block's timing is signed off without the top's wires on those tracks. Their
   coupling to the block's M6 and M7 wires belongs in the chip's flat timing.

@@ -296,8 +296,8 @@ them. The first 20 um channels gave 1,180 tracks and 885 usable, which was short
 On M7 the block uses two of every three tracks and leaves every third track, over the
 whole block, to the top for its neighbours' die-crossing buses. M7 tracks lie at
 x = 0.016 + 0.064 k um from the die's west edge, and the top owns those with
-k mod 3 = 2. About 4,910 M7 tracks
-cross the block, and about 1,640 of them belong to the top. The block puts no wire and
+k mod 3 = 2. The 4,833 M7 tracks
+cross the block, and 1,611 of them belong to the top. The block puts no wire and
 no via on them.
 
 Power grid

@@ -80,3 +80,13 @@ fix.
      - 0
      - 57,213
      - 305.0 x 203.3 um
+   * - `007 <007-link-fix-signoff.rst>`_
+     - 2c003d3
+     - sign-off, PASS
+     - +115 (signoff)
+     - 0
+     - +16.6 (signoff, FF)
+     - 0
+     - 0
+     - 57,920
+     - 305.0 x 203.3 um
