@@ -80,3 +80,10 @@ equivalence = set -e; rm -rf $(2); mkdir -p $(2)/in; dir=$$(readlink -e $(2)); \
 	grep -h 'Verdict' $$dir/eqcheck.log || tail -20 $$dir/run.log; \
 	[ $$status -eq 0 ] || { echo "$(2): the equivalence check exited $$status"; exit 1; }; \
 	grep -h 'Verdict' $$dir/eqcheck.log > $$dir/verdict.txt
+
+# $(call synthesize_unit,TOP,SOURCE,SDC,OUT): one small combinational unit alone, on the
+# slow cell libraries, with the flow's cells to avoid and the same polarity.
+synthesize_unit = mkdir -p $(dir $(4)); set -f; \
+	$(SYNTH_TOOL) --top $(1) $$(tclsh tools/units.tcl) --threads $(THREADS) --same-polarity --sdc $(3) \
+		-o $(4) $(2) > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }; \
+	$(call log_clean,$(basename $(4)).log,$(SYNTH_LOG_FAULTS))
