@@ -189,13 +189,20 @@ $(BUILD)/reports/port_timing_%.txt: $(MODEL_INPUTS) $(BUILD)/final/$(DESIGN).def
 	export MODEL_PART=flat; $(call clock_session,model_accuracy,$*,$@,) || { tail -20 $(BUILD)/logs/port_timing_$*.log; exit 1; }
 	$(call log_clean,$(BUILD)/logs/port_timing_$*.log,$(LAYOUT_LOG_FAULTS))
 
-# $(call model_accuracy,CORNER,LIB,OUT): the model LIB against the flat figures of CORNER, into OUT.
-model_accuracy = export MODEL_PART=model MODEL_LIB=$(2) MODEL_FLAT=$(BUILD)/reports/port_timing_$(1).txt; \
-	$(call clock_session,model_accuracy,$(1),$(3),)
+# $(call model_accuracy,CORNER,LIB,OUT,ALLOW): the model LIB against the flat figures of CORNER,
+# into OUT, with the larger gaps ALLOW (port and ps pairs).
+model_accuracy = export MODEL_PART=model MODEL_LIB=$(2) MODEL_FLAT=$(BUILD)/reports/port_timing_$(1).txt \
+	MODEL_ALLOW="$(4)"; $(call clock_session,model_accuracy,$(1),$(3),)
+
+# On the 1.0 layout, flit_tx_valid is the AND of the flit output register and link_up, a
+# register on sb_clk. The model keeps only the flit_clk arc, so it reads up to 16 ps better
+# than flat timing on this port, which has over 280 ps of hold and 850 ps of setup at SS.
+# Release 1.1 drives the port from one register and gets no allowance.
+MODEL_ALLOW_1_0 := flit_tx_valid 20.0
 
 $(BUILD)/reports/model_accuracy_%.txt: $(BUILD)/reports/port_timing_%.txt $(BUILD)/views/$(DESIGN)_%.lib \
 		$(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_latency_%.sdc $(MODEL_INPUTS)
-	status=0; $(call model_accuracy,$*,$(BUILD)/views/$(DESIGN)_$*.lib,$@) || status=$$?; \
+	status=0; $(call model_accuracy,$*,$(BUILD)/views/$(DESIGN)_$*.lib,$@,$(MODEL_ALLOW_1_0)) || status=$$?; \
 	[ $$status -eq 0 ] || [ $$status -eq 2 ] || { tail -20 $(BUILD)/logs/model_accuracy_$*.log; exit 1; }; \
 	$(call log_clean,$(BUILD)/logs/model_accuracy_$*.log,$(LAYOUT_LOG_FAULTS))
 
@@ -212,7 +219,7 @@ test-model-accuracy: $(BUILD)/reports/model_accuracy_ss.txt $(BUILD)/reports/por
 	mkdir -p $(BUILD)/tests
 	python3 tests/cases/model_arc_shift.py $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/tests/$(DESIGN)_ss_shifted.lib
 	rm -f $(MODEL_SHIFTED)
-	status=0; $(call model_accuracy,ss,$(BUILD)/tests/$(DESIGN)_ss_shifted.lib,$(MODEL_SHIFTED)) || status=$$?; \
+	status=0; $(call model_accuracy,ss,$(BUILD)/tests/$(DESIGN)_ss_shifted.lib,$(MODEL_SHIFTED),$(MODEL_ALLOW_1_0)) || status=$$?; \
 		[ $$status -eq 2 ] || { tail -20 $(BUILD)/logs/model_accuracy_shifted.log; \
 		echo "model accuracy exited $$status on the shifted arc, not 2"; exit 1; }
 	grep -q "^PASS  *ring  *output  *hold " $< || { echo "ring output hold fails without the shift"; exit 1; }

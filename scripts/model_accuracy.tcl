@@ -312,11 +312,12 @@ set_timing_derate -late 1.05 -net_delay
 set better_limit 1.0
 set worse_limit 5.0
 
-# flit_tx_valid is the AND of the flit output register and link_up, a register on sb_clk.
-# The model keeps only the flit_clk arc, so it reads up to 16 ps better than flat timing
-# on this port. The port has over 280 ps of hold and 850 ps of setup at SS, and the
-# integration notes have the top keep 16 ps on it.
-set allowed_gaps {flit_tx_valid 20.0}
+# Ports allowed a larger gap, as port and gap in ps pairs, given by the caller with the
+# reason for each.
+set allowed_gaps [expr {[info exists ::env(MODEL_ALLOW)] ? $::env(MODEL_ALLOW) : ""}]
+if {[llength $allowed_gaps] % 2} {
+    error "MODEL_ALLOW is '$allowed_gaps', not port and gap pairs"
+}
 
 proc worst {values} {
     set values [lsearch -all -inline -not -exact $values -]
