@@ -37,8 +37,9 @@ package ioa_bench_pkg;
 
   // RANDOM NUMBERS
   // A private generator keeps the stimulus identical in every simulator for one seed.
-  // Simulators differ in the order in which they evaluate the operands and arguments of an
-  // expression, so an expression draws at most one number.
+  // Simulators differ in which operands of &&, || and ?: they evaluate and in the order of
+  // a call's arguments, so every number is drawn in an assignment of its own, never in a
+  // condition or an argument.
   int unsigned random_state = 32'h2545_F491;
 
   function automatic void seed_random(int unsigned seed);

@@ -96,8 +96,12 @@ package ioa_ring_pkg;
 
       for (int i = 0; i < 4; i++) begin
         int c;
+        bit sending;
         c = (round_robin + i) % 4;
-        if (waiting[c].size() > 0 && credits[c] > 0 && !pause[c] && chance(send_percent)) begin
+        if (waiting[c].size() == 0 || credits[c] == 0 || pause[c])
+          continue;
+        sending = chance(send_percent);
+        if (sending) begin
           Message m;
           int b;
           m = waiting[c][0];

@@ -453,9 +453,11 @@ module viseu_ioa_tb;
     // A good flit and an acknowledgement that the block must ignore while it is in reset
     if (junk_in_reset && !reset_drive && reset_low_edges >= 4) begin
       bit [511:0] junk;
+      bit [31:0] address;
       junk = counts_flit('0, '0, '0);
       junk[255:0] = random_data();
-      junk[319:256] = {24'h000000, 40'(next_random())};
+      address = next_random();
+      junk[319:256] = {24'h000000, 8'h00, address};
       junk[320] = 1'b1;
       junk[323] = 1'b1;
       flit_rx_valid = 1'b1;
@@ -672,6 +674,7 @@ module viseu_ioa_tb;
   // FLIT PORT
   function automatic void take_flit(int n);
     bit [511:0] flit;
+    bit lost;
     bit damaged;
     if (flit_tx_valid !== 1'b1)
       return;
@@ -728,15 +731,24 @@ module viseu_ioa_tb;
         end
       end
     end
-    if (chance(block_drop_percent))
+    lost = chance(block_drop_percent);
+    if (lost)
       return;
-    if (chance(block_corrupt_percent)) begin
+    damaged = chance(block_corrupt_percent);
+    if (damaged) begin
       int position;
       position = pick(0, 511);
       flit[position] = !flit[position];
-      damaged = 1;
     end
     deliver_to_peer(flit, damaged, n);
+  endfunction
+
+  function automatic bit adapter_ready();
+    bit low;
+    if (ready_forced_low)
+      return 0;
+    low = chance(ready_low_percent);
+    return !low;
   endfunction
 
   function automatic void drive_flit(int n);
@@ -744,11 +756,12 @@ module viseu_ioa_tb;
     bit [511:0] filler;
     bit ack_only;
     bit valid;
+    bit lost;
     bit damaged;
     if (adapter_model && peer_in_reset(n)) begin
       flit_rx_valid = 1'b0;
       flit_rx_data = random_flit();
-      flit_tx_ready = !ready_forced_low && !chance(ready_low_percent);
+      flit_tx_ready = adapter_ready();
       return;
     end
     peer.far_drain(n);
@@ -771,15 +784,22 @@ module viseu_ioa_tb;
         end
       end
     end
-    if (valid && chance(peer_drop_percent))
-      valid = 0;
-    if (valid && (peer_corrupt_next > 0 || chance(peer_corrupt_percent))) begin
-      int position;
-      if (peer_corrupt_next > 0)
+    if (valid) begin
+      lost = chance(peer_drop_percent);
+      if (lost)
+        valid = 0;
+    end
+    if (valid) begin
+      damaged = peer_corrupt_next > 0;
+      if (damaged)
         peer_corrupt_next--;
+      else
+        damaged = chance(peer_corrupt_percent);
+    end
+    if (damaged) begin
+      int position;
       position = pick(0, 511);
       flit[position] = !flit[position];
-      damaged = 1;
     end
     if (adapter_model)
       adapter_flit(n, valid, flit);
@@ -788,7 +808,7 @@ module viseu_ioa_tb;
     filler = random_flit();
     flit_rx_valid = valid;
     flit_rx_data = valid ? flit : filler;
-    flit_tx_ready = !ready_forced_low && !chance(ready_low_percent);
+    flit_tx_ready = adapter_ready();
 
     if (valid && damaged) begin
       bad_crc_delivered++;
@@ -839,7 +859,10 @@ module viseu_ioa_tb;
       word = {1'b1, sideband_inject_word};
     end
     sb_rx_valid = word[32];
-    sb_rx_data = word[32] ? word[31:0] : next_random();
+    if (word[32])
+      sb_rx_data = word[31:0];
+    else
+      sb_rx_data = next_random();
     if (word[32]) begin
       note($sformatf("peer sends %s", word_name(word[31:0])));
       block_word_received(word[31:0], n + 4);
@@ -848,11 +871,16 @@ module viseu_ioa_tb;
 
   // TRAFFIC
   function automatic bit [39:0] random_line();
+    int offset;
     bit [7:0] high;
-    if (line_pool > 0)
-      return 40'(line_base + pick(0, line_pool - 1));
+    bit [31:0] low;
+    if (line_pool > 0) begin
+      offset = pick(0, line_pool - 1);
+      return 40'(line_base + offset);
+    end
     high = 8'(next_random());
-    return {high, next_random()};
+    low = next_random();
+    return {high, low};
   endfunction
 
   function automatic Message send_tx(int c, int beats, bit [39:0] line);
@@ -862,22 +890,34 @@ module viseu_ioa_tb;
     return m;
   endfunction
 
+  function automatic Message send_tx_random(int c, int beats);
+    bit [39:0] line;
+    line = random_line();
+    return send_tx(c, beats, line);
+  endfunction
+
   function automatic Message send_rx(int c, int beats);
     Message m;
-    m = score.create(c, beats, random_line());
+    bit [39:0] line;
+    line = random_line();
+    m = score.create(c, beats, line);
     peer.queue(m);
     return m;
   endfunction
 
   function automatic void generate_traffic();
     bit [39:0] line;
+    int beats;
     for (int c = 0; c < 4; c++) begin
       if (generate_tx[c] && ring.waiting[c].size() < 2) begin
         line = random_line();
-        void'(send_tx(c, pick(1, 2), line));
+        beats = pick(1, 2);
+        void'(send_tx(c, beats, line));
       end
-      if (generate_rx[c] && peer.source[c].size() < 2)
-        void'(send_rx(c, pick(1, 2)));
+      if (generate_rx[c] && peer.source[c].size() < 2) begin
+        beats = pick(1, 2);
+        void'(send_rx(c, beats));
+      end
     end
   endfunction
 
@@ -1234,7 +1274,7 @@ module viseu_ioa_tb;
     cycles(60);
     score.latency_enabled = 1;
     for (int i = 0; i < 48; i++) begin
-      void'(send_tx(i % 4, (i / 4) % 2 + 1, random_line()));
+      void'(send_tx_random(i % 4, (i / 4) % 2 + 1));
       cycles(26 + i % 7);
     end
     settle(400);
@@ -1250,7 +1290,7 @@ module viseu_ioa_tb;
     ready_forced_low = 1;
     cycles(20);
     for (int c = 0; c < 4; c++)
-      repeat (6) void'(send_tx(c, 1, random_line()));
+      repeat (6) void'(send_tx_random(c, 1));
     cycles(80);
     new_flit_channels.delete();
     ready_forced_low = 0;
@@ -1321,7 +1361,7 @@ module viseu_ioa_tb;
     count = peer.naks_sent;
     block_drop_skip[SNOOP] = 1;
     block_drop_sequenced[SNOOP] = 1;
-    repeat (6) void'(send_tx(SNOOP, 1, random_line()));
+    repeat (6) void'(send_tx_random(SNOOP, 1));
     settle(800);
     if (peer.naks_sent == count)
       fail("bench: the peer sent no nak for the lost block flit");
@@ -1329,7 +1369,7 @@ module viseu_ioa_tb;
     // the last block flit lost: only the replay timeout brings it back
     mark = edge_number;
     block_drop_sequenced[RESPONSE] = 1;
-    void'(send_tx(RESPONSE, 1, random_line()));
+    void'(send_tx_random(RESPONSE, 1));
     settle(1000);
     gap = replay_gap(RESPONSE, mark);
     if (gap < 2 * 96 || gap > 2 * 96 + 16)
@@ -1365,7 +1405,7 @@ module viseu_ioa_tb;
 
     // credits that come back only in ack-only flits, the first six of them lost
     peer.far_hold[RESPONSE] = 1;
-    repeat (70) void'(send_tx(RESPONSE, 1, random_line()));
+    repeat (70) void'(send_tx_random(RESPONSE, 1));
     count = edge_number;
     while (peer.buffered(RESPONSE) < WINDOW && edge_number - count < 800)
       @(tick_done);
@@ -1805,8 +1845,8 @@ module viseu_ioa_tb;
     cycles(60);
     ready_forced_low = 1;
     cycles(40);
-    void'(send_tx(REQUEST, 1, random_line()));
-    request = send_tx(REQUEST, 1, random_line());
+    void'(send_tx_random(REQUEST, 1));
+    request = send_tx_random(REQUEST, 1);
     wait_sent(request, 100);
     cycles(4);
     writeback_x = send_tx(WRITEBACK, 2, 40'h00_2000_0020);
@@ -1849,7 +1889,7 @@ module viseu_ioa_tb;
     if (writeback_x.done < 1)
       fail("bench: the first beat of the writeback did not reach the peer");
     ready_forced_low = 1;
-    repeat (3) request = send_tx(REQUEST, 1, random_line());
+    repeat (3) request = send_tx_random(REQUEST, 1);
     wait_sent(request, 100);
     cycles(10);
     ring.pause[WRITEBACK] = 0;
@@ -1992,7 +2032,7 @@ module viseu_ioa_tb;
     else if (peer.state != LINK_DOWN)
       fail("bench: the peer did not clear after the block's LINK_REQ");
     for (int c = 0; c < 4; c++)
-      void'(send_tx(c, 1, random_line()));
+      void'(send_tx_random(c, 1));
     words_before = block_words.size();
     peer.script.push_back(sideband_word(LINK_ACK, 8'd64));
     while (peer.script.size() > 0)
@@ -2112,7 +2152,7 @@ module viseu_ioa_tb;
     apb_write(ADDRESS_REPLAY_COUNT, 0);
     mark = edge_number;
     block_drop_sequenced[RESPONSE] = 1;
-    void'(send_tx(RESPONSE, 1, random_line()));
+    void'(send_tx_random(RESPONSE, 1));
     settle(600);
     gap = replay_gap(RESPONSE, mark);
     if (gap < 2 * 40 || gap > 2 * 40 + 16)
@@ -2434,7 +2474,6 @@ module viseu_ioa_tb;
     Message writeback;
     Message snoop;
     Message old;
-    Message requests [$];
     int round_trip;
     int rule_reset;
     int epochs;
@@ -2639,8 +2678,7 @@ module viseu_ioa_tb;
     // edge as LINK_REQ_ACK counts as a flit of the new link. Its sequence number 5 is a gap
     // there: the block drops it, counts it and naks the channel, and stays up.
     fresh_link();
-    for (int i = 0; i < 5; i++)
-      requests.push_back(send_rx(WRITEBACK, 1));
+    repeat (5) void'(send_rx(WRITEBACK, 1));
     settle(1000);
     apb_write(ADDRESS_SEQUENCE_ERROR_COUNT, 0);
     peer.idle_interval = 1000;
@@ -2713,7 +2751,7 @@ module viseu_ioa_tb;
     // beat it carries is still accepted and reaches the ring, closed by an error beat.
     fresh_link();
     for (int i = 0; i < 3; i++)
-      void'(send_tx(REQUEST, 1, random_line()));
+      void'(send_tx_random(REQUEST, 1));
     settle(1000);
     apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 0);
     errors = peer.link_errors_seen;
