@@ -141,10 +141,14 @@ module viseu_ioa_tb;
   int  align_delay;
   int  align_request_edge;
   int  align_extra_edge;
+  int  align_shift_edge;
   int  align_early;
   bit  aligned;
   int  align_edge;
   bit  junk_in_reset;
+  bit  reset_on_offer;
+  bit  reset_offer_valid;
+  bit  damaged_after_reset;
   bit  first_credit_pending;
   int  ring_credits_after_reset [4];
 
@@ -155,6 +159,33 @@ module viseu_ioa_tb;
   int  block_down_edge;
   int  block_epochs;
   bit  flits_forbidden;
+
+  // FLIT OFFERS AT THE ADAPTER
+  // One entry per flit edge: flit_tx_valid, flit_tx_ready and the flit as that edge samples
+  // them, and whether the peer accepted the flit.
+  int  offer_log_edge [$];
+  bit  offer_log_valid [$];
+  bit  offer_log_ready [$];
+  bit  offer_log_accepted [$];
+  bit [511:0] offer_log_flit [$];
+  bit  down_ready_forced;
+  bit  down_ready_value;
+  int  down_offer_edge;
+  bit  down_offer_valid;
+  bit  down_offer_ready;
+  bit  down_offer_accepted;
+  bit [511:0] down_offer_flit;
+  bit [63:0] retired_header;
+  int  retired_epoch;
+  bit [63:0] watch_header;
+  int  watch_edge;
+  bit  pulse_offer_valid;
+
+  // PORT TRACE
+  bit [31:0] trace_digest;
+  int  trace_changes;
+  int  trace_cycles;
+  bit  trace_valid_last;
 
   // OUTPUT CHANGE MONITOR
   bit [512:0] flit_last;
@@ -294,10 +325,14 @@ module viseu_ioa_tb;
     align_delay = 0;
     align_request_edge = -1;
     align_extra_edge = -1;
+    align_shift_edge = -1;
     align_early = 0;
     aligned = 0;
     align_edge = 0;
     junk_in_reset = 0;
+    reset_on_offer = 0;
+    reset_offer_valid = 0;
+    damaged_after_reset = 0;
     first_credit_pending = 0;
     block_up = 0;
     block_sent_ack = 0;
@@ -305,6 +340,22 @@ module viseu_ioa_tb;
     block_down_edge = 0;
     block_epochs = 0;
     flits_forbidden = 0;
+    down_ready_forced = 0;
+    down_ready_value = 0;
+    down_offer_edge = -1;
+    down_offer_valid = 0;
+    down_offer_ready = 0;
+    down_offer_accepted = 0;
+    down_offer_flit = '0;
+    watch_header = '0;
+    watch_edge = -1;
+    pulse_offer_valid = 0;
+    retired_header = '0;
+    retired_epoch = -1;
+    trace_digest = 32'h811C_9DC5;
+    trace_changes = 0;
+    trace_cycles = 0;
+    trace_valid_last = 0;
     flit_last = '0;
     sb_last = '0;
     flit_change_edge = -100;
@@ -378,6 +429,11 @@ module viseu_ioa_tb;
       align_edge = n;
       note($sformatf("div_align sampled at edge %0d, %0d edges after the reset", n, n - reset_end_edge));
     end
+    if (n == align_shift_edge) begin
+      note($sformatf("div_align sampled at edge %0d, %0d edges after the last one", n, n - align_edge));
+      align_edge = n;
+      align_shift_edge = -1;
+    end
 
     if (judging) begin
       check_unknown();
@@ -407,9 +463,24 @@ module viseu_ioa_tb;
     if (adapter_model)
       adapter_tick(n);
     generate_traffic();
+    if (judging)
+      trace_fold(n + 1);
 
     if (error_count > 40)
       finish_bench();
+  endfunction
+
+  // PORT TRACE
+  // FNV-1a over the edge number and the flit_tx_valid and flit_tx_ready values that the edge
+  // samples, so that another build of the block can be compared run by run.
+  function automatic void trace_fold(int e);
+    bit valid;
+    valid = flit_tx_valid === 1'b1;
+    if (trace_cycles > 0 && valid != trace_valid_last)
+      trace_changes++;
+    trace_valid_last = valid;
+    trace_cycles++;
+    trace_digest = (trace_digest ^ {e[29:0], valid, flit_tx_ready === 1'b1}) * 32'h0100_0193;
   endfunction
 
   // RESET AND DIV_ALIGN DRIVE
@@ -422,8 +493,10 @@ module viseu_ioa_tb;
   endfunction
 
   function automatic void drive_reset(int n);
-    if (reset_request > 0) begin
+    if (reset_request > 0 && (!reset_on_offer || flit_tx_valid === 1'b1)) begin
       int planned_end;
+      reset_offer_valid = flit_tx_valid === 1'b1;
+      reset_on_offer = 0;
       reset_hold = reset_request;
       reset_request = 0;
       planned_end = n + 1 + reset_hold;
@@ -468,12 +541,26 @@ module viseu_ioa_tb;
       flit_rx_valid = 1'b0;
       sb_rx_valid = 1'b0;
     end
+    // A flit with a bad CRC in the first flit cycle after the reset, whatever the phase
+    if (damaged_after_reset && !block_reset && !aligned && n - reset_end_edge < 2) begin
+      bit [511:0] damaged;
+      damaged = counts_flit('0, '0, '0);
+      damaged[319:256] = 64'h0000_0000_DEAD_0040;
+      damaged[320] = 1'b1;
+      damaged[323] = 1'b1;
+      damaged = seal(damaged);
+      damaged[496] = !damaged[496];
+      flit_rx_valid = 1'b1;
+      flit_rx_data = damaged;
+    end
     if (n + 1 == ring_release_edge) begin
       ring.leave_reset(n + 1);
       for (int c = 0; c < 4; c++)
         ring_credits_after_reset[c] = 0;
     end
-    div_align = (n + 1 == align_request_edge) || (n + 1 == align_extra_edge);
+    div_align = (n + 1 == align_request_edge) || (n + 1 == align_extra_edge) || (n + 1 == align_shift_edge);
+    if (div_align)
+      pulse_offer_valid = flit_tx_valid === 1'b1;
   endfunction
 
   // CHECKS ON OUTPUTS
@@ -601,12 +688,31 @@ module viseu_ioa_tb;
 
   // BLOCK LINK STATE
   function automatic void block_went_down(int at_edge);
+    int i;
     if (block_up)
       note($sformatf("block leaves the link at edge %0d", at_edge));
     block_up = 0;
     block_sent_ack = 0;
     block_got_ack = 0;
     block_down_edge = at_edge;
+    down_offer_edge = -1;
+    i = find_offer(at_edge);
+    if (i >= 0)
+      keep_down_offer(i);
+  endfunction
+
+  // The offer at the edge at which the link left up. Its beat, taken or not, has left staging
+  // and must not be offered on a later link.
+  function automatic void keep_down_offer(int i);
+    down_offer_edge = offer_log_edge[i];
+    down_offer_valid = offer_log_valid[i];
+    down_offer_ready = offer_log_ready[i];
+    down_offer_accepted = offer_log_accepted[i];
+    down_offer_flit = offer_log_flit[i];
+    if (down_offer_valid && down_offer_flit[320]) begin
+      retired_header = down_offer_flit[319:256];
+      retired_epoch = block_epochs;
+    end
   endfunction
 
   function automatic void block_check_up(int at_edge);
@@ -672,15 +778,48 @@ module viseu_ioa_tb;
   endfunction
 
   // FLIT PORT
+  function automatic void log_offer(int e);
+    offer_log_edge.push_back(e);
+    offer_log_valid.push_back(flit_tx_valid === 1'b1);
+    offer_log_ready.push_back(flit_tx_ready === 1'b1);
+    offer_log_accepted.push_back(1'b0);
+    offer_log_flit.push_back(flit_tx_data);
+    if (offer_log_edge.size() > 16) begin
+      void'(offer_log_edge.pop_front());
+      void'(offer_log_valid.pop_front());
+      void'(offer_log_ready.pop_front());
+      void'(offer_log_accepted.pop_front());
+      void'(offer_log_flit.pop_front());
+    end
+  endfunction
+
+  function automatic int find_offer(int e);
+    foreach (offer_log_edge[i])
+      if (offer_log_edge[i] == e)
+        return i;
+    return -1;
+  endfunction
+
   function automatic void take_flit(int n);
+    log_offer(n + 1);
+    offer_flit(n);
+    if (n + 1 == block_down_edge && !block_up)
+      keep_down_offer(offer_log_edge.size() - 1);
+  endfunction
+
+  function automatic void offer_flit(int n);
     bit [511:0] flit;
     bit lost;
     bit damaged;
+    int accepted;
     if (flit_tx_valid !== 1'b1)
       return;
     flit = flit_tx_data;
-    if (flits_forbidden || (!block_up && n > block_down_edge + 8))
+    if (flits_forbidden || (!block_up && n >= block_down_edge))
       fail("block presents a flit while its link is not up");
+    if (flit[320] && retired_epoch >= 0 && block_epochs > retired_epoch && flit[319:256] == retired_header)
+      fail($sformatf("block offers again, on a later link, the beat of the flit offered as its link left up (header %h)",
+                     flit[319:256]));
     if (flit_change_edge > wire_seen_edge) begin
       int high;
       wire_seen_edge = flit_change_edge;
@@ -740,7 +879,10 @@ module viseu_ioa_tb;
       position = pick(0, 511);
       flit[position] = !flit[position];
     end
+    accepted = peer.accepted;
     deliver_to_peer(flit, damaged, n);
+    if (peer.accepted > accepted)
+      offer_log_accepted[offer_log_accepted.size() - 1] = 1;
   endfunction
 
   function automatic bit adapter_ready();
@@ -762,6 +904,14 @@ module viseu_ioa_tb;
       flit_rx_valid = 1'b0;
       flit_rx_data = random_flit();
       flit_tx_ready = adapter_ready();
+      return;
+    end
+
+    // The adapter neither sends nor takes a flit from the edge of a coming div_align pulse
+    // until its new phase holds, because the block's flit edges in between are not known.
+    if (align_shift_edge >= 0 && n + 2 >= align_shift_edge) begin
+      flit_rx_valid = 1'b0;
+      flit_tx_ready = 1'b0;
       return;
     end
     peer.far_drain(n);
@@ -809,6 +959,10 @@ module viseu_ioa_tb;
     flit_rx_valid = valid;
     flit_rx_data = valid ? flit : filler;
     flit_tx_ready = adapter_ready();
+    if (down_ready_forced && !block_up && block_down_edge == n + 2)
+      flit_tx_ready = down_ready_value;
+    if (valid && flit[320] && flit[319:256] == watch_header && watch_edge < 0)
+      watch_edge = n + 2;
 
     if (valid && damaged) begin
       bad_crc_delivered++;
@@ -851,6 +1005,10 @@ module viseu_ioa_tb;
     bit [32:0] word;
     if (adapter_model) begin
       adapter_drive_word(n);
+      return;
+    end
+    if (align_shift_edge >= 0 && n + 4 >= align_shift_edge) begin
+      sb_rx_valid = 1'b0;
       return;
     end
     word = peer.sideband_cycle();
@@ -1126,6 +1284,7 @@ module viseu_ioa_tb;
              peer.flits_received, peer.ack_only_received, peer.crc_errors, peer.gaps, peer.duplicates, peer.naks_received);
     $display("summary: peer sent %0d flits (%0d ack-only) and %0d naks, made %0d replays, %0d of them on timeout",
              peer.flits_sent, peer.ack_only_sent, peer.naks_sent, peer.replays, peer.timeouts);
+    $display("TRACE flit_tx_valid changes %0d digest %08h", trace_changes, trace_digest);
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1518,12 +1677,45 @@ module viseu_ioa_tb;
     traffic(0, 0);
     settle(2000);
     expect_read(ADDRESS_LINK_RESET_COUNT, 1, "LINK_RESET_COUNT after the last core reset");
+
+    // reset asserted while a flit is offered, then a flit with a bad CRC in the first flit cycle
+    // after it and an APB read at once: the flit domain is still in reset and ignores the flit
+    traffic(1, 1);
+    cycles(200);
+    reset_on_offer = 1;
+    damaged_after_reset = 1;
+    request_reset(24, 0, 6);
+    while (!block_reset)
+      @(tick_done);
+    if (!reset_offer_valid)
+      fail("bench: core_rst_n was not asserted while a flit was offered");
+    while (block_reset)
+      @(tick_done);
+    apb_access(0, ADDRESS_CRC_ERROR_COUNT, 0, data, slverr, first, aborted);
+    if (!(slverr && first && data == 0) && !(!slverr && data == 0))
+      fail($sformatf("read of CRC_ERROR_COUNT right after a core reset: pslverr %0d, first cycle %0d, data %08h",
+                     slverr, first, data));
+    else
+      note($sformatf("read of CRC_ERROR_COUNT right after the core reset: pslverr %0d, first cycle %0d", slverr, first));
+    wait_reset_done();
+    wait_up(800);
+    damaged_after_reset = 0;
+    expect_read(ADDRESS_CRC_ERROR_COUNT, 0, "a damaged flit offered in the first cycle after a core reset");
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, 0, "a damaged flit offered in the first cycle after a core reset");
+    expect_read(ADDRESS_LINK_RESET_COUNT, 1, "one exchange after a core reset during a flit");
+    cycles(200);
+    traffic(0, 0);
+    settle(2000);
   endtask
 
   // APB RESET
   task automatic test_apb_reset();
     bit [31:0] value;
     bit [31:0] again;
+    Message marker;
+    int taken;
+    int epochs;
+    int released;
     power_on(6, 0);
     apb_write(ADDRESS_REPLAY_TIMEOUT, 32'h0F0);
     apb_write(ADDRESS_IDLE_ACK_INTERVAL, 32'h18);
@@ -1560,6 +1752,50 @@ module viseu_ioa_tb;
     expect_read(ADDRESS_ID, 32'h5649_0001, "ID after an APB reset");
     expect_read(ADDRESS_REPLAY_TIMEOUT, 32'h0F0, "configuration after APB resets");
 
+    // alone, asserted while a flit is offered: flits keep flowing, and a peer flit offered in
+    // the first flit cycle after it is taken as usual
+    traffic(1, 0);
+    cycles(100);
+    peer.hold[REQUEST] = 1;
+    marker = send_rx(REQUEST, 1);
+    watch_header = marker.header[0];
+    watch_edge = -1;
+    cycles(40);
+    epochs = block_epochs;
+    do begin
+      @(posedge apb_clk);
+      #1;
+    end while (flit_tx_valid !== 1'b1);
+    apb_rst_n = 1'b0;
+    taken = score.tx_accepted;
+    repeat (4) @(posedge apb_clk);
+    #1;
+    apb_rst_n = 1'b1;
+    taken = score.tx_accepted - taken;
+    if (taken == 0)
+      fail("no block flit reached the peer during an APB reset");
+    fork
+      begin
+        @(posedge apb_clk);
+        peer.hold[REQUEST] = 0;
+        released = edge_number;
+      end
+    join_none
+    expect_read(ADDRESS_REPLAY_TIMEOUT, 32'h0F0, "an access in the first cycle after an APB reset during traffic");
+    cycles(100);
+    if (watch_edge < 0)
+      fail("bench: the peer did not offer its flit after the APB reset");
+    else if (watch_edge > released + 4)
+      fail($sformatf("bench: the peer offered its flit at edge %0d, the APB reset ended after edge %0d",
+                     watch_edge, released));
+    else
+      note($sformatf("%0d block flits reached the peer during the APB reset, the peer offered its flit for edge %0d",
+                     taken, watch_edge));
+    if (marker.near_first < 0)
+      fail("a peer flit offered right after an APB reset did not reach ring_out");
+    if (block_epochs != epochs)
+      fail("the link restarted across an APB reset");
+
     cycles(200);
     traffic(0, 0);
     settle(2000);
@@ -1570,6 +1806,11 @@ module viseu_ioa_tb;
 
   // DIV_ALIGN
   task automatic test_div_align();
+    int epochs;
+    int words_before;
+    int gaps;
+    int duplicates;
+    int crc_errors;
     power_on(4, 0);
     for (int delay = 4; delay <= 10; delay++) begin
       traffic(1, 1);
@@ -1589,8 +1830,38 @@ module viseu_ioa_tb;
     cycles(100);
     align_extra_edge = next_aligned_edge(edge_number + 2);
     cycles(300);
+    if (!pulse_offer_valid)
+      fail("bench: the pulse that finds the phase right was sampled with no flit offered");
     traffic(0, 0);
     settle(1500);
+
+    // pulses that move the phase by one to three core cycles while a flit is offered: the
+    // adapter follows the new phase, and nothing is lost, repeated or restarted
+    epochs = block_epochs;
+    words_before = block_words.size();
+    gaps = peer.gaps;
+    duplicates = peer.duplicates;
+    crc_errors = peer.crc_errors;
+    for (int shift = 1; shift <= 3; shift++) begin
+      traffic(1, 1);
+      cycles(100);
+      align_shift_edge = next_aligned_edge(edge_number + 8) + shift;
+      while (align_shift_edge >= 0)
+        @(tick_done);
+      if (!pulse_offer_valid)
+        fail($sformatf("bench: the pulse that moves the phase by %0d was sampled with no flit offered", shift));
+      cycles(200);
+      traffic(0, 0);
+      settle(1500);
+    end
+    if (block_epochs != epochs || block_words.size() != words_before)
+      fail("block left the link or sent a sideband word across div_align pulses that moved the phase");
+    if (peer.gaps != gaps || peer.duplicates != duplicates || peer.crc_errors != crc_errors)
+      fail($sformatf("%0d gaps, %0d duplicates and %0d CRC errors at the peer across div_align pulses that moved the phase",
+                     peer.gaps - gaps, peer.duplicates - duplicates, peer.crc_errors - crc_errors));
+    expect_read(ADDRESS_CRC_ERROR_COUNT, 0, "div_align pulses that moved the phase");
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, 0, "div_align pulses that moved the phase");
+    expect_read(ADDRESS_REPLAY_COUNT, 0, "div_align pulses that moved the phase");
 
     // pulses while core_rst_n is low are ignored, and the domains wait for the next one
     for (int early = 1; early <= 9; early += 8) begin
@@ -1786,6 +2057,43 @@ module viseu_ioa_tb;
     settle(2000);
   endtask
 
+  // The flit offered at the edge at which the link left up, after the traffic has drained. A
+  // peer that is still up takes it and delivers its beat. Otherwise the beat is lost with the
+  // replay buffer.
+  function automatic void check_down_offer(bit ready, bit peer_up, string what);
+    Message m;
+    int b;
+    if (down_offer_edge < 0 || !down_offer_valid) begin
+      fail($sformatf("bench: %s: no flit offered at edge %0d, where the link left up", what, block_down_edge));
+      return;
+    end
+    if (down_offer_ready != ready) begin
+      fail($sformatf("bench: %s: flit_tx_ready %0d at the edge where the link left up", what, down_offer_ready));
+      return;
+    end
+    if (!down_offer_flit[320]) begin
+      fail($sformatf("bench: %s: the flit offered where the link left up carries no beat", what));
+      return;
+    end
+    m = score.lookup(down_offer_flit[319:256]);
+    b = tag_beat(down_offer_flit[319:256]);
+    if (m == null) begin
+      fail($sformatf("%s: the flit offered where the link left up carries an unknown beat", what));
+      return;
+    end
+    note($sformatf("%s: link left up at edge %0d with %s beat %0d offered, flit_tx_ready %0d",
+                   what, down_offer_edge, m.name(), b, ready));
+    if (ready && peer_up) begin
+      if (!down_offer_accepted)
+        fail($sformatf("%s: the peer did not accept the flit taken at the edge where the link left up", what));
+      if ((b == 0 ? m.far_first : m.far_last) < 0)
+        fail($sformatf("%s: %s beat %0d, taken at the edge where the link left up, did not reach the far ring",
+                       what, m.name(), b));
+    end else if ((b == 0 ? m.far_first : m.far_last) >= 0) begin
+      fail($sformatf("%s: %s beat %0d, offered where the link left up, reached the far ring", what, m.name(), b));
+    end
+  endfunction
+
   // LINK RESETS
   task automatic test_link_reset();
     Message held [4];
@@ -1801,6 +2109,7 @@ module viseu_ioa_tb;
     int errors_before;
     int words_before;
     int epochs;
+    int near_errors;
     power_on(6, 0);
     cycles(50);
 
@@ -2018,6 +2327,99 @@ module viseu_ioa_tb;
     traffic(0, 0);
     settle(2500);
     expect_read(ADDRESS_LINK_RESET_COUNT, 10, "link restarts");
+
+    // the peer's LINK_REQ sampled at a flit edge at which the adapter takes a flit, then at one
+    // at which it holds flit_tx_ready low; the peer is down by then
+    for (int ready = 1; ready >= 0; ready--) begin
+      traffic(1, 1);
+      cycles(150);
+      epochs = block_epochs;
+      down_ready_forced = 1;
+      down_ready_value = ready[0];
+      peer.restart();
+      wait_epoch(epochs, 1200);
+      down_ready_forced = 0;
+      traffic(0, 0);
+      settle(2500);
+      check_down_offer(ready[0], 0, "peer LINK_REQ");
+    end
+
+    // an ack count out of window, with the peer still up when the flit taken at the edge where
+    // the link leaves up reaches it; then with flit_tx_ready held low from the bad flit on
+    for (int ready = 1; ready >= 0; ready--) begin
+      traffic(1, 1);
+      cycles(150);
+      epochs = block_epochs;
+      errors_before = peer.link_errors_seen;
+      peer.bad_ack_request = 1;
+      while (peer.bad_ack_request)
+        @(tick_done);
+      ready_forced_low = !ready[0];
+      count = edge_number;
+      while (block_up && edge_number - count < 100)
+        @(tick_done);
+      ready_forced_low = 0;
+      wait_epoch(epochs, 1200);
+      traffic(0, 0);
+      settle(2500);
+      if (peer.link_errors_seen != errors_before + 1 || peer.last_error_code != 1)
+        fail($sformatf("expected one LINK_ERROR with code 1, saw %0d, last code %0d",
+                       peer.link_errors_seen - errors_before, peer.last_error_code));
+      check_down_offer(ready[0], 1, "ack out of window");
+    end
+
+    // link_enable cleared in mid-traffic, with beats in the receive buffers and a message cut
+    // in every channel: the block still delivers them to its ring and closes the cut messages
+    // with error beats, and offers nothing on the flit or sideband port until it is set again
+    apb_write(ADDRESS_CRC_ERROR_COUNT, 0);
+    apb_write(ADDRESS_SEQUENCE_ERROR_COUNT, 0);
+    traffic(1, 0);
+    for (int c = 0; c < 4; c++) begin
+      ring.hold_returns[c] = 1;
+      peer.hold_after_first[c] = 1;
+      repeat (6) void'(send_rx(c, 1));
+      held[c] = send_rx(c, 2);
+    end
+    count = edge_number;
+    while (!(held[0].acked[0] && held[1].acked[0] && held[2].acked[0] && held[3].acked[0]) && edge_number - count < 800)
+      @(tick_done);
+    if (edge_number - count >= 800)
+      fail("bench: the block did not acknowledge the first beats");
+    while (flit_tx_valid !== 1'b1)
+      @(tick_done);
+    near_errors = score.near_error_beats;
+    words_before = block_words.size();
+    epochs = block_epochs;
+    apb_write(ADDRESS_CONTROL, 0);
+    cycles(4);
+    flits_forbidden = 1;
+    for (int c = 0; c < 4; c++)
+      ring.hold_returns[c] = 0;
+    count = edge_number;
+    while (score.near_error_beats < near_errors + 4 && edge_number - count < 800)
+      @(tick_done);
+    cycles(100);
+    if (score.near_error_beats != near_errors + 4)
+      fail($sformatf("%0d error beats closed the four messages cut when link_enable was cleared",
+                     score.near_error_beats - near_errors));
+    for (int c = 0; c < 4; c++)
+      if (held[c].near_first < 0)
+        fail($sformatf("the first beat of %s stayed in the receive buffer with link_enable clear", held[c].name()));
+    apb_read(ADDRESS_STATUS, value);
+    if (value[1:0] != 2'd0)
+      fail($sformatf("STATUS link state %0d after clearing with link_enable clear, expected down", value[1:0]));
+    if (block_words.size() != words_before)
+      fail($sformatf("block sent %s with link_enable clear", word_name(block_words[words_before])));
+    flits_forbidden = 0;
+    apb_write(ADDRESS_CONTROL, 1);
+    wait_epoch(epochs, 1200);
+    for (int c = 0; c < 4; c++)
+      peer.hold_after_first[c] = 0;
+    cycles(200);
+    traffic(0, 0);
+    settle(2500);
+    expect_read(ADDRESS_CRC_ERROR_COUNT, 0, "peer flits dropped with link_enable clear");
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, 0, "peer flits dropped with link_enable clear");
 
     // stale LINK_ACK after a core reset, then a peer that starts over
     peer.scripted = 1;
