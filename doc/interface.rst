@@ -116,7 +116,9 @@ Budgets count from the mean clock arrival at the block's registers.
      - 1, 512
      - flit_clk
      - 1.10 ns
-     - Transmit flit
+     - Transmit flit. From release 1.1 each bit leaves a flit_clk register through
+       buffers and the inverter of the register's output only, ``flit_tx_valid``
+       through buffers alone.
    * - ``flit_tx_ready``
      - in
      - 1
@@ -306,8 +308,17 @@ drops every word; one with another depth is still counted, but no ``LINK_ERROR``
      - Ignored
      - Ignored
      - Ignored
+   * - A flit with a good CRC and counts inside the window
+     - Dropped
+     - Dropped
+     - Checked for its sequence number (specification, Sequence numbers, acks and replay)
+   * - A flit with a good CRC and an ack or credit count outside the window
+     - Dropped
+     - Dropped
+     - Dropped whole, counted as a protocol error, then ``LINK_ERROR`` with code 1 and
+       clearing. Release 1.0 accepted its beat if its sequence number was the one expected.
 
-None of these is counted. A flit with a good CRC that arrives while the block is down or
+None of the words is counted. A flit with a good CRC that arrives while the block is down or
 clearing is dropped without being counted. The block is up from the ``sb_clk`` edge that
 samples the word bringing it up, and a flit sampled on ``flit_rx_*`` at that edge is
 checked as a flit of the new link.
@@ -427,4 +438,4 @@ Where requests meet
    * - A flit and the word that brings the block up, sampled at one edge
      - The flit is checked as a flit of the new link. An old flit must be sampled at least one flit edge earlier (integration notes, Adapter ordering).
    * - An old flit after the exchange
-     - Taken as a flit of the new link: accepted if its sequence number is the expected one, dropped as a gap or a duplicate otherwise; counts outside the window restart the link with ``LINK_ERROR`` code 1 (specification, When the chip breaks a link rule).
+     - With counts outside the window, dropped whole, and the link restarts with ``LINK_ERROR`` code 1. With counts inside it, taken as a flit of the new link: accepted if its sequence number is the expected one, dropped as a gap or a duplicate otherwise (specification, When the chip breaks a link rule).

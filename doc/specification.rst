@@ -67,13 +67,21 @@ The receiver handles each flit as follows.
 #. A flit with a good CRC is dropped while the link is not up.
 #. Otherwise its ack, nak and credit fields are used. A count that lies outside the
    window of flits actually sent is ignored and counted as a protocol error, and the
-   link is then restarted.
+   link is then restarted. Such a flit is dropped whole. No part of its beat is
+   accepted and its sequence number is not checked, so it is neither a duplicate nor a
+   gap. Release 1.0 still accepted its beat when its number was the one expected.
 #. A sequenced flit whose number is the one expected is accepted.
 #. A sequenced flit that is up to 64 behind the expected number is a duplicate. It is
    dropped, and an ack-only flit is sent so that a lost ack is repeated.
 #. Any other sequenced flit shows a gap. It is dropped and counted, and if no nak is
    outstanding for the channel, a nak is sent. The nak stays outstanding until the
    next accepted flit of the channel.
+
+The flit is dropped for its counts one flit cycle before they are flagged, by the same
+test against the same accepted counts, but with the window ending at the flits stored
+before that cycle. A count that covers exactly the flit that the block stores in that
+cycle therefore drops the flit without a protocol error. A peer that keeps the protocol
+never sends one, because that flit has not been sent yet.
 
 A nak for channel ``c`` makes the transmitter resend every unacknowledged flit of
 ``c``, oldest first, from the replay buffer. A channel whose oldest unacknowledged
@@ -187,12 +195,17 @@ link word in each state is in the interface note (Link words by state).
    * - After the exchange, an old flit whose ack or credit count lies outside the new
        link's window
      - Sends ``LINK_ERROR`` with code 1, counts a protocol error and restarts the link.
-       If its sequence number is the one expected, its beat is still accepted and
-       reaches the ring, and a first beat is closed with an error beat while clearing.
-   * - After the exchange, an old flit 1 to 63 ahead of the expected sequence number
+       The flit is dropped whole, whatever its sequence number. None of its beat reaches
+       the ring, the expected number stays, and no sequence error or nak follows. A
+       message already open on the ring is closed with an error beat while clearing, as
+       at any restart. Further such flits that arrive before the restart takes effect
+       are dropped the same way.
+   * - After the exchange, an old flit with counts inside the window, 1 to 63 ahead of
+       the expected sequence number
      - Drops it as a gap, counts it in ``SEQUENCE_ERROR_COUNT`` and naks the channel.
        The link stays up.
-   * - After the exchange, an old flit up to 64 behind the expected sequence number
+   * - After the exchange, an old flit with counts inside the window, up to 64 behind
+       the expected sequence number
      - Drops it as a duplicate and answers with an ack-only flit. Nothing is counted.
    * - ``LINK_ACK`` or ``LINK_ERROR`` while up, or an acknowledgement while clearing
      - Ignores it. Nothing is counted. The request in a ``LINK_REQ_ACK`` received while
