@@ -376,12 +376,17 @@ early: $(BUILD)/placed.def
 
 # CONTINUOUS INTEGRATION
 # Each step prints CI PASS or CI FAIL with its name; .ci/run counts them.
-.PHONY: ci ci-function ci-flow ci-floorplan-check ci-scan ci-early
+.PHONY: ci ci-function ci-eco1 ci-flow ci-floorplan-check ci-scan ci-early
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci_step = if $(2); then echo "CI PASS $(1)"; else echo "CI FAIL $(1)"; exit 1; fi
 
-ci: ci-function ci-flow ci-floorplan-check ci-scan ci-early
+ci: ci-function ci-eco1 ci-flow ci-floorplan-check ci-scan ci-early
+
+# Release 1.1: the ECO's patches applied to a copy, and its design and bench checks.
+ci-eco1:
+	@$(call ci_step,eco1-sources,$(MAKE) --no-print-directory eco1-src)
+	@$(call ci_step,eco1-function,signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1)
 
 ci-function:
 	@$(call ci_step,function,signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci-function)
@@ -400,25 +405,37 @@ ci-early: ci-flow
 	@$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/ci-early)
 
 # SIGN-OFF
-# The whole sign-off of this build, then the project's own checks. Each runs even when one
-# before it failed, and the verdicts are listed at the end.
+# The whole sign-off of release 1.0 and of release 1.1 (ECO 1), each followed by the project's
+# own checks of that layout. Each runs even when one before it failed, and the verdicts are
+# listed at the end.
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
+SIGNOFF_ECO1_RUN ?= signoff run signoff/$(DESIGN)_eco1.toml -j 8 -D flow=$(BUILD) -D eco=$(ECO1)
 OWN_CHECKS := scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state
+OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-scan-sim eco1-clock-report eco1-latency \
+	eco1-model-accuracy eco1-reset-x-netlist eco1-reset-x eco1-bench-four-state eco1-trace
 
-# Only the verdict line SIGNOFF PASS passes: OPEN and PARTIAL exit 0 too.
-signoff: all
-	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; log=$(BUILD)/reports/signoff.log; \
-	{ $(SIGNOFF_RUN); echo "exit status $$?"; } 2>&1 | tee $$log; \
-	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $$log | tail -n 1); \
-	if grep -qx 'exit status 0' $$log && case "$$verdict" in "SIGNOFF PASS"*) true;; *) false;; esac; then \
-		echo "PASS sign-off: $$verdict" > $$verdicts; \
+# $(call signoff_verdict,RUN,LABEL,LOG,VERDICTS): one sign-off run, whose verdict line must be
+# SIGNOFF PASS, since OPEN and PARTIAL exit 0 too.
+signoff_verdict = { $(1); echo "exit status $$?"; } 2>&1 | tee $(3); \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(3) | tail -n 1); \
+	if grep -qx 'exit status 0' $(3) && case "$$verdict" in "SIGNOFF PASS"*) true;; *) false;; esac; then \
+		echo "PASS sign-off $(2): $$verdict" >> $(4); \
 	else \
-		echo "FAIL sign-off: $${verdict:-no verdict line} ($$(tail -n 1 $$log))" > $$verdicts; \
-	fi; \
-	for check in $(OWN_CHECKS); do \
+		echo "FAIL sign-off $(2): $${verdict:-no verdict line} ($$(tail -n 1 $(3)))" >> $(4); \
+	fi
+
+# $(call own_checks,TARGETS,VERDICTS): each make target, with its verdict.
+own_checks = for check in $(1); do \
 		if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; fi; \
-		echo "$$verdict $$check" >> $$verdicts; \
-	done; \
+		echo "$$verdict $$check" >> $(2); \
+	done
+
+signoff: all eco1-all
+	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; rm -f $$verdicts; \
+	$(call signoff_verdict,$(SIGNOFF_RUN),1.0,$(BUILD)/reports/signoff.log,$$verdicts); \
+	$(call own_checks,$(OWN_CHECKS),$$verdicts); \
+	$(call signoff_verdict,$(SIGNOFF_ECO1_RUN),1.1,$(BUILD)/reports/signoff_eco1.log,$$verdicts); \
+	$(call own_checks,$(OWN_CHECKS_ECO1),$$verdicts); \
 	echo; cat $$verdicts; ! grep -q '^FAIL' $$verdicts
 
 # RECORDS
@@ -426,3 +443,4 @@ signoff: all
 .PHONY: run-picture
 run-picture:
 	PICTURE_RESOLUTION=0.2 PICTURE_FILE=$(abspath $(basename $(OUT))) $(call picture,$(STAGE))
+include eco/eco1.mk

@@ -526,6 +526,69 @@ capacitance keep half of the route stage's slew margin, since extracted wires no
 move. The ECO stage repairs setup or hold only where an end misses its margin. With
 every end inside it, the stage changes nothing and the routed layout goes on as it is.
 
+Functional ECOs
+---------------
+
+A change to a released layout is made as an ECO on its routed database. The released
+RTL, constraints and flow stay as they are, so that make still rebuilds the release
+byte for byte. The ECO's RTL change is a patch that make applies to a copy, and the
+patched copy is synthesized with the released script only to prove the ECO layout
+against it.
+
+The ECO's own logic is written as small units on the signals that the routed database
+already carries, with the polarity that they have there (the scan flops give QN only).
+Each unit is synthesized alone and its cells are copied in. The ECO script finds every
+register and net that it joins by name, places each new cell at the mean place of the
+cells it joins, and legalizes it into the nearest free sites with every other cell
+locked. Every start cell is marked don't-touch before repair, so repair can only add
+buffers in free sites and swap the new cells between threshold voltages of one
+footprint. It removes no buffer. Any start cell that repair shifts to make room is put
+back before the new cells are legalized.
+
+Only the nets whose pins changed lose their wires. The router otherwise moves the wires
+of neighbouring nets to make way, so every other net's wiring is copied as special
+wires, which the router keeps fixed, for the length of the route. Where a held wire
+shuts in a pin of a new cell, or corners a new wire into a rule violation, the nets over
+that pin or next to that violation are released and routed again. The checks and guard
+bands are those of the flow's ECO stage (Repair margins).
+
+Bounds of ECO 1
+~~~~~~~~~~~~~~~
+
+The bounds on the layout difference follow from the netlist difference and two budgets,
+which the ECO script enforces: repair adds at most one buffer for each cell that the
+edits add, and at most 100 start nets are released from hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - Cells added
+     - 678
+     - The netlist difference adds 339 cells: the window unit (333), the valid unit (4),
+       the buffer that the multicycle constraint names and the port register. Repair
+       may add one buffer for each of them.
+   * - Cells removed
+     - 0
+     - The old logic keeps loads of its own (``tx_sent`` and the CRC), so the difference
+       removes nothing, and repair removes no buffer.
+   * - Cells resized
+     - 0
+     - Every start cell is don't-touch. Only new cells may change threshold voltage.
+   * - Cells moved
+     - 0
+     - Start cells are locked through legalization and put back after repair.
+   * - Nets rerouted
+     - 1,342
+     - Sign-off counts every net that the ECO routes, new ones included. The difference
+       adds 416 nets and changes the pins of 148 start nets (141 that the window unit
+       reads, four that the valid unit reads, link_up's next state, the clock leaf of
+       the port register and the net that the port buffer leaves). Each repair buffer
+       adds one net and splits one more (at most 678), and at most 100 start nets are
+       released from hold.
+
 Hazard table size
 -----------------
 

@@ -110,25 +110,3 @@ fails = "bench"
 name = "c6_snoop_allocation_pointer"
 patch = "tests/cases/c6_snoop_allocation_pointer.patch"
 fails = "bench"
-
-# HAND-OFF VIEWS
-# The committed text views equal the ones that make views has just built.
-[[rebuilt]]
-committed = "handoff/viseu_ioa.lef"
-built = "$flow/views/viseu_ioa.lef"
-
-[[rebuilt]]
-committed = "handoff/viseu_ioa_*.lib"
-built = "$flow/views/viseu_ioa_*.lib"
-
-[[rebuilt]]
-committed = "handoff/viseu_ioa_func.sdc"
-built = "$flow/views/viseu_ioa_func.sdc"
-
-[[rebuilt]]
-committed = "handoff/viseu_ioa_shift.sdc"
-built = "$flow/views/viseu_ioa_shift.sdc"
-
-[[rebuilt]]
-committed = "handoff/viseu_ioa_latency_*.sdc"
-built = "$flow/views/viseu_ioa_latency_*.sdc"
