@@ -2,9 +2,10 @@ include tools/tools.mk
 include tools/bench.mk
 include formal/model.mk
 
-# The bench's include brings targets of its own, so the default goal is named.
+# The bench's include brings targets of its own, so the default goal is named. It builds
+# release 1.0, then release 1.1 as an ECO on its layout (eco/eco1.mk).
 .DEFAULT_GOAL := all
-all: final views scan-sim clock-report latency
+all: final views scan-sim clock-report latency eco1-all
 
 DESIGN := viseu_ioa
 BUILD ?= build/flow
@@ -410,9 +411,9 @@ ci-early: ci-flow
 # listed at the end.
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
 SIGNOFF_ECO1_RUN ?= signoff run signoff/$(DESIGN)_eco1.toml -j 8 -D flow=$(BUILD) -D eco=$(ECO1)
-OWN_CHECKS := scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state
-OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-scan-sim eco1-clock-report eco1-latency \
-	eco1-model-accuracy eco1-reset-x-netlist eco1-reset-x eco1-bench-four-state eco1-trace
+OWN_CHECKS := release-1.0-def test-release-1.0-def scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state
+OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-equiv test-eco1-equiv eco1-scan-sim eco1-clock-report \
+	eco1-latency eco1-model-accuracy eco1-reset-x-netlist eco1-reset-x eco1-bench-four-state eco1-trace test-eco1-trace
 
 # $(call signoff_verdict,RUN,LABEL,LOG,VERDICTS): one sign-off run, whose verdict line must be
 # SIGNOFF PASS, since OPEN and PARTIAL exit 0 too.
@@ -430,13 +431,28 @@ own_checks = for check in $(1); do \
 		echo "$$verdict $$check" >> $(2); \
 	done
 
-signoff: all eco1-all
+signoff: all
 	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; rm -f $$verdicts; \
 	$(call signoff_verdict,$(SIGNOFF_RUN),1.0,$(BUILD)/reports/signoff.log,$$verdicts); \
 	$(call own_checks,$(OWN_CHECKS),$$verdicts); \
 	$(call signoff_verdict,$(SIGNOFF_ECO1_RUN),1.1,$(BUILD)/reports/signoff_eco1.log,$$verdicts); \
 	$(call own_checks,$(OWN_CHECKS_ECO1),$$verdicts); \
 	echo; cat $$verdicts; ! grep -q '^FAIL' $$verdicts
+
+# RELEASE 1.0 LAYOUT
+# The routed DEF of release 1.0 must come out byte for byte as run 009's, whose checksum
+# runs/release-1.0.sha256 holds. The test changes one byte of a copy.
+.PHONY: release-1.0-def test-release-1.0-def
+release-1.0-def: $(BUILD)/final/$(DESIGN).def
+	sed 's|build/flow/|$(BUILD)/|' runs/release-1.0.sha256 | sha256sum --check --strict
+
+test-release-1.0-def: $(BUILD)/final/$(DESIGN).def
+	mkdir -p $(BUILD)/tests/release
+	sed '1s/$$/ /' $(BUILD)/route.def > $(BUILD)/tests/release/route.def
+	cp $(BUILD)/final/$(DESIGN).def $(BUILD)/tests/release/$(DESIGN).def
+	if sed 's|build/flow/\(final/\)\?|$(BUILD)/tests/release/|' runs/release-1.0.sha256 | sha256sum --check --strict; then \
+		echo "the checksum passed a changed DEF"; exit 1; fi
+	echo "the checksum failed the changed DEF as expected"
 
 # RECORDS
 # A small picture of a stage's DEF for runs/ and the README: make run-picture STAGE=placed OUT=runs/name.png

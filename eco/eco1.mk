@@ -265,3 +265,33 @@ trace_compare = compared=0; differ=0; \
 	done < $(BENCH_RUNS); \
 	[ $$compared -gt 0 ] || { echo "no run compared"; exit 1; }; \
 	[ $$differ -eq 0 ] || { echo "flit_tx_valid traces differ"; exit 1; }
+
+# PROOF OF THE RESYNTHESIZED NETLIST
+# The netlist that sign-off's equivalence check compares the layout with, proved equal to
+# the patched RTL, as make equiv proves 1.0's netlists.
+.PHONY: eco1-equiv test-eco1-equiv
+eco1-equiv: $(ECO1)/equiv/synth/verdict.txt
+
+$(ECO1)/equiv/synth/verdict.txt: private BUILD = $(ECO1)
+$(ECO1)/equiv/synth/verdict.txt: private RTL_FILES = $(ECO1_RTL)
+$(ECO1)/equiv/synth/verdict.txt: $(ECO1)/synth/$(DESIGN).v $(ECO1_STAMPS)/synth tools/equiv.tcl
+	$(call equivalence,synth,$(@D))
+
+# The proof must fail when the RTL loses the window gate that the netlist holds.
+ECO1_EQUIV_TEST := $(ECO1)/tests/equiv_rtl
+
+test-eco1-equiv: $(ECO1)/synth/$(DESIGN).v tests/cases/eco1_window_gate_removed.patch
+	rm -rf $(ECO1_EQUIV_TEST)
+	mkdir -p $(ECO1_EQUIV_TEST)/root
+	cp -r --parents $(ECO1_SRC)/rtl $(ECO1_EQUIV_TEST)/root/
+	patch -p1 -s -d $(ECO1_EQUIV_TEST)/root < tests/cases/eco1_window_gate_removed.patch
+	if $(MAKE) --no-print-directory $(ECO1_EQUIV_TEST)/run/verdict.txt \
+		ECO1_EQUIV_RTL="$(addprefix $(ECO1_EQUIV_TEST)/root/,$(ECO1_RTL))" > $(ECO1_EQUIV_TEST)/result.txt 2>&1; then \
+		cat $(ECO1_EQUIV_TEST)/result.txt; echo "the proof passed an RTL without the window gate"; exit 1; fi
+	grep -h 'Verdict' $(ECO1_EQUIV_TEST)/run/eqcheck.log
+	echo "the proof failed the RTL without the window gate as expected"
+
+$(ECO1_EQUIV_TEST)/run/verdict.txt: private BUILD = $(ECO1)
+$(ECO1_EQUIV_TEST)/run/verdict.txt: private RTL_FILES = $(ECO1_EQUIV_RTL)
+$(ECO1_EQUIV_TEST)/run/verdict.txt: FORCE
+	$(call equivalence,synth,$(@D))
