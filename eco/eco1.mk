@@ -295,3 +295,29 @@ $(ECO1_EQUIV_TEST)/run/verdict.txt: private BUILD = $(ECO1)
 $(ECO1_EQUIV_TEST)/run/verdict.txt: private RTL_FILES = $(ECO1_EQUIV_RTL)
 $(ECO1_EQUIV_TEST)/run/verdict.txt: FORCE
 	$(call equivalence,synth,$(@D))
+
+# MULTICYCLE PATHS OF THE PORT REGISTER
+# Every path from sb_clk through link_up's next state into the port register is caught at
+# the second flit edge and meets setup there. This stands in for sign-off's exceptions
+# check, which finds no path for the ECO's multicycle constraints (signoff/pending). The
+# test reads the constraints without the ECO's own, so every such path must fail.
+.PHONY: eco1-multicycle test-eco1-multicycle
+MULTICYCLE_CHECK = MULTICYCLE_DEF=$(ECO1)/final/$(DESIGN).def MULTICYCLE_SDC="$(1)" \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/multicycle_paths.tcl > $(2) 2>&1
+
+eco1-multicycle: scripts/multicycle_paths.tcl eco/func.sdc $(CONSTRAINTS)
+	test -s $(ECO1)/final/$(DESIGN).def || { echo "no layout $(ECO1)/final/$(DESIGN).def: run make eco1"; exit 1; }
+	mkdir -p $(ECO1)/reports
+	$(call MULTICYCLE_CHECK,constraints/func.sdc eco/func.sdc,$(ECO1)/reports/multicycle_paths.txt) \
+		|| { cat $(ECO1)/reports/multicycle_paths.txt; exit 1; }
+	grep -E '^(PASS|FAIL)|paths checked' $(ECO1)/reports/multicycle_paths.txt | tail -4
+
+test-eco1-multicycle: scripts/multicycle_paths.tcl $(CONSTRAINTS)
+	test -s $(ECO1)/final/$(DESIGN).def || { echo "no layout $(ECO1)/final/$(DESIGN).def: run make eco1"; exit 1; }
+	mkdir -p $(ECO1)/tests
+	if $(call MULTICYCLE_CHECK,constraints/func.sdc,$(ECO1)/tests/multicycle_paths.txt); then \
+		cat $(ECO1)/tests/multicycle_paths.txt; echo "the multicycle check passed constraints without the ECO's own"; exit 1; fi
+	grep -q '^FAIL .* captured at  *2500.0 ps' $(ECO1)/tests/multicycle_paths.txt \
+		|| { cat $(ECO1)/tests/multicycle_paths.txt; echo "the multicycle check failed for another reason"; exit 1; }
+	grep -E 'paths checked' $(ECO1)/tests/multicycle_paths.txt
+	echo "the multicycle check failed the constraints without the ECO's own as expected"
