@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Concrete
-cases were worked through it step by step, and its budgets were recomputed: area and
-pins against the floorplan, timing across boundaries and corners, the clock and power
-plans, and the design's own hazards. That gave R1 to R10. A second review added C1 to
-C6. The fixes below are the ones that the specification and the plan now carry. The
-status column gives the result of each test or run at the commit that the README
-names, and the protocol models' results are in the models note.
+The plan was reviewed against the requirements before design work began. Concrete cases
+were worked through it step by step, and its budgets were recomputed: area and pins
+against the floorplan, timing across boundaries and corners, the clock and power plans,
+and the design's own hazards. That gave R1 to R10. A second review added C1 to C6, and
+the review of the plan for ECO 1 (release 1.1) added E1 to E5. The fixes below are the
+ones that the specification and the plan now carry. The status column gives the result
+of each test or run at the commit that the README names, and the protocol models'
+results are in the models note.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,53 @@ names, and the protocol models' results are in the models note.
        ``tests/cases/c6_snoop_allocation_pointer.patch`` (the snoop records the
        allocation pointer), caught by ``test=hazard``.
      - bench passes
+   * - E1
+     - Release 1.1 drives ``flit_tx_valid`` from one flit_clk register, with the same
+       trace as 1.0 cycle for cycle. A planted fault that brings 1.0's AND back leaves
+       every bench run passing, so the bench cannot catch it.
+     - serious
+     - The fault is caught by a netlist check instead. ``make eco1-port-check`` requires
+       every flit and sideband output to leave a register of its own clock through
+       buffers and an output inverter, and ``flit_tx_valid`` through buffers alone.
+     - Planted fault ``eco1_valid_from_and`` (1.0's layout in place of 1.1's), caught by
+       ``make eco1-port-check``. ``make eco1-trace`` compares the port's trace with
+       1.0's in every run but ``link_rules``.
+     - port check and trace pass, fault caught (run 010)
+   * - E2
+     - Old flits 5 and 6 of one channel arrive out of window, 5 expected. If only the
+       beat is dropped, 5 leaves the expected number at 5, the link is still up when 6
+       is checked because the restart takes a few cycles, and 6 reads as a gap: it is
+       counted as a sequence error and a nak can leave before the restart.
+     - serious
+     - The window result gates all three sequence checks (in order, duplicate, gap),
+       not only the write.
+     - Bench ``test=link_rules``, case (f): both flits dropped, no sequence error, no
+       nak, one protocol error. Planted fault ``eco1_window_gate_removed``, caught by
+       the bench.
+     - bench passes, fault caught (run 010)
+   * - E3
+     - The ECO's sign-off keeps 1.0's placement frozen, but the default repair resizes
+       and moves start cells and removes buffers, which fails the frozen placement.
+     - serious
+     - Every start cell is don't-touch before repair. Repair adds buffers in free sites
+       and swaps only new cells between threshold voltages of one footprint, and
+       removes no buffer. Start cells that repair shifts for room are put back before
+       the new cells are legalized.
+     - ``[frozen]`` in the ECO's sign-off (ports, pins, pin order, outline, placement)
+       and its goals: no cell moved, removed or resized.
+     - frozen and goals pass (run 010)
+   * - E4
+     - One allowance for ``flit_tx_valid`` in the model accuracy check cannot serve both
+       layouts. Kept, it would hide a regression in 1.1. Dropped, 1.0 fails.
+     - minor
+     - The allowance is an argument of the 1.0 target only. 1.1's target gives none.
+     - ``make model-accuracy`` (1.0) and ``make eco1-model-accuracy`` (1.1).
+     - both pass (run 010)
+   * - E5
+     - Two of the cases asked for cannot be built: the block has no link reset pin, and
+       no message has a middle beat.
+     - minor
+     - ``link_enable`` cleared in mid-traffic stands in for a link reset, and the
+       window cases use a one-beat message and both beats of a two-beat message.
+     - Bench cases (c) and (e).
+     - bench passes (run 010)

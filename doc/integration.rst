@@ -5,8 +5,9 @@ viseu-ioa is delivered as a hardened block that sits between one ring stop and o
 die-to-die link adapter, so each die carries two of them. Its ports, budgets and
 boundary timing are given in the interface note, and its behaviour in the
 specification. These notes give what the chip must provide around the block and what
-it receives with it. Figures name the run that gave them. Run 009 is the release, built
-from commit 449a29f.
+it receives with it. Figures name the run that gave them. Release 1.1 is run 010, an ECO
+on the layout of release 1.0 (run 009, commit 449a29f). Where a figure of 1.0 still holds
+for 1.1, the note says so.
 
 Placement
 ---------
@@ -177,6 +178,27 @@ input (560 ps).
 * A pulse that finds the phase already right changes nothing, so further pulses are
   harmless as long as the block and the adapter see them on the same edge.
 
+Port valid register
+~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, ``flit_tx_valid`` leaves one ``flit_clk`` register, fed from the next
+states of the flit output register's valid and of ``link_up``, which is a register on
+``sb_clk``. Every sideband edge is also a flit edge, so the port keeps 1.0's trace
+cycle for cycle.
+
+* The register takes the next state of ``link_up`` only at a flit edge that is also a
+  sideband edge. The select is the sideband root gate's own enable, or ``scan_mode``,
+  which opens that gate, so it is high exactly when the gate passes the coming edge. At
+  the flit edges between, the register takes ``link_up`` itself.
+* A path from ``sb_clk`` through that next state is therefore caught at the second flit
+  edge after its launch, the next sideband edge. A realignment only stretches a
+  sideband period, never shortens it. The ECO's constraint times these paths with a
+  multicycle of two flit periods for setup, and keeps hold at the launch edge.
+* Sideband inputs now reach a flit register, and the Liberty views time the sideband
+  ports against the sideband clock. The ECO's constraint gives paths from ``sb_clk`` into
+  flit registers the sideband setup uncertainty (150 ps) rather than the flit one, so that
+  the block's own timing and the top's agree.
+
 Latency file
 ------------
 
@@ -196,7 +218,7 @@ like the Liberty views.
   ``sb_clk`` runs from the ``core_clk`` pin to the output of the clock's root gate, and
   their network latency from there to their registers.
 
-Run 009:
+Release 1.1 (run 010):
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +238,9 @@ Run 009:
    * - ``flit_clk``
      - SS
      - 103.4 / 121.3
-     - 172.0 / 225.3
-     - 24.7
-     - 1,569
+     - 174.9 / 229.9
+     - 26.1
+     - 1,570
    * - ``sb_clk``
      - SS
      - 98.2 / 113.8
@@ -240,9 +262,9 @@ Run 009:
    * - ``flit_clk``
      - FF
      - 65.1 / 76.4
-     - 102.6 / 137.5
-     - 18.6
-     - 1,569
+     - 103.3 / 140.3
+     - 20.5
+     - 1,570
    * - ``sb_clk``
      - FF
      - 62.4 / 72.6
@@ -258,8 +280,8 @@ Run 009:
 
 The block is handed off only when ``flit_clk`` and ``sb_clk`` stand within 80 ps of
 ``core_clk`` at their earliest, mean and latest insertion from the ``core_clk`` pin, at
-both corners. ``make latency`` keeps no file that misses this. Run 009 meets it with
-20.3 ps at most:
+both corners. ``make latency`` (``make eco1-latency`` for 1.1) keeps no file that misses
+this. Release 1.1 meets it with 20.5 ps at most (20.3 ps in 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -274,20 +296,20 @@ both corners. ``make latency`` keeps no file that misses this. Run 009 meets it 
      -
    * - ``flit_clk``
      - SS
-     - 275.4 / 310.5 / 346.5
-     - +17.6 / -4.9 / -3.7
+     - 278.3 / 313.3 / 351.2
+     - +20.5 / -2.1 / +1.0
    * - ``sb_clk``
      - SS
      - 277.5 / 302.6 / 329.9
      - +19.7 / -12.8 / -20.3
    * - ``core_clk``
      - FF
-     - 160.6 / 193.1 / 217.5
+     - 160.6 / 193.2 / 217.5
      -
    * - ``flit_clk``
      - FF
-     - 167.7 / 191.9 / 213.9
-     - +7.1 / -1.3 / -3.5
+     - 168.4 / 193.5 / 216.7
+     - +7.8 / +0.4 / -0.8
    * - ``sb_clk``
      - FF
      - 169.1 / 186.3 / 205.4
@@ -466,7 +488,7 @@ y = 2.151 um to y = 205.479 um. Each net has 14 straps at a pitch of 21.6 um, VS
 x = 6.36 um and VDD from x = 17.16 um (left edges), so the nets alternate every
 10.8 um. The top connects its grid to every strap.
 
-The workload run drew 96.5 mW at the typical corner (run 009), 76.2 mW of it in the
+The workload run drew 96.6 mW at the typical corner (run 010; 96.5 mW in run 009), 76.2 mW of it in the
 macros by their typical-only model. The IR analysis takes each macro as 3 mW, 48 mW for
 the sixteen, as the specification assumes. The macro share of power and drop is
 therefore an estimate.
@@ -486,7 +508,7 @@ run's activity and the supply fed at every M9 strap:
    * - Chip limit, top and block together
      - 3%
      - 21.0 mV
-   * - Block, M9 pins to cells (run 009)
+   * - Block, M9 pins to cells (runs 009 and 010)
      - 1.85%
      - 12.9 mV
    * - Left to the top, bumps to the block's M9 pins
@@ -571,8 +593,12 @@ The chains of run 009 are these:
 * The shift constraints (handoff/viseu_ioa_shift.sdc) give both clocks 10 ns, with
   300 ps setup and 10 ps hold uncertainty, and every port 5.0 ns in and 5.0 ns out.
   Chain 7 and the APB ports count against ``apb_clk``, all others against
-  ``core_clk``. Sign-off on the layout of run 009 shows +454 ps of setup slack at SS
-  and +16.6 ps of hold slack at FF in this mode.
+  ``core_clk``. Sign-off on the layout of run 010 shows +454 ps of setup slack at SS
+  and +14.9 ps of hold slack at FF in this mode (+16.6 ps in run 009).
+* Release 1.1's port register (``u_flit_packer.tx_valid``, a ``DFFHQx4``) stands on no
+  chain. The ECO adds no scan flop, because a new link would move every flop behind it
+  on its chain. The register cannot be loaded by shift, and its input cone is observed
+  in capture only through ``flit_tx_valid``.
 * In run 009, ``make scan-sim`` shifted a walking one in zeros, then a repeated 0011,
   through every chain of the placed netlist (chains stitched, before the clock tree),
   at 100 MHz and without cell delays. All eight chains passed, with 28 bits checked
@@ -629,17 +655,20 @@ views are committed in handoff/, and the rest stay in the build.
      - ``make views``
      - no
 
-``make handoff`` copies the seven text views from the build into handoff/. Sign-off's
-rebuilt check compares each committed file with the one just built and fails on any
-difference, so a release proves the committed views to be its own. The files in
-handoff/ are identical to the views built from the layout of run 009.
+handoff/ holds the views of the newest release, 1.1. ``make eco1-views`` and
+``make eco1-latency`` write them from the ECO 1 layout with the same scripts as the table
+gives for 1.0, and ``make eco1-handoff`` copies the seven text views into handoff/.
+Sign-off's rebuilt check compares each committed file with the one just built and fails
+on any difference, so a release proves the committed views to be its own. The views of
+1.0 are rebuilt by ``make handoff`` from commit b7fb4f5.
 
 Timing model accuracy
 ---------------------
 
 We compared the Liberty views with flat timing of the routed block on every port path,
 at SS and FF (run record Model accuracy of the hand-off views, layout of commit
-c7cf82f). The model holds when the top uses it as follows:
+c7cf82f, and again on release 1.1's views in run 010). The model holds when the top uses
+it as follows:
 
 * Clocks are propagated. The model gives every arc from ``core_clk``, the flit and
   sideband ones included, so the top times the flit and sideband ports against divided
@@ -677,11 +706,12 @@ launching register shares with the budget's reference register, and the top's
 registers share no part of the block's tree. The model's figure is the one that the
 chip will see. Without that credit the two agree to within 1 ps.
 
-``flit_tx_valid`` is the exception. It is launched on ``flit_clk`` and gated by a
-register on ``sb_clk``, and the model holds only the ``flit_clk`` path. At SS it shows
-15.5 ps too much setup slack and 12.1 ps too much hold slack, and at FF 13.1 ps too much
-setup slack. The top must keep 16 ps on this port beyond what the model shows. Its flat
-slack is over 850 ps for setup and 287 ps for hold at SS.
+In release 1.0, ``flit_tx_valid`` was the exception. It was launched on ``flit_clk`` and
+gated by a register on ``sb_clk``, and the model held only the ``flit_clk`` path, so it
+showed up to 15.5 ps too much slack. Release 1.1 drives the port from one ``flit_clk``
+register (Port valid register), and its views agree with flat timing within the
+tolerance on every port, ``flit_tx_valid`` included, with no allowance (run 010). The
+top keeps no margin of its own on this port.
 
 ``flit_tx_ready`` is the only port with arcs to ``fakeram7_64x256`` pins, the address,
 write and chip enables of the replay memories. Its setup arc to a memory address is the
@@ -710,7 +740,12 @@ What was not checked
   routing to the pins through the LEF's obstructions.
 * Equivalence of the netlists with the RTL was proved only with ``scan_en`` and
   ``scan_mode`` at 0, without the scan outputs. In the RTL check of run 009, 446 of
-  36,192 compare points rest on 20,000 random cycles rather than a proof.
+  36,192 compare points rest on 20,000 random cycles rather than a proof, and 446 of
+  36,195 in run 010.
+* Release 1.1's layout is not proved equal to its resynthesized netlist. Sign-off's
+  equivalence check leaves 445 registers of the CRC cones undecided, because
+  resynthesis builds the CRC trees anew. The resynthesized netlist is proved equal to
+  the patched RTL (``make eco1-equiv``), and the layout passes the RTL check.
 * Scan capture (``scan_mode`` high, ``scan_en`` low) has no constraints and was not
   timed. The shift simulation ran on the placed netlist, not the final one, and no test
   patterns or fault coverage exist.

@@ -110,3 +110,13 @@ fix.
      - 0
      - 57,920
      - 305.0 x 203.3 um
+   * - `010 <010-eco1.rst>`_
+     - 1747174 (1.0 with eco/rtl.patch)
+     - sign-off, release 1.1 (ECO 1); 1.0 again
+     - +117 (signoff)
+     - 0
+     - +14.9 (signoff, FF)
+     - 0
+     - 0
+     - 58,397
+     - 305.0 x 203.3 um
