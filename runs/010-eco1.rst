@@ -46,7 +46,9 @@ sign-off configurations and the project's own checks on both layouts.
     PASS test-eco1-trace
 
 ``make signoff`` took 74 minutes on the machine's 15 cores and exits 2, because 1.1's
-verdict is OPEN. Release 1.0's routed DEF came out with the checksum that
+verdict is OPEN. CI (``.ci/run`` in a fresh clone with an empty HOME) passed 8 of 8 steps
+in 354 s on commit 57d0ca1, the records of this run, among them 1.1's design and bench
+checks. Release 1.0's routed DEF came out with the checksum that
 runs/release-1.0.sha256 holds (``make release-1.0-def``). Run 009 kept no checksum, but
 it built from the same locked sources with the same settings.
 
