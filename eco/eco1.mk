@@ -297,11 +297,15 @@ $(ECO1_EQUIV_TEST)/run/verdict.txt: FORCE
 	$(call equivalence,synth,$(@D))
 
 # MULTICYCLE PATHS OF THE PORT REGISTER
-# Every path from sb_clk through link_up's next state into the port register is caught at
-# the second flit edge and meets setup there. This stands in for sign-off's exceptions
-# check, which finds no path for the ECO's multicycle constraints (signoff/pending). The
-# test reads the constraints without the ECO's own, so every such path must fail.
+# The proof that the multicycle constraint of eco/func.sdc is true: no sideband input
+# reaches a flit register or output except through link_up's next state, every path from
+# the sideband inputs into the port register is caught at the second flit edge and meets
+# setup there, and the sideband registers' paths through the same next state meet the
+# single flit period. The tests read the constraints without the ECO's own, where every
+# input path must fail, and name a gate that only sb_rx_valid passes.
 .PHONY: eco1-multicycle test-eco1-multicycle
+# The input buffer of sb_rx_valid in the ECO layout.
+ECO1_MULTICYCLE_BAD_GATE := input11160
 MULTICYCLE_CHECK = MULTICYCLE_DEF=$(ECO1)/final/$(DESIGN).def MULTICYCLE_SDC="$(1)" \
 	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/multicycle_paths.tcl > $(2) 2>&1
 
@@ -312,7 +316,7 @@ eco1-multicycle: scripts/multicycle_paths.tcl eco/func.sdc $(CONSTRAINTS)
 		|| { cat $(ECO1)/reports/multicycle_paths.txt; exit 1; }
 	grep -E '^(PASS|FAIL)|paths checked' $(ECO1)/reports/multicycle_paths.txt | tail -4
 
-test-eco1-multicycle: scripts/multicycle_paths.tcl $(CONSTRAINTS)
+test-eco1-multicycle: scripts/multicycle_paths.tcl eco/func.sdc $(CONSTRAINTS)
 	test -s $(ECO1)/final/$(DESIGN).def || { echo "no layout $(ECO1)/final/$(DESIGN).def: run make eco1"; exit 1; }
 	mkdir -p $(ECO1)/tests
 	if $(call MULTICYCLE_CHECK,constraints/func.sdc,$(ECO1)/tests/multicycle_paths.txt); then \
@@ -321,3 +325,9 @@ test-eco1-multicycle: scripts/multicycle_paths.tcl $(CONSTRAINTS)
 		|| { cat $(ECO1)/tests/multicycle_paths.txt; echo "the multicycle check failed for another reason"; exit 1; }
 	grep -E 'paths checked' $(ECO1)/tests/multicycle_paths.txt
 	echo "the multicycle check failed the constraints without the ECO's own as expected"
+	# A gate that only sb_rx_valid passes: the other sideband inputs then reach flit registers around it.
+	if MULTICYCLE_GATE=$(ECO1_MULTICYCLE_BAD_GATE) $(call MULTICYCLE_CHECK,constraints/func.sdc eco/func.sdc,$(ECO1)/tests/multicycle_gate.txt); then \
+		cat $(ECO1)/tests/multicycle_gate.txt; echo "the multicycle check passed a gate that not every input passes"; exit 1; fi
+	grep -q '^FAIL .* sideband inputs reach a flit register or output without passing $(ECO1_MULTICYCLE_BAD_GATE)' $(ECO1)/tests/multicycle_gate.txt \
+		|| { cat $(ECO1)/tests/multicycle_gate.txt; echo "the multicycle check failed the wrong gate for another reason"; exit 1; }
+	echo "the multicycle check failed a gate that only sb_rx_valid passes, as expected"

@@ -3730,12 +3730,74 @@ set_output_delay 560.0000 -clock [get_clocks {core_clk}] -max -add_delay -refere
 set_output_delay 0.0000 -clock [get_clocks {apb_clk}] -min -add_delay -reference_pin [get_pins {u_apb_regs.u_apb_reset_sync.first_stage$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
 set_output_delay 5000.0000 -clock [get_clocks {apb_clk}] -max -add_delay -reference_pin [get_pins {u_apb_regs.u_apb_reset_sync.first_stage$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
 set_multicycle_path -hold -end\
-    -from [get_clocks {sb_clk}]\
-    -through [get_pins {u_flit_packer.eco1_link_up_buffer/Y}]\
+    -from [list [get_ports {sb_rx_data[0]}]\
+           [get_ports {sb_rx_data[10]}]\
+           [get_ports {sb_rx_data[11]}]\
+           [get_ports {sb_rx_data[12]}]\
+           [get_ports {sb_rx_data[13]}]\
+           [get_ports {sb_rx_data[14]}]\
+           [get_ports {sb_rx_data[15]}]\
+           [get_ports {sb_rx_data[16]}]\
+           [get_ports {sb_rx_data[17]}]\
+           [get_ports {sb_rx_data[18]}]\
+           [get_ports {sb_rx_data[19]}]\
+           [get_ports {sb_rx_data[1]}]\
+           [get_ports {sb_rx_data[20]}]\
+           [get_ports {sb_rx_data[21]}]\
+           [get_ports {sb_rx_data[22]}]\
+           [get_ports {sb_rx_data[23]}]\
+           [get_ports {sb_rx_data[24]}]\
+           [get_ports {sb_rx_data[25]}]\
+           [get_ports {sb_rx_data[26]}]\
+           [get_ports {sb_rx_data[27]}]\
+           [get_ports {sb_rx_data[28]}]\
+           [get_ports {sb_rx_data[29]}]\
+           [get_ports {sb_rx_data[2]}]\
+           [get_ports {sb_rx_data[30]}]\
+           [get_ports {sb_rx_data[31]}]\
+           [get_ports {sb_rx_data[3]}]\
+           [get_ports {sb_rx_data[4]}]\
+           [get_ports {sb_rx_data[5]}]\
+           [get_ports {sb_rx_data[6]}]\
+           [get_ports {sb_rx_data[7]}]\
+           [get_ports {sb_rx_data[8]}]\
+           [get_ports {sb_rx_data[9]}]\
+           [get_ports {sb_rx_valid}]]\
     -to [get_pins {u_flit_packer.tx_valid$_DFF_P_/D}] 1
 set_multicycle_path -setup\
-    -from [get_clocks {sb_clk}]\
-    -through [get_pins {u_flit_packer.eco1_link_up_buffer/Y}]\
+    -from [list [get_ports {sb_rx_data[0]}]\
+           [get_ports {sb_rx_data[10]}]\
+           [get_ports {sb_rx_data[11]}]\
+           [get_ports {sb_rx_data[12]}]\
+           [get_ports {sb_rx_data[13]}]\
+           [get_ports {sb_rx_data[14]}]\
+           [get_ports {sb_rx_data[15]}]\
+           [get_ports {sb_rx_data[16]}]\
+           [get_ports {sb_rx_data[17]}]\
+           [get_ports {sb_rx_data[18]}]\
+           [get_ports {sb_rx_data[19]}]\
+           [get_ports {sb_rx_data[1]}]\
+           [get_ports {sb_rx_data[20]}]\
+           [get_ports {sb_rx_data[21]}]\
+           [get_ports {sb_rx_data[22]}]\
+           [get_ports {sb_rx_data[23]}]\
+           [get_ports {sb_rx_data[24]}]\
+           [get_ports {sb_rx_data[25]}]\
+           [get_ports {sb_rx_data[26]}]\
+           [get_ports {sb_rx_data[27]}]\
+           [get_ports {sb_rx_data[28]}]\
+           [get_ports {sb_rx_data[29]}]\
+           [get_ports {sb_rx_data[2]}]\
+           [get_ports {sb_rx_data[30]}]\
+           [get_ports {sb_rx_data[31]}]\
+           [get_ports {sb_rx_data[3]}]\
+           [get_ports {sb_rx_data[4]}]\
+           [get_ports {sb_rx_data[5]}]\
+           [get_ports {sb_rx_data[6]}]\
+           [get_ports {sb_rx_data[7]}]\
+           [get_ports {sb_rx_data[8]}]\
+           [get_ports {sb_rx_data[9]}]\
+           [get_ports {sb_rx_valid}]]\
     -to [get_pins {u_flit_packer.tx_valid$_DFF_P_/D}] 2
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {apb_clk}]\
