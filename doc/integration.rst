@@ -192,8 +192,13 @@ cycle for cycle.
   the flit edges between, the register takes ``link_up`` itself.
 * A path from ``sb_clk`` through that next state is therefore caught at the second flit
   edge after its launch, the next sideband edge. A realignment only stretches a
-  sideband period, never shortens it. The ECO's constraint times these paths with a
-  multicycle of two flit periods for setup, and keeps hold at the launch edge.
+  sideband period, never shortens it. The sideband inputs (``sb_rx_data``,
+  ``sb_rx_valid``) reach the port register, and every other flit register and output,
+  only through that next state. The ECO's constraint times their paths into the port
+  register with a multicycle of two flit periods for setup, and keeps hold at the launch
+  edge. The sideband registers' paths through the same next state keep the single flit
+  period, which they meet with 1.56 ns to spare at SS. ``make eco1-multicycle`` checks
+  both, and that the inputs have no other path.
 * Sideband inputs now reach a flit register, and the Liberty views time the sideband
   ports against the sideband clock. The ECO's constraint gives paths from ``sb_clk`` into
   flit registers the sideband setup uncertainty (150 ps) rather than the flit one, so that
