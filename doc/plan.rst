@@ -568,7 +568,7 @@ edits add, and at most 100 start nets are released from hold.
    * - Cells added
      - 678
      - The netlist difference adds 339 cells: the window unit (333), the valid unit (4),
-       the buffer that the multicycle constraint names and the port register. Repair
+       the named buffer on the next state of ``link_up`` and the port register. Repair
        may add one buffer for each of them.
    * - Cells removed
      - 0
