@@ -1,6 +1,6 @@
 diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
---- a/tb/viseu_ioa_tb.sv	2026-12-20 15:46:44.225370922 +0000
-+++ b/tb/viseu_ioa_tb.sv	2026-12-20 16:01:07.748294381 +0000
+--- a/tb/viseu_ioa_tb.sv	2026-12-20 21:47:27.667217180 +0000
++++ b/tb/viseu_ioa_tb.sv	2026-12-20 21:47:27.845210074 +0000
 @@ -266,6 +266,12 @@
    bit [31:0] held_word;
    bit [511:0] inject_flits [$];
@@ -124,7 +124,7 @@ diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
      fresh_link();
      for (int i = 0; i < 3; i++)
        void'(send_tx_random(REQUEST, 1));
-@@ -3167,29 +3233,218 @@
+@@ -3167,29 +3233,220 @@
      hold_down = 1;
      release_offset = 0;
      wait_reset_done();
@@ -208,8 +208,10 @@ diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
 +      if (score.near_error_beats != near_errors + (kind == 2 ? 1 : 0))
 +        fail($sformatf("%0d error beats after an old %s beat out of window, expected %0d",
 +                       score.near_error_beats - near_errors, beat_name, kind == 2 ? 1 : 0));
-+      if (open != null && open.near_last >= 0)
-+        fail($sformatf("%s was completed on the ring by an old last beat out of window", open.name()));
++      // Two statements, so that no build reads the handle of a one-beat case, where it is null.
++      if (open != null)
++        if (open.near_last >= 0)
++          fail($sformatf("%s was completed on the ring by an old last beat out of window", open.name()));
 +      expect_window_drop(errors, naked, sampled_before_down(first),
 +                         $sformatf("an old %s beat with an ack count out of window", beat_name));
 +      traffic_drains("an old flit with an ack count out of window on a link that is up");
