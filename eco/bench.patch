@@ -1,6 +1,6 @@
 diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
 --- a/tb/viseu_ioa_tb.sv	2026-12-20 21:47:27.667217180 +0000
-+++ b/tb/viseu_ioa_tb.sv	2026-12-20 21:47:27.845210074 +0000
++++ b/tb/viseu_ioa_tb.sv	2026-12-20 23:01:43.230451528 +0000
 @@ -266,6 +266,12 @@
    bit [31:0] held_word;
    bit [511:0] inject_flits [$];
@@ -56,10 +56,23 @@ diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
          if (held_down.size() > 0 && release_due < 0) begin
            release_due = n + 4 + sb_latency;
            hold_down = 0;
-@@ -2866,6 +2889,41 @@
+@@ -2866,6 +2889,54 @@
      return seal(flit);
    endfunction
  
++  // A one-beat old flit with the sequence number seq and the given ack and credit counts.
++  function automatic bit [511:0] window_flit(Message m, int seq, bit [27:0] acks, bit [27:0] credits);
++    bit [511:0] flit;
++    flit = counts_flit(acks, 4'h0, credits);
++    flit[255:0] = m.data[0];
++    flit[319:256] = m.header[0];
++    flit[320] = 1'b1;
++    flit[322:321] = 2'(m.channel);
++    flit[323] = m.last_of(0);
++    flit[330:324] = 7'(seq);
++    return seal(flit);
++  endfunction
++
 +  // Until the block leaves the link, whether it offers a nak of channel c.
 +  task automatic wait_down_watching_naks(int c, int limit, output bit naked);
 +    int start;
@@ -98,7 +111,7 @@ diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
    // LINK RULES
    // The protocol model's counterexamples L1 and L2 played out with the bench's adapter at the
    // limits of the integration rules (adapter ordering, reset length), then the same rules
-@@ -2876,6 +2934,14 @@
+@@ -2876,6 +2947,17 @@
      Message writeback;
      Message snoop;
      Message old;
@@ -106,6 +119,9 @@ diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
 +    Message open;
 +    bit naked;
 +    string beat_name;
++    string count_name;
++    bit [27:0] acks;
++    bit [27:0] credits;
 +    int first;
 +    int window_latency;
 +    int window_phase;
@@ -113,7 +129,7 @@ diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
      int round_trip;
      int rule_reset;
      int epochs;
-@@ -3149,8 +3215,8 @@
+@@ -3149,8 +3231,8 @@
      expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 0, "a stale LINK_ACK and LINK_ERROR while up");
  
      // An old flit whose sequence number fits but whose ack count lies outside the new link's
@@ -124,7 +140,7 @@ diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
      fresh_link();
      for (int i = 0; i < 3; i++)
        void'(send_tx_random(REQUEST, 1));
-@@ -3167,29 +3233,220 @@
+@@ -3167,29 +3249,259 @@
      hold_down = 1;
      release_offset = 0;
      wait_reset_done();
@@ -215,6 +231,45 @@ diff -ruN a/tb/viseu_ioa_tb.sv b/tb/viseu_ioa_tb.sv
 +      expect_window_drop(errors, naked, sampled_before_down(first),
 +                         $sformatf("an old %s beat with an ack count out of window", beat_name));
 +      traffic_drains("an old flit with an ack count out of window on a link that is up");
++    end
++
++    // COUNTS ONE BEYOND THE WINDOW
++    // On a fresh link the block has stored no flit, so an ack or a credit count of 1 for any
++    // one channel lies just outside the window while every other count is 0. Each of these
++    // eight one-beat flits carries the expected sequence number and is dropped whole, with
++    // LINK_ERROR code 1, so the window is checked on every channel and for both counts.
++    for (int kind = 0; kind < 8; kind++) begin
++      acks = 28'd0;
++      credits = 28'd0;
++      if (kind < 4) begin
++        acks[7*kind +: 7] = 7'd1;
++        count_name = $sformatf("an ack count of channel %0d", kind);
++      end else begin
++        credits[7*(kind - 4) +: 7] = 7'd1;
++        count_name = $sformatf("a credit count of channel %0d", kind - 4);
++      end
++      fresh_link();
++      apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 0);
++      apb_write(ADDRESS_SEQUENCE_ERROR_COUNT, 0);
++      errors = peer.link_errors_seen;
++      near_errors = score.near_error_beats;
++      peer.idle_interval = 1000;
++      old = score.create(WRITEBACK, 1, 40'h00_5000_0060 + 40'(kind));
++      first = injected_edges.size();
++      epochs = block_epochs;
++      inject_flits.push_back(window_flit(old, 0, acks, credits));
++      wait_down_watching_naks(WRITEBACK, 200, naked);
++      wait_epoch(epochs, 1500);
++      peer.idle_interval = 16;
++      settle(1500);
++      if (old.near_first >= 0)
++        fail($sformatf("%s, an old flit with %s one beyond the window, reached ring_out", old.name(), count_name));
++      if (score.near_error_beats != near_errors)
++        fail($sformatf("%0d error beats after an old flit with %s one beyond the window, expected none",
++                       score.near_error_beats - near_errors, count_name));
++      expect_window_drop(errors, naked, sampled_before_down(first),
++                         $sformatf("an old flit with %s one beyond the window", count_name));
++      traffic_drains($sformatf("an old flit with %s one beyond the window", count_name));
 +    end
 +
 +    // Old flits 5 and 6 of one channel, both out of window, where 5 is expected: neither is a
