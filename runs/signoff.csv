@@ -23,7 +23,7 @@ viseu_ioa-eco1,bench_tx_latency_cycles,5
 viseu_ioa-eco1,cell_area_um2,8168.84
 viseu_ioa-eco1,core_area_um2,62007.9
 viseu_ioa-eco1,die_area_um2,64222.5
-viseu_ioa-eco1,excepted_endpoints,468
+viseu_ioa-eco1,excepted_endpoints,470
 viseu_ioa-eco1,exceptions,10
 viseu_ioa-eco1,hold_slack_ns,0.014856
 viseu_ioa-eco1,max_delays_ns,1.25
