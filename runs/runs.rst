@@ -120,3 +120,13 @@ fix.
      - 0
      - 58,397
      - 305.0 x 203.3 um
+   * - `011 <011-eco1-constraint.rst>`_
+     - 99edd80 (1.0 with eco/rtl.patch)
+     - sign-off, release 1.1 (ECO 1, same layout as 010); 1.0 again
+     - +117 (signoff)
+     - 0
+     - +14.9 (signoff, FF)
+     - 0
+     - 0
+     - 58,397
+     - 305.0 x 203.3 um
