@@ -37,23 +37,36 @@ proc strip {source target ports} {
     close $file
 }
 
-# JOB FILE
+# JOB FILES
+# Against the RTL, the reference holds word cells and the synthesis stages guide the search.
 proc job {reference netlist hints clocks constants budget threads} {
-    global design slow_libs
     set boxes $reference.boxes
     puts "input_paths:"
     puts "  - [quoted [list $reference $boxes]]"
     puts "  - [quoted [list $netlist $boxes]]"
+    settings true $clocks $constants $budget $threads
+    puts "hints: [quoted [list $hints]]"
+}
+
+# Against another netlist, both sides hold library cells only.
+proc netlist_job {golden netlist clocks constants budget threads} {
+    puts "input_paths:"
+    puts "  - $golden"
+    puts "  - $netlist"
+    settings false $clocks $constants $budget $threads
+}
+
+proc settings {coarse clocks constants budget threads} {
+    global design slow_libs
     puts "verilog_design1_top: '$design'"
     puts "verilog_design2_top: '$design'"
     puts "liberty_files: [quoted $slow_libs]"
     puts "mode: replace"
     puts "golden_x: free"
-    puts "coarse_cells: true"
+    puts "coarse_cells: $coarse"
     puts "clock: [quoted $clocks]"
     puts "control_rule: off"
     puts "constants: {[join [lmap constant $constants {string map {= {: }} $constant}] {, }]}"
-    puts "hints: [quoted [list $hints]]"
     puts "budget_wall_s: $budget"
     puts "threads: $threads"
     puts "report_json: 'report.json'"
