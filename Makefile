@@ -412,7 +412,8 @@ ci-early: ci-flow
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
 SIGNOFF_ECO1_RUN ?= signoff run signoff/$(DESIGN)_eco1.toml -j 8 -D flow=$(BUILD) -D eco=$(ECO1)
 OWN_CHECKS := release-1.0-def test-release-1.0-def scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state
-OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-equiv test-eco1-equiv eco1-scan-sim eco1-clock-report \
+OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-equiv test-eco1-equiv eco1-layout-equiv test-eco1-layout-equiv \
+	eco1-scan-sim eco1-clock-report \
 	eco1-multicycle test-eco1-multicycle eco1-latency eco1-model-accuracy eco1-reset-x-netlist eco1-reset-x \
 	eco1-bench-four-state eco1-trace test-eco1-trace
 

@@ -296,6 +296,27 @@ $(ECO1_EQUIV_TEST)/run/verdict.txt: private RTL_FILES = $(ECO1_EQUIV_RTL)
 $(ECO1_EQUIV_TEST)/run/verdict.txt: FORCE
 	$(call equivalence,synth,$(@D))
 
+# PROOF OF THE LAYOUT
+# The ECO layout's netlist against the resynthesized netlist, the comparison of sign-off's
+# equiv check, which leaves the CRC cones undecided. With eco1-equiv it proves the layout
+# equal to the patched RTL.
+.PHONY: eco1-layout-equiv test-eco1-layout-equiv
+eco1-layout-equiv: $(ECO1)/equiv/layout/verdict.txt
+
+$(ECO1)/equiv/layout/verdict.txt: $(ECO1)/synth/$(DESIGN).v $(ECO1)/final/$(DESIGN).v tools/equiv.tcl
+	$(call netlist_equivalence,$(ECO1)/synth/$(DESIGN).v,$(ECO1)/final/$(DESIGN).v,$(@D))
+
+# The proof must fail when one gate of the window unit in the layout has the wrong function.
+ECO1_LAYOUT_EQUIV_TEST := $(ECO1)/tests/equiv_layout
+
+test-eco1-layout-equiv: $(ECO1)/synth/$(DESIGN).v $(ECO1)/final/$(DESIGN).v tests/cases/eco1_window_gate_and.sed
+	mkdir -p $(ECO1)/tests
+	if ( $(call netlist_equivalence,$(ECO1)/synth/$(DESIGN).v,$(ECO1)/final/$(DESIGN).v,$(ECO1_LAYOUT_EQUIV_TEST),tests/cases/eco1_window_gate_and.sed) ) \
+		> $(ECO1_LAYOUT_EQUIV_TEST).txt 2>&1; then \
+		cat $(ECO1_LAYOUT_EQUIV_TEST).txt; echo "the proof passed a layout with a wrong window gate"; exit 1; fi
+	grep -h 'Verdict: NOT-EQUIVALENT' $(ECO1_LAYOUT_EQUIV_TEST)/eqcheck.log
+	echo "the proof failed the layout with a wrong window gate as expected"
+
 # MULTICYCLE PATHS OF THE PORT REGISTER
 # The proof that the multicycle constraint of eco/func.sdc is true: no sideband input
 # reaches a flit register or output except through link_up's next state, every path from
