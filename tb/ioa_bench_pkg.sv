@@ -380,8 +380,12 @@ package ioa_bench_pkg;
         fail($sformatf("channel %0d sequence %0d replayed with other contents", c, seq));
       end
       m = lookup(flit[319:256]);
-      if (m == null || m.channel != c) begin
+      if (m == null) begin
         fail($sformatf("channel %0d flit carries a beat that was never sent on the ring (header %h)", c, flit[319:256]));
+        return;
+      end
+      if (m.channel != c) begin
+        fail($sformatf("channel %0d flit carries a beat of channel %0d (header %h)", c, m.channel, flit[319:256]));
         return;
       end
       if (m.seen_epoch < block_epoch)
