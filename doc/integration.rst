@@ -747,10 +747,11 @@ What was not checked
   ``scan_mode`` at 0, without the scan outputs. In the RTL check of run 009, 446 of
   36,192 compare points rest on 20,000 random cycles rather than a proof, and 446 of
   36,195 in run 010.
-* Release 1.1's layout is not proved equal to its resynthesized netlist. Sign-off's
-  equivalence check leaves 445 registers of the CRC cones undecided, because
-  resynthesis builds the CRC trees anew. The resynthesized netlist is proved equal to
-  the patched RTL (``make eco1-equiv``), and the layout passes the RTL check.
+* Sign-off's equivalence check leaves 445 registers of release 1.1's CRC cones
+  undecided, because resynthesis builds the CRC trees anew, so 1.1 is not signed off.
+  The project's own proof (``make eco1-layout-equiv``) shows the layout's netlist equal
+  to the resynthesized netlist with no compare point open, and ``make eco1-equiv`` shows
+  that netlist equal to the patched RTL.
 * Scan capture (``scan_mode`` high, ``scan_en`` low) has no constraints and was not
   timed. The shift simulation ran on the placed netlist, not the final one, and no test
   patterns or fault coverage exist.
@@ -763,8 +764,11 @@ What was not checked
   request channel, the CRC and the APB registers, and run the snoop and response
   channels with a window of one flit.
 * One control mutant (the reset value of ``u_flit_packer.taken_phase``) survives the
-  bench. No input reaches it, but the mutant check did not prove it within its time
-  limit.
+  bench, and no proof shows it equivalent. With it, ``packer_valid`` is high from the
+  flit reset until ``link_clear`` reloads the packer phase in the first core cycle after
+  the core reset, and ``tx_clear_done`` differs in that cycle. Only ``u_link_ctrl`` reads
+  it, and the sideband domain stays in reset until ``div_align``, so we found no input
+  that makes an output differ.
 * ``HAZARD_ENTRIES`` is 40, which places 50,666 cells against the plan's 50,000, where
   about 37 entries would be nearest. The setting was not changed after RTL freeze, and
   the locked limits plan 100,000 cells.
