@@ -96,6 +96,11 @@ netlist_equivalence = set -e; rm -rf $(3); mkdir -p $(3)/in; dir=$$(readlink -e 
 	[ $$status -eq 0 ] || { echo "$(3): the equivalence check exited $$status"; exit 1; }; \
 	grep -h 'Verdict' $$dir/eqcheck.log > $$dir/verdict.txt
 
+# $(call equivalence_verdict,DIR): the verdict line of a proof; $(call equivalence_refused,DIR)
+# finds it only if the proof found a difference or could not decide.
+equivalence_verdict = grep -h 'Verdict' $(1)/eqcheck.log
+equivalence_refused = grep -h -E 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(1)/eqcheck.log
+
 # $(call synthesize_unit,TOP,SOURCE,SDC,OUT): one small combinational unit alone, on the
 # slow cell libraries, with the flow's cells to avoid and the same polarity.
 synthesize_unit = mkdir -p $(dir $(4)); set -f; \
