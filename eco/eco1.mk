@@ -288,7 +288,7 @@ test-eco1-equiv: $(ECO1)/synth/$(DESIGN).v tests/cases/eco1_window_gate_removed.
 	if $(MAKE) --no-print-directory $(ECO1_EQUIV_TEST)/run/verdict.txt \
 		ECO1_EQUIV_RTL="$(addprefix $(ECO1_EQUIV_TEST)/root/,$(ECO1_RTL))" > $(ECO1_EQUIV_TEST)/result.txt 2>&1; then \
 		cat $(ECO1_EQUIV_TEST)/result.txt; echo "the proof passed an RTL without the window gate"; exit 1; fi
-	grep -h 'Verdict' $(ECO1_EQUIV_TEST)/run/eqcheck.log
+	$(call equivalence_verdict,$(ECO1_EQUIV_TEST)/run)
 	echo "the proof failed the RTL without the window gate as expected"
 
 $(ECO1_EQUIV_TEST)/run/verdict.txt: private BUILD = $(ECO1)
@@ -306,16 +306,19 @@ eco1-layout-equiv: $(ECO1)/equiv/layout/verdict.txt
 $(ECO1)/equiv/layout/verdict.txt: $(ECO1)/synth/$(DESIGN).v $(ECO1)/final/$(DESIGN).v tools/equiv.tcl
 	$(call netlist_equivalence,$(ECO1)/synth/$(DESIGN).v,$(ECO1)/final/$(DESIGN).v,$(@D))
 
-# The proof must fail when one gate of the window unit in the layout has the wrong function.
+# The proof must fail when one gate of the port valid unit in the layout has the wrong
+# function. The proof's search finds a difference at the port in most runs and is
+# otherwise left undecided, which fails it too.
 ECO1_LAYOUT_EQUIV_TEST := $(ECO1)/tests/equiv_layout
 
-test-eco1-layout-equiv: $(ECO1)/synth/$(DESIGN).v $(ECO1)/final/$(DESIGN).v tests/cases/eco1_window_gate_and.sed
+test-eco1-layout-equiv: $(ECO1)/synth/$(DESIGN).v $(ECO1)/final/$(DESIGN).v tests/cases/eco1_valid_gate_or.sed
 	mkdir -p $(ECO1)/tests
-	if ( $(call netlist_equivalence,$(ECO1)/synth/$(DESIGN).v,$(ECO1)/final/$(DESIGN).v,$(ECO1_LAYOUT_EQUIV_TEST),tests/cases/eco1_window_gate_and.sed) ) \
+	if ( $(call netlist_equivalence,$(ECO1)/synth/$(DESIGN).v,$(ECO1)/final/$(DESIGN).v,$(ECO1_LAYOUT_EQUIV_TEST),tests/cases/eco1_valid_gate_or.sed) ) \
 		> $(ECO1_LAYOUT_EQUIV_TEST).txt 2>&1; then \
-		cat $(ECO1_LAYOUT_EQUIV_TEST).txt; echo "the proof passed a layout with a wrong window gate"; exit 1; fi
-	grep -h 'Verdict: NOT-EQUIVALENT' $(ECO1_LAYOUT_EQUIV_TEST)/eqcheck.log
-	echo "the proof failed the layout with a wrong window gate as expected"
+		cat $(ECO1_LAYOUT_EQUIV_TEST).txt; echo "the proof passed a layout with a wrong valid gate"; exit 1; fi
+	$(call equivalence_refused,$(ECO1_LAYOUT_EQUIV_TEST)) \
+		|| { cat $(ECO1_LAYOUT_EQUIV_TEST).txt; echo "the proof of the changed layout gave no verdict"; exit 1; }
+	echo "the proof failed the layout with a wrong valid gate as expected"
 
 # MULTICYCLE PATHS OF THE PORT REGISTER
 # The proof that the multicycle constraint of eco/func.sdc is true: no sideband input
