@@ -746,7 +746,9 @@ What was not checked
 * Equivalence of the netlists with the RTL was proved only with ``scan_en`` and
   ``scan_mode`` at 0, without the scan outputs. In the RTL check of run 009, 446 of
   36,192 compare points rest on 20,000 random cycles rather than a proof, and 446 of
-  36,195 in run 010.
+  36,195 in run 010. The project's own proofs of the final netlists (``make
+  final-equiv`` for 1.0, ``make eco1-layout-equiv`` with ``make eco1-equiv`` for 1.1)
+  leave none of them open.
 * Sign-off's equivalence check leaves 445 registers of release 1.1's CRC cones
   undecided, because resynthesis builds the CRC trees anew, so 1.1 is not signed off.
   The project's own proof (``make eco1-layout-equiv``) shows the layout's netlist equal
