@@ -130,3 +130,23 @@ fix.
      - 0
      - 58,397
      - 305.0 x 203.3 um
+   * - `012 <012-layout-proof.rst>`_
+     - 9e95056 (1.0 with eco/rtl.patch)
+     - sign-off, release 1.1 (same layout as 010) with the layout proof; 1.0 again
+     - +117 (signoff)
+     - 0
+     - +14.9 (signoff, FF)
+     - 0
+     - 0
+     - 58,397
+     - 305.0 x 203.3 um
+   * - `013 <012-layout-proof.rst>`_
+     - 2d02a6f (1.0 with eco/rtl.patch)
+     - sign-off, release 1.1 (same layout as 010) with the layout proof; 1.0 again
+     - +117 (signoff)
+     - 0
+     - +14.9 (signoff, FF)
+     - 0
+     - 0
+     - 58,397
+     - 305.0 x 203.3 um
