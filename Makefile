@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/bench.mk
 include formal/model.mk
+include formal/proofs.mk
 
 # The bench's include brings targets of its own, so the default goal is named. It builds
 # release 1.0, then release 1.1 as an ECO on its layout (eco/eco1.mk).
@@ -383,12 +384,19 @@ early: $(BUILD)/placed.def
 
 # CONTINUOUS INTEGRATION
 # Each step prints CI PASS or CI FAIL with its name; .ci/run counts them.
-.PHONY: ci ci-function ci-eco1 ci-flow ci-floorplan-check ci-scan ci-early
+.PHONY: ci ci-function ci-eco1 ci-flow ci-floorplan-check ci-scan ci-early ci-proofs
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci_step = if $(2); then echo "CI PASS $(1)"; else echo "CI FAIL $(1)"; exit 1; fi
 
-ci: ci-function ci-eco1 ci-flow ci-floorplan-check ci-scan ci-early
+ci: ci-function ci-eco1 ci-flow ci-floorplan-check ci-scan ci-early ci-proofs
+
+# The proof that the surviving mutant changes no output while core_rst_n is high, on
+# both releases, and its test.
+ci-proofs:
+	@$(call ci_step,taken-phase-proof,$(MAKE) --no-print-directory taken-phase-proof)
+	@$(call ci_step,taken-phase-proof-fails-bad-mutant,$(MAKE) --no-print-directory test-taken-phase-proof)
+	@$(call ci_step,eco1-taken-phase-proof,$(MAKE) --no-print-directory eco1-taken-phase-proof)
 
 # Release 1.1: the ECO's patches applied to a copy, and its design and bench checks.
 ci-eco1:
@@ -417,11 +425,12 @@ ci-early: ci-flow
 # listed at the end.
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
 SIGNOFF_ECO1_RUN ?= signoff run signoff/$(DESIGN)_eco1.toml -j 8 -D flow=$(BUILD) -D eco=$(ECO1)
-OWN_CHECKS := release-1.0-def test-release-1.0-def final-equiv scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state
+OWN_CHECKS := release-1.0-def test-release-1.0-def final-equiv scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state \
+	taken-phase-proof test-taken-phase-proof
 OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-equiv test-eco1-equiv eco1-layout-equiv test-eco1-layout-equiv \
 	eco1-scan-sim eco1-clock-report \
 	eco1-multicycle test-eco1-multicycle eco1-latency eco1-model-accuracy eco1-reset-x-netlist eco1-reset-x \
-	eco1-bench-four-state eco1-trace test-eco1-trace
+	eco1-bench-four-state eco1-trace test-eco1-trace eco1-taken-phase-proof
 
 # $(call signoff_verdict,RUN,LABEL,LOG,VERDICTS): one sign-off run, whose verdict line must be
 # SIGNOFF PASS, since OPEN and PARTIAL exit 0 too.

@@ -355,3 +355,10 @@ test-eco1-multicycle: scripts/multicycle_paths.tcl eco/func.sdc $(CONSTRAINTS)
 	grep -q '^FAIL .* sideband inputs reach a flit register or output without passing $(ECO1_MULTICYCLE_BAD_GATE)' $(ECO1)/tests/multicycle_gate.txt \
 		|| { cat $(ECO1)/tests/multicycle_gate.txt; echo "the multicycle check failed the wrong gate for another reason"; exit 1; }
 	echo "the multicycle check failed a gate that only sb_rx_valid passes, as expected"
+
+# MUTANT PROOF
+# The taken_phase proof of formal/proofs.mk on the patched RTL, whose packer and link
+# controller carry the port register and the next link state.
+.PHONY: eco1-taken-phase-proof
+eco1-taken-phase-proof: $(ECO1_SRC)/design.json
+	python3 scripts/taken_phase_proof.py --rtl $(ECO1_SRC)/rtl --eco1 --out $(ECO1)/proofs/taken_phase
