@@ -371,6 +371,15 @@ input (560 ps). Around the block the chip must keep the following:
 
 * The same ``core_rst_n`` also resets the ring stop's port logic for this block and
   the adapter's flit and sideband port.
+* The flit port falls quiet only at the fifth ``core_clk`` edge that samples
+  ``core_rst_n`` low (specification, Reset). Before it, the block can offer its packer
+  register's beat once more, also after its own reset synchronizer has passed the
+  reset. An adapter whose reset takes effect later than the block's can pass such a
+  flit on. The peer then receives a repeat, which it drops as a duplicate, or a beat
+  that the block had not yet sent, which the peer delivers although the specification
+  counts it among the flits that a core reset drops. ``make taken-phase-proof``
+  proves the bound of five edges, and finds a trace in which the packer register's
+  beat is taken for the port after the reset has passed the synchronizer.
 * ``core_rst_n`` is held low for at least 16 core cycles, with ``core_clk`` running,
   and for longer than a sideband round trip between the two agents through both
   adapters (below).
@@ -766,11 +775,20 @@ What was not checked
   request channel, the CRC and the APB registers, and run the snoop and response
   channels with a window of one flit.
 * One control mutant (the reset value of ``u_flit_packer.taken_phase``) survives the
-  bench, and no proof shows it equivalent. With it, ``packer_valid`` is high from the
-  flit reset until ``link_clear`` reloads the packer phase in the first core cycle after
-  the core reset, and ``tx_clear_done`` differs in that cycle. Only ``u_link_ctrl`` reads
-  it, and the sideband domain stays in reset until ``div_align``, so we found no input
-  that makes an output differ.
+  bench. It is not equivalent: ``make taken-phase-proof`` finds a trace in which it
+  changes ``flit_tx_valid`` in the first cycles of a core reset, because it inverts
+  which packer phase offers the packer register's beat once more (Reset contract).
+  The bench does not look at the flit port in those cycles, and no specified behaviour
+  tells the two apart there. While ``core_rst_n`` is high the same target proves that
+  no output of the transmit slice (packer, arbiter and link controller, the only
+  readers of the signals that the mutant changes) differs, for every input that keeps
+  the reset contract, from the reset state; ``make eco1-taken-phase-proof`` does the
+  same for release 1.1. The proof keeps one bit of the beat's header and data and of a
+  replayed flit free and ties the others to zero, since every such bit passes the same
+  registers on the same enables and no control decision reads them. The rest of the
+  block is covered by reasoning only: the units that read the slice are held in reset
+  in the cycles in which it can differ, and a flit that the replay buffer writes then
+  lies in an entry that is written again before a replay can read it.
 * ``HAZARD_ENTRIES`` is 40, which places 50,666 cells against the plan's 50,000, where
   about 37 entries would be nearest. The setting was not changed after RTL freeze, and
   the locked limits plan 100,000 cells.

@@ -271,6 +271,12 @@ Reset
   The flit and sideband inputs are ignored while their domains are in reset. APB
   accesses to the core registers end at once with ``apb_pslverr`` while the core
   domain is in reset.
+* The flit port does not fall quiet at once. Until the fifth ``core_clk`` edge that
+  samples ``core_rst_n`` low, ``flit_tx_valid`` can stay high, and the block can still
+  offer the beat of its packer register once more, even after the reset has passed its
+  synchronizer: a repeat of a flit already sent, or a beat that waited there and that
+  the reset otherwise drops. From the fifth such edge ``flit_tx_valid`` is low until the
+  link is up again.
 * A reset ends at the first ``core_clk`` edge that samples ``core_rst_n`` high, as
   seen at the port.
 * Ring credits start at zero on both sides. The block accepts egress credits from
