@@ -1,7 +1,6 @@
 include tools/tools.mk
 include tools/bench.mk
 include formal/model.mk
-include formal/proofs.mk
 
 # The bench's include brings targets of its own, so the default goal is named. It builds
 # release 1.0, then release 1.1 as an ECO on its layout (eco/eco1.mk).
@@ -477,3 +476,4 @@ test-release-1.0-def: $(BUILD)/final/$(DESIGN).def
 run-picture:
 	PICTURE_RESOLUTION=0.2 PICTURE_FILE=$(abspath $(basename $(OUT))) $(call picture,$(STAGE))
 include eco/eco1.mk
+include formal/proofs.mk

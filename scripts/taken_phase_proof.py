@@ -1,6 +1,7 @@
 """Proof that the surviving taken_phase mutant changes no output while core_rst_n is high.
 
-Usage: taken_phase_proof.py --rtl DIR --out DIR [--eco1] [--mutation OLD NEW]
+Usage: taken_phase_proof.py --rtl DIR --out DIR [--eco1] [--full-data] [--time-limit S]
+                            [--mutation OLD NEW]
 
 The mutated packer is made from DIR/flit_packer.v by replacing the statement OLD with NEW
 (by default the reset value of taken_phase, 1'b0, with 1'b1), which must occur exactly
@@ -17,6 +18,11 @@ same model:
           core domain is in reset: recorded;
   window  flit_tx_valid differs while core_rst_n is low: recorded;
   proof   an output differs while core_rst_n is high: must be unreachable.
+
+The model keeps one bit of the beat's header and data and of a replayed flit free and
+ties the others to zero (NARROW_DATA in the miter), which takes the proof from 20 to 45
+minutes to under one. --full-data keeps every bit free. --time-limit bounds each
+question's dprove run (600 s unless given).
 
 The run passes when reach finds its trace and late and proof are decided unreachable.
 Anything else fails: a difference, an undecided proof, a time-out, a missing tool or an
@@ -49,7 +55,7 @@ RESET_START = [
     "w:g_copy?1?.u_link_ctrl.link_clear",
 ]
 MUTANT_START = "w:g_copy?1?.g_mutant.u_flit_packer.taken_phase"
-TIME_LIMIT_S = 1500
+TIME_LIMIT_S = 600
 # flit_tx_valid is low from this core_clk edge that samples core_rst_n low on.
 LATE_EDGES = 5
 
@@ -87,7 +93,7 @@ def make_mutant(rtl, out, old, new):
 
 
 def build_model(question, args, mutant, out):
-    defines = ["-DNARROW_DATA"]
+    defines = [] if args.full_data else ["-DNARROW_DATA"]
     if args.eco1:
         defines.append("-DECO1")
     if question == "reach":
@@ -131,10 +137,10 @@ def build_model(question, args, mutant, out):
     return aiger
 
 
-def decide(question, aiger, out):
+def decide(question, aiger, out, limit):
     log = os.path.join(out, f"{question}.abc.log")
-    status, text = run(["yosys-abc", "-c", f"read_aiger {aiger}; print_stats; dprove -v -T {TIME_LIMIT_S}"],
-                       log, TIME_LIMIT_S + 300)
+    status, text = run(["yosys-abc", "-c", f"read_aiger {aiger}; print_stats; dprove -v -T {limit}"],
+                       log, limit + 300)
     if status != 0:
         fail(f"ABC ended with status {status} on {question} ({log})")
     stats = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", text)
@@ -153,6 +159,8 @@ def main():
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--eco1", action="store_true")
+    parser.add_argument("--full-data", action="store_true")
+    parser.add_argument("--time-limit", type=int, default=TIME_LIMIT_S)
     parser.add_argument("--mutation", nargs=2, metavar=("OLD", "NEW"))
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -163,7 +171,7 @@ def main():
     results = {}
     for question in ("reach", "late", "anew", "window", "proof"):
         aiger = build_model(question, args, mutant, args.out)
-        verdict, frame, stats = decide(question, aiger, args.out)
+        verdict, frame, stats = decide(question, aiger, args.out, args.time_limit)
         results[question] = (verdict, frame)
         where = f" in step {frame} (core cycle {frame // 2})" if frame is not None else ""
         print(f"{question:7s} {verdict}{where}; model: {stats.group(1)} inputs, {stats.group(3)} registers, "
