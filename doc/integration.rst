@@ -785,8 +785,9 @@ What was not checked
   the reset contract, from the reset state; ``make eco1-taken-phase-proof`` does the
   same for release 1.1. The proof keeps one bit of the beat's header and data and of a
   replayed flit free and ties the others to zero, since every such bit passes the same
-  registers on the same enables and no control decision reads them. The rest of the
-  block is covered by reasoning only: the units that read the slice are held in reset
+  registers on the same enables and no control decision reads them. ``make
+  taken-phase-proof-full``, outside CI, proved both releases with every bit free
+  (runs/014-taken-phase-proof.rst). The rest of the block is covered by reasoning only: the units that read the slice are held in reset
   in the cycles in which it can differ, and a flit that the replay buffer writes then
   lies in an entry that is written again before a replay can read it.
 * ``HAZARD_ENTRIES`` is 40, which places 50,666 cells against the plan's 50,000, where

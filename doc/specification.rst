@@ -275,8 +275,8 @@ Reset
   samples ``core_rst_n`` low, ``flit_tx_valid`` can stay high, and the block can still
   offer the beat of its packer register once more, even after the reset has passed its
   synchronizer: a repeat of a flit already sent, or a beat that waited there and that
-  the reset otherwise drops. From the fifth such edge ``flit_tx_valid`` is low until the
-  link is up again.
+  the reset otherwise drops. From the fifth such edge ``flit_tx_valid`` is low for the
+  rest of the reset.
 * A reset ends at the first ``core_clk`` edge that samples ``core_rst_n`` high, as
   seen at the port.
 * Ring credits start at zero on both sides. The block accepts egress credits from

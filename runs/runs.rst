@@ -150,3 +150,23 @@ fix.
      - 0
      - 58,397
      - 305.0 x 203.3 um
+   * - `014 <014-taken-phase-proof.rst>`_
+     - 8a487cf (1.0 with eco/rtl.patch)
+     - sign-off, release 1.1 (same layout as 010), equiv tried again; 1.0 again
+     - +117 (signoff)
+     - 0
+     - +14.9 (signoff, FF)
+     - 0
+     - 0
+     - 58,397
+     - 305.0 x 203.3 um
+   * - `015 <014-taken-phase-proof.rst>`_
+     - cc2c7ea (1.0 with eco/rtl.patch)
+     - sign-off, release 1.1 (same layout as 010) with the mutant proof; 1.0 again
+     - +117 (signoff)
+     - 0
+     - +14.9 (signoff, FF)
+     - 0
+     - 0
+     - 58,397
+     - 305.0 x 203.3 um
