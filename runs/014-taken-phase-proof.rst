@@ -121,7 +121,8 @@ It exits 2 on 1.1's verdict::
 Every other own check passed on its layout, as in run 014, and equiv left the same 445
 registers undecided. The DEFs, the sign-off figures and the mutant verdicts are those
 of run 014. CI (``.ci/run`` in a fresh clone with an empty HOME) passed 11 of 11 steps
-in 9 minutes on the same commit, the three proof steps among them.
+in 9 minutes on the same commit, the three proof steps among them, and again in 8
+minutes on commit b10c1fc, which adds the full-data target and these records.
 
 What stays open
 ---------------
