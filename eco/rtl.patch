@@ -1,6 +1,6 @@
 diff -ruN a/rtl/clock_reset.v c/rtl/clock_reset.v
---- a/rtl/clock_reset.v	2026-12-20 15:00:23.448937748 +0000
-+++ c/rtl/clock_reset.v	2026-12-20 16:02:35.179815686 +0000
+--- a/rtl/clock_reset.v	2026-12-21 08:35:55.083673016 +0000
++++ c/rtl/clock_reset.v	2026-12-21 08:35:55.091088617 +0000
 @@ -11,7 +11,8 @@
    output reg  flit_reset,
    output reg  sb_reset,
@@ -23,8 +23,8 @@ diff -ruN a/rtl/clock_reset.v c/rtl/clock_reset.v
    always @(posedge clk_flit) begin
      if (core_reset) begin
 diff -ruN a/rtl/flit_packer.v c/rtl/flit_packer.v
---- a/rtl/flit_packer.v	2026-12-20 15:00:23.448988353 +0000
-+++ c/rtl/flit_packer.v	2026-12-20 16:02:35.352522777 +0000
+--- a/rtl/flit_packer.v	2026-12-21 08:35:55.083720395 +0000
++++ c/rtl/flit_packer.v	2026-12-21 08:36:40.403089930 +0000
 @@ -5,6 +5,8 @@
    input  wire         core_reset,
    input  wire         flit_reset,
@@ -51,7 +51,7 @@ diff -ruN a/rtl/flit_packer.v c/rtl/flit_packer.v
    wire         load;
    wire         select_new;
    wire         select_ack;
-@@ -186,6 +191,27 @@
+@@ -186,6 +191,34 @@
      end
    end
  
@@ -76,10 +76,17 @@ diff -ruN a/rtl/flit_packer.v c/rtl/flit_packer.v
 +    tx_valid <= out_valid_next & link_up_after;
 +  end
 +
++  // The port must show out_valid and link_up as they stand after each flit
++  // edge, so each edge checks what the one before it left. The case
++  // equality lets the unknown values before the first reset pass.
++  always @(posedge clk_flit) begin
++    assert (tx_valid === (out_valid & link_up));
++  end
++
    always @(posedge clk_flit) begin
      if (load) begin
        out_message <= message;
-@@ -193,9 +219,9 @@
+@@ -193,9 +226,9 @@
      end
    end
  
@@ -92,8 +99,8 @@ diff -ruN a/rtl/flit_packer.v c/rtl/flit_packer.v
  
    // IDLE ACK TIMER
 diff -ruN a/rtl/link_ctrl.v c/rtl/link_ctrl.v
---- a/rtl/link_ctrl.v	2026-12-20 15:00:23.449099421 +0000
-+++ c/rtl/link_ctrl.v	2026-12-20 16:02:35.352829341 +0000
+--- a/rtl/link_ctrl.v	2026-12-21 08:35:55.083862381 +0000
++++ c/rtl/link_ctrl.v	2026-12-21 08:36:00.136870601 +0000
 @@ -17,6 +17,7 @@
    input  wire        rx_drain_done,
    input  wire        tx_protocol_error,
@@ -102,13 +109,56 @@ diff -ruN a/rtl/link_ctrl.v c/rtl/link_ctrl.v
    output reg         link_clear,
  
    // EVENTS
-@@ -70,6 +71,24 @@
+@@ -38,6 +39,9 @@
+   reg       answer_owed;                    // peer request seen while clearing
+   reg       ack_received;
+   reg       ack_sent;
++  reg       rx_word_valid;                  // sideband input register
++  reg [3:0] rx_word_type;
++  reg [7:0] rx_word_argument;
+ 
+   wire [3:0] rx_type;
+   wire [7:0] rx_argument;
+@@ -51,12 +55,26 @@
+   wire       down_send;
+   wire [3:0] down_type;
+ 
++  // SIDEBAND INPUT REGISTER
++  always @(posedge clk_sb) begin
++    if (sb_reset) begin
++      rx_word_valid <= 1'b0;
++    end else begin
++      rx_word_valid <= sb_rx_valid;
++    end
++  end
++
++  always @(posedge clk_sb) begin
++    rx_word_type     <= sb_rx_data[31:28];
++    rx_word_argument <= sb_rx_data[7:0];
++  end
++
+   // RECEIVED WORD
+-  assign rx_type      = sb_rx_data[31:28];
+-  assign rx_argument  = sb_rx_data[7:0];
+-  assign rx_link_word = sb_rx_valid & (rx_type[3:2] == 2'b00) & (rx_type[1:0] != 2'b00);
++  assign rx_type      = rx_word_type;
++  assign rx_argument  = rx_word_argument;
++  assign rx_link_word = rx_word_valid & (rx_type[3:2] == 2'b00) & (rx_type[1:0] != 2'b00);
+   assign rx_depth_bad = rx_link_word & (rx_argument != RECEIVE_DEPTH);
+-  assign rx_unknown   = sb_rx_valid & ~rx_link_word & (rx_type != LINK_ERROR);
++  assign rx_unknown   = rx_word_valid & ~rx_link_word & (rx_type != LINK_ERROR);
+   assign rx_request   = rx_link_word & ~rx_depth_bad & rx_type[0];
+   assign rx_ack       = rx_link_word & ~rx_depth_bad & rx_type[1];
+ 
+@@ -70,6 +88,26 @@
    assign down_send  = owe_answer | ~request_sent;
    assign down_type  = ~owe_answer ? LINK_REQ : (have_ack ? LINK_ACK : LINK_REQ_ACK);
  
 +  // NEXT LINK STATE
-+  // link_up as the state block below takes it, for the flit domain, which
-+  // registers the link state together with its own valid.
++  // link_up as the state block below takes it. The flit domain registers it
++  // with its own valid, and the receive check takes it as the link state, so
++  // that a flit sampled with the word that brings the link up belongs to the
++  // new link, as it did before the input register.
 +  always @* begin
 +    link_up_next = link_up;
 +    if (sb_reset) begin
@@ -128,8 +178,8 @@ diff -ruN a/rtl/link_ctrl.v c/rtl/link_ctrl.v
    always @(posedge clk_sb) begin
      if (sb_reset) begin
 diff -ruN a/rtl/replay_buffer.v c/rtl/replay_buffer.v
---- a/rtl/replay_buffer.v	2026-12-20 15:00:23.449156688 +0000
-+++ c/rtl/replay_buffer.v	2026-12-20 16:02:35.351993957 +0000
+--- a/rtl/replay_buffer.v	2026-12-21 08:35:55.083914879 +0000
++++ c/rtl/replay_buffer.v	2026-12-21 08:35:55.091862625 +0000
 @@ -19,6 +19,9 @@
    input  wire [27:0]  peer_credit,
    output wire [27:0]  ack_accepted,
@@ -176,10 +226,14 @@ diff -ruN a/rtl/replay_buffer.v c/rtl/replay_buffer.v
  
    // NAK AND TIMEOUT
 diff -ruN a/rtl/rx_unpacker.v c/rtl/rx_unpacker.v
---- a/rtl/rx_unpacker.v	2026-12-20 15:00:23.449419640 +0000
-+++ c/rtl/rx_unpacker.v	2026-12-20 16:02:35.180276528 +0000
-@@ -11,6 +11,11 @@
-   input  wire         link_up,
+--- a/rtl/rx_unpacker.v	2026-12-21 08:35:55.084111818 +0000
++++ c/rtl/rx_unpacker.v	2026-12-21 08:36:00.137565963 +0000
+@@ -8,9 +8,14 @@
+   input  wire [511:0] flit_rx_data,
+ 
+   // LINK STATE
+-  input  wire         link_up,
++  input  wire         link_up_next,          // link state after the coming sideband edge
    input  wire         link_clear,
  
 +  // REPLAY BUFFER COUNTS
@@ -202,6 +256,15 @@ diff -ruN a/rtl/rx_unpacker.v c/rtl/rx_unpacker.v
    wire        sequenced;
    wire        in_order;
    wire        duplicate;
+@@ -114,7 +124,7 @@
+   endgenerate
+ 
+   assign crc_good     = crc_computed == input_flit[511:496];
+-  assign flit_used    = input_valid & crc_good & link_up;
++  assign flit_used    = input_valid & crc_good & link_up_next;
+ 
+   assign seq_valid        = input_flit[320];
+   assign channel          = input_flit[322:321];
 @@ -122,9 +132,28 @@
    assign channel_expected = expected[7*channel +: 7];
    assign distance         = flit_sequence - channel_expected;
@@ -233,8 +296,8 @@ diff -ruN a/rtl/rx_unpacker.v c/rtl/rx_unpacker.v
    assign duplicate = sequenced & distance[6];
    assign gap       = sequenced & ~distance[6] & (distance != 7'd0);
 diff -ruN a/rtl/viseu_ioa.v c/rtl/viseu_ioa.v
---- a/rtl/viseu_ioa.v	2026-12-20 15:00:23.449630505 +0000
-+++ c/rtl/viseu_ioa.v	2026-12-20 16:02:35.180569316 +0000
+--- a/rtl/viseu_ioa.v	2026-12-21 08:35:55.084295662 +0000
++++ c/rtl/viseu_ioa.v	2026-12-21 08:36:00.138080786 +0000
 @@ -66,9 +66,11 @@
    wire         sb_reset;
    wire         flit_edge_next;
@@ -324,9 +387,12 @@ diff -ruN a/rtl/viseu_ioa.v c/rtl/viseu_ioa.v
    );
  
    // RECEIVE
-@@ -290,6 +301,9 @@
+@@ -288,8 +299,11 @@
+     .flit_reset         (flit_reset),
+     .flit_rx_valid      (flit_rx_valid),
      .flit_rx_data       (flit_rx_data),
-     .link_up            (link_up),
+-    .link_up            (link_up),
++    .link_up_next       (link_up_next),
      .link_clear         (link_clear),
 +    .write_sequence     (write_sequence),
 +    .ack_count_next     (ack_count_next),
