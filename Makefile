@@ -428,8 +428,8 @@ OWN_CHECKS := release-1.0-def test-release-1.0-def final-equiv scan-sim clock-re
 	taken-phase-proof test-taken-phase-proof
 OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-equiv test-eco1-equiv eco1-layout-equiv test-eco1-layout-equiv \
 	eco1-scan-sim eco1-clock-report \
-	eco1-multicycle test-eco1-multicycle eco1-latency eco1-model-accuracy eco1-reset-x-netlist eco1-reset-x \
-	eco1-bench-four-state eco1-trace test-eco1-trace eco1-taken-phase-proof
+	eco1-latency eco1-model-accuracy eco1-reset-x-netlist eco1-reset-x \
+	eco1-bench-four-state eco1-taken-phase-proof
 
 # $(call signoff_verdict,RUN,LABEL,LOG,VERDICTS): one sign-off run, whose verdict line must be
 # SIGNOFF PASS, since OPEN and PARTIAL exit 0 too.

@@ -531,19 +531,25 @@ Functional ECOs
 
 A change to a released layout is made as an ECO on its routed database. The released
 RTL, constraints and flow stay as they are, so that make still rebuilds the release
-byte for byte. The ECO's RTL change is a patch that make applies to a copy, and the
-patched copy is synthesized with the released script only to prove the ECO layout
-against it.
+byte for byte. The ECO's RTL change is a patch that make applies to a copy, and its
+bench change is a second patch on the same copy.
 
 The ECO's own logic is written as small units on the signals that the routed database
 already carries, with the polarity that they have there (the scan flops give QN only).
-Each unit is synthesized alone and its cells are copied in. The ECO script finds every
-register and net that it joins by name, places each new cell at the mean place of the
-cells it joins, and legalizes it into the nearest free sites with every other cell
-locked. Every start cell is marked don't-touch before repair, so repair can only add
-buffers in free sites and swap the new cells between threshold voltages of one
-footprint. It removes no buffer. Any start cell that repair shifts to make room is put
-back before the new cells are legalized.
+Each unit is synthesized alone. One netlist edit, a set of procedures shared by two
+sessions, finds every register and net that the units join by name and joins them in.
+The first session makes the edit on the released synthesized netlist. The result keeps
+the released structure in every cone that the ECO does not touch, so it is the netlist
+that sign-off compares the ECO layout with, and ``make eco1-equiv`` proves it equal to the
+patched RTL. The second session makes the same edit on the routed database and then
+places, repairs and routes.
+
+The ECO script places each new cell at the mean place of the cells it joins, and
+legalizes it into the nearest free sites with every other cell locked. Every start cell
+is marked don't-touch before repair, so repair can only add buffers in free sites and
+swap the new cells between threshold voltages of one footprint. It removes no buffer.
+Any start cell that repair shifts to make room is put back before the new cells are
+legalized.
 
 Only the nets whose pins changed lose their wires. The router otherwise moves the wires
 of neighbouring nets to make way, so every other net's wiring is copied as special
@@ -555,9 +561,13 @@ bands are those of the flow's ECO stage (Repair margins).
 Bounds of ECO 1
 ~~~~~~~~~~~~~~~
 
-The bounds on the layout difference follow from the netlist difference and two budgets,
-which the ECO script enforces: repair adds at most one buffer for each cell that the
-edits add, and at most 100 start nets are released from hold.
+ECO 1 makes four changes: the sideband input register, the window check ahead of the
+sequence checks, the receive check on the next link state, and the port valid register.
+The bounds on the layout difference follow from the netlist edit and two budgets, which
+the ECO script enforces: repair adds at most one buffer for each cell that the edit
+adds, and at most 100 start nets are released from hold. The edit's figures are those
+of ``make eco1-synth`` on the released synthesized netlist, which the edit on the routed
+database repeats cell for cell.
 
 .. list-table::
    :header-rows: 1
@@ -566,14 +576,15 @@ edits add, and at most 100 start nets are released from hold.
      - Bound
      - Derivation
    * - Cells added
-     - 678
-     - The netlist difference adds 339 cells: the window unit (333), the valid unit (4),
-       the named buffer on the next state of ``link_up`` and the port register. Repair
-       may add one buffer for each of them.
+     - 732
+     - The edit adds 366 cells: the sideband unit (13 registers and 14 gates), the
+       window unit (333), the valid unit (4), the receive unit (one inverter) and the
+       port register. Repair may add one buffer for each of them.
    * - Cells removed
      - 0
-     - The old logic keeps loads of its own (``tx_sent`` and the CRC), so the difference
-       removes nothing, and repair removes no buffer.
+     - The old logic keeps loads of its own (``tx_sent`` and the CRC). Where a buffer or
+       inverter of ``link_up`` feeds rx_unpacker alone, the edit moves it whole at its
+       input, so no cell is left without a load. Repair removes no buffer.
    * - Cells resized
      - 0
      - Every start cell is don't-touch. Only new cells may change threshold voltage.
@@ -581,13 +592,12 @@ edits add, and at most 100 start nets are released from hold.
      - 0
      - Start cells are locked through legalization and put back after repair.
    * - Nets rerouted
-     - 1,342
-     - Sign-off counts every net that the ECO routes, new ones included. The difference
-       adds 416 nets and changes the pins of 148 start nets (141 that the window unit
-       reads, four that the valid unit reads, link_up's next state, the clock leaf of
-       the port register and the net that the port buffer leaves). Each repair buffer
-       adds one net and splits one more (at most 678), and at most 100 start nets are
-       released from hold.
+     - 1,581
+     - Sign-off counts every net that the ECO routes, new ones included. The edit adds
+       443 nets. It joins 280 pins of new cells to start nets and moves 26 pins, so at
+       most 306 start nets change their pins (163 in the synthesized netlist, where no
+       buffer splits a net). Each repair buffer adds one net and splits one more (at
+       most 732), and at most 100 start nets are released from hold.
 
 Hazard table size
 -----------------

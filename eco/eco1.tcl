@@ -3,12 +3,10 @@ source flow/reports.tcl
 source flow/corners.tcl
 set start_db $::env(ECO_START)
 set unit_dir $::env(ECO_UNITS)
-set eco_sdc eco/func.sdc
 file mkdir $build_dir/reports $build_dir/final
 
 # SESSION
-# Both modes at SS and FF, as in the flow's ECO stage. The ECO's constraint names the new
-# cells, so the modes are defined after the edits.
+# Both modes at SS and FF, as in the flow's ECO stage, defined once the edits are done.
 dict for {corner libs} $corner_libs {
     foreach lib $libs {
         read_liberty $lib
@@ -21,170 +19,7 @@ set_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# LOOKUP
-# Registers go by the RTL name ahead of the '$' that synthesis appends, without the
-# escapes that the database keeps on bus brackets.
-set registers [dict create]
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    set cut [string first {$} $name]
-    if {$cut > 0} {
-        dict set registers [string range $name 0 [expr {$cut - 1}]] $inst
-    }
-}
-
-proc register {name} {
-    if {![dict exists $::registers $name]} {
-        error "no register $name"
-    }
-    return [dict get $::registers $name]
-}
-
-proc pin_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "[$inst getName]/$pin has no net"
-    }
-    return [$iterm getNet]
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc is_buffer {inst} {
-    string match BUF* [[$inst getMaster] getName]
-}
-
-# The net ahead of any buffers, where a value is first available.
-proc before_buffers {net} {
-    while {[set iterm [driver $net]] ne "NULL" && [is_buffer [$iterm getInst]]} {
-        set net [pin_net [$iterm getInst] A]
-    }
-    return $net
-}
-
-# Load pins of a net, and of the buffers it drives, that are not buffer inputs.
-proc loads_through_buffers {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
-            lappend loads {*}[loads_through_buffers [pin_net $inst Y]]
-        } else {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-# Combinational cells that feed a pin, up to registers, macros and ports.
-proc fanin_cone {iterm} {
-    set cone [dict create]
-    set work [list [$iterm getNet]]
-    while {[llength $work]} {
-        set work [lassign $work net]
-        set source [driver $net]
-        if {$source eq "NULL"} {
-            continue
-        }
-        set inst [$source getInst]
-        set master [$inst getMaster]
-        if {[dict exists $cone [$inst getName]] || [$master isSequential] || [$master isBlock]} {
-            continue
-        }
-        dict set cone [$inst getName] 1
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend work [$input getNet]
-            }
-        }
-    }
-    return $cone
-}
-
-# EDIT LOG
-set edits {}
-
-proc new_net {name} {
-    set net [odb::dbNet_create $::block $name]
-    if {$net eq "NULL"} {
-        error "net $name exists"
-    }
-    lappend ::edits [list net added $name]
-    return $net
-}
-
-proc new_cell {name master_name} {
-    set master [$::db findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "no cell $master_name"
-    }
-    set inst [odb::dbInst_create $::block $master $name]
-    if {$inst eq "NULL"} {
-        error "cell $name exists"
-    }
-    lappend ::edits [list cell added "$name $master_name"]
-    return $inst
-}
-
-proc attach {inst pin net} {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-        error "[$inst getName] has no pin $pin"
-    }
-    # The port buffers are held in the database, and are freed only for the edit.
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    if {[$iterm getNet] ne "NULL"} {
-        lappend ::edits [list pin moved "[$inst getName]/$pin [[$iterm getNet] getName] -> [$net getName]"]
-        $iterm disconnect
-    }
-    $iterm connect $net
-    $inst setDoNotTouch $held
-}
-
-# UNITS
-# Each unit is a small netlist of the ECO's logic, synthesized alone. Its cells are copied
-# in under a prefix, and its ports join the nets given for them.
-proc insert_unit {file prefix ports} {
-    set text [read [set channel [open $file]]]
-    close $channel
-    set cells {}
-    set nets [dict create]
-    foreach {- master name body} [regexp -all -inline {\n\s*(\w+)\s+(\\?\S+)\s*\(\s*(\.[^;]*)\);} $text] {
-        if {$master in {module input output wire}} {
-            continue
-        }
-        set inst [new_cell $prefix[string trimleft $name \\] $master]
-        lappend cells $inst
-        foreach {- pin signal} [regexp -all -inline {\.(\w+)\(\s*([^()\s]+)\s*\)} $body] {
-            if {[dict exists $ports $signal]} {
-                set net [dict get $ports $signal]
-            } elseif {[regexp {^_\d+_$} $signal]} {
-                if {![dict exists $nets $signal]} {
-                    dict set nets $signal [new_net $prefix$signal]
-                }
-                set net [dict get $nets $signal]
-            } else {
-                error "$file: $name/$pin joins $signal, which is neither a port nor a wire"
-            }
-            attach $inst $pin $net
-        }
-    }
-    if {![llength $cells]} {
-        error "$file: no cells"
-    }
-    return $cells
-}
+source eco/eco1_edit.tcl
 
 # BEFORE
 proc cell_snapshot {} {
@@ -223,86 +58,13 @@ set nets_before [signal_nets]
 remove_fillers
 global_route -start_incremental
 
-# CHANGE 2: WINDOW CHECK AHEAD OF THE SEQUENCE CHECKS
-# The sequence checks read seq_valid (input_flit[320]) apart from the CRC, which reads every
-# flit bit. Its loads outside the CRC's cone, behind any buffers, take the gated value.
-set seq_register [register {u_rx_unpacker.input_flit[320]}]
-set crc_cone [fanin_cone [[register u_rx_unpacker.ev_crc_error] findITerm D]]
-set sequence_loads {}
-foreach iterm [loads_through_buffers [pin_net $seq_register QN]] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "SI"} {
-        continue
-    }
-    if {![dict exists $crc_cone [$inst getName]]} {
-        lappend sequence_loads $iterm
-    }
-}
-puts "Sequence loads of seq_valid: [lmap iterm $sequence_loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]"
-if {![llength $sequence_loads]} {
-    error "no load of seq_valid outside the CRC"
-}
-
-set window_ports [dict create seq_valid_n [[lindex $sequence_loads 0] getNet]]
-for {set bit 0} {$bit < 28} {incr bit} {
-    dict set window_ports "flit_ack_n\[$bit\]" [pin_net [register "u_rx_unpacker.input_flit\[[expr {331 + $bit}]\]"] QN]
-    dict set window_ports "flit_credit_n\[$bit\]" [pin_net [register "u_rx_unpacker.input_flit\[[expr {363 + $bit}]\]"] QN]
-    dict set window_ports "write_sequence_n\[$bit\]" [pin_net [register "u_replay_buffer.write_sequence\[$bit\]"] QN]
-    dict set window_ports "ack_count_next\[$bit\]" [before_buffers [pin_net [register "u_replay_buffer.ack_count\[$bit\]"] D]]
-    dict set window_ports "credit_count_next\[$bit\]" [before_buffers [pin_net [register "u_replay_buffer.credit_count\[$bit\]"] D]]
-}
-set gated [new_net u_rx_unpacker.eco1_seq_valid_gated_n]
-dict set window_ports seq_valid_gated_n $gated
-set window_cells [insert_unit $unit_dir/window.v u_rx_unpacker.eco1_window. $window_ports]
-foreach iterm $sequence_loads {
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $gated
-}
-
-# CHANGE 1: PORT VALID FROM ONE FLIT REGISTER
-# The register takes the next states of out_valid and link_up. The next state of link_up
-# passes a named buffer, which the ECO's multicycle constraint names.
-set out_valid [register u_flit_packer.out_valid]
-set link_up [register u_link_ctrl.link_up]
-set sb_enable [register u_clock_reset.sb_enable]
-set scan_mode_net [[$block findBTerm scan_mode] getNet]
-set scan_mode_loads [$scan_mode_net getITerms]
-if {[llength $scan_mode_loads] == 1 && [is_buffer [[lindex $scan_mode_loads 0] getInst]]} {
-    set scan_mode_net [pin_net [[lindex $scan_mode_loads 0] getInst] Y]
-}
-
-set link_up_next [new_net u_flit_packer.eco1_link_up_next]
-set link_up_buffer [new_cell u_flit_packer.eco1_link_up_buffer BUFx2_ASAP7_75t_R]
-attach $link_up_buffer A [before_buffers [pin_net $link_up D]]
-attach $link_up_buffer Y $link_up_next
-
-set valid_next [new_net u_flit_packer.eco1_tx_valid_next]
-set valid_cells [insert_unit $unit_dir/valid.v u_flit_packer.eco1_valid. [dict create \
-    out_valid_next [before_buffers [pin_net $out_valid D]] \
-    link_up_next $link_up_next \
-    link_up_n [pin_net $link_up QN] \
-    sb_enable_n [pin_net $sb_enable QN] \
-    scan_mode $scan_mode_net \
-    tx_valid_next $valid_next]]
-
-# The register stores the true value and drives the port buffer from Q, so the port sees
-# the register through buffers only. It shares the clock leaf of out_valid.
-set tx_valid [new_cell {u_flit_packer.tx_valid$_DFF_P_} DFFHQx4_ASAP7_75t_R]
-set tx_valid_net [new_net u_flit_packer.tx_valid]
-attach $tx_valid CLK [pin_net $out_valid CLK]
-attach $tx_valid D $valid_next
-attach $tx_valid Q $tx_valid_net
-set port_net [[$block findBTerm flit_tx_valid] getNet]
-set port_buffer [[driver $port_net] getInst]
-if {![is_buffer $port_buffer]} {
-    error "flit_tx_valid is driven by [$port_buffer getName], not a port buffer"
-}
-attach $port_buffer A $tx_valid_net
+# EDITS
+set new_cells [eco1_edit $unit_dir]
 
 # PLACEMENT OF NEW CELLS
 # Each new cell starts at the mean place of the placed cells it joins, taken again until
 # every new cell has one, and is then legalized into the nearest free sites with every
 # other cell locked.
-set new_cells [concat $window_cells $valid_cells $link_up_buffer $tx_valid]
 set unplaced $new_cells
 while {[llength $unplaced]} {
     set waiting {}
@@ -358,14 +120,10 @@ global_connect
 global_route -end_incremental
 
 # TIMING
-# The modes are defined now that the cells the ECO's constraint names exist.
 set ::clock_tree_built 1
 foreach mode {func shift} {
     set_mode $mode
     read_sdc constraints/$mode.sdc
-    if {$mode eq "func"} {
-        read_sdc $eco_sdc
-    }
     set_propagated_clock [all_clocks]
     foreach corner [dict keys $corner_libs] {
         define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]
@@ -418,7 +176,7 @@ proc report_eco_timing {file} {
 
 proc report_new_paths {file} {
     set out [open $file w]
-    foreach end [list {u_flit_packer.tx_valid$_DFF_P_/D} u_rx_unpacker.eco1_seq_valid_gated_n] {
+    foreach end [list {u_flit_packer.tx_valid$_DFF_P_/D} u_rx_unpacker.eco1_seq_valid_gated_n u_rx_unpacker.eco1_link_down_next] {
         foreach delay {max min} {
             if {[string match */D $end]} {
                 with_output_to_variable text {report_checks -to [get_pins $end] -path_delay $delay -format full -fields {fanout}}

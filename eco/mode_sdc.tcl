@@ -2,9 +2,6 @@ source flow/config.tcl
 set build_dir $::env(FLOW_BUILD)
 set mode $::env(VIEW_MODE)
 set mode_sdcs [list constraints/$mode.sdc]
-if {$mode eq "func"} {
-    lappend mode_sdcs eco/func.sdc
-}
 set def_file $build_dir/final/$design.def
 foreach file [concat $tech_lef $cell_lefs $macro_lef $slow_libs $def_file $mode_sdcs $platform_dir/rcx_patterns.rules] {
     if {![file isfile $file]} {
@@ -28,7 +25,7 @@ if {![design_is_routed]} {
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # CONSTRAINTS
-# The mode as the flow's view writer writes it, with the ECO's own constraint in func.
+# The mode as the flow's view writer writes it.
 set ::clock_tree_built 1
 foreach sdc $mode_sdcs {
     read_sdc $sdc

@@ -17,7 +17,7 @@ model = ["models/fakeram7_64x256.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc", "eco/func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -89,10 +89,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.1 is a functional ECO on the routed 1.0 layout, which adds cells in free sites and moves none"
 
 # ECO TARGETS
-# Bounds from the netlist difference and the repair policy (plan, Functional ECOs).
+# Bounds from the netlist edit and the repair policy (plan, Functional ECOs).
 [[goal]]
 figure = "cells_added"
-max = 678
+max = 732
 
 [[goal]]
 figure = "cells_removed"
@@ -108,7 +108,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1342
+max = 1581
 
 # PLANTED FAULTS
 # Each brings back 1.0's form of one change of the ECO.
@@ -117,7 +117,14 @@ name = "eco1_window_gate_removed"
 patch = "tests/cases/eco1_window_gate_removed.patch"
 fails = "bench"
 
-# The port's trace is 1.0's, so only the netlist check can see the AND come back.
+# The port register must take link_up's next state only at sideband edges. The assertion
+# in the patched flit_packer.v sees the port differ from out_valid and link_up.
+[[fault]]
+name = "eco1_valid_every_flit_edge"
+patch = "tests/cases/eco1_valid_every_flit_edge.patch"
+fails = "bench"
+
+# Only the netlist check can see 1.0's AND come back on the port.
 [[fault]]
 name = "eco1_valid_from_and"
 build = "cp build/flow/final/viseu_ioa.def build/eco1/final/viseu_ioa.def"
