@@ -273,14 +273,19 @@ module taken_phase_miter (
     end
   endgenerate
 
-  // Every output of the slice, to the other units or to the ports. Data is compared in
+  // Every output of the slice, to the other units or to the ports, with link_up's next
+  // state in release 1.1, which the receive check reads. Data is compared in
   // the cycles in which its reader takes it: the adapter takes flit_tx_data only with
   // flit_tx_valid, and the receive side reads tx_sent_nak only with tx_sent. The replay
   // buffer reads take_new and packer_flit only to write a flit into its memories and
   // count it. While flit_reset or link_clear is high its counts restart at zero, so a
   // flit written then lies in an entry that is written again before a replay can read
   // it; those cycles are left out of the comparison of these two signals.
+`ifdef ECO1
+  wire [921:0] seen [0:1];
+`else
   wire [920:0] seen [0:1];
+`endif
   wire [1:0]   stored;
 
   generate
@@ -292,6 +297,9 @@ module taken_phase_miter (
                            take_replay[copy], next_sequence[copy],
                            flit_tx_valid[copy], tx_sent[copy], grant[copy],
                            ev_hazard_hold[copy], sb_tx_valid[copy], sb_tx_data[copy],
+`ifdef ECO1
+                           g_copy[copy].link_up_next,
+`endif
                            link_up[copy], link_clear[copy], ev_link_up[copy],
                            ev_sideband_error[copy]};
     end

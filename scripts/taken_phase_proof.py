@@ -112,6 +112,7 @@ def build_model(question, args, mutant, out):
         f"read_verilog -formal {' '.join(sources)}",
         "hierarchy -check -top taken_phase_miter",
         "proc",
+        "chformal -remove",
         "flatten",
         f"select -assert-count {len(start)} {' '.join(start)}",
         f"setattr -set init 1'b1 {' '.join(start)}",
