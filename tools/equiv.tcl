@@ -48,14 +48,6 @@ proc job {reference netlist hints clocks constants budget threads} {
     puts "hints: [quoted [list $hints]]"
 }
 
-# Against another netlist, both sides hold library cells only.
-proc netlist_job {golden netlist clocks constants budget threads} {
-    puts "input_paths:"
-    puts "  - $golden"
-    puts "  - $netlist"
-    settings false $clocks $constants $budget $threads
-}
-
 proc settings {coarse clocks constants budget threads} {
     global design slow_libs
     puts "verilog_design1_top: '$design'"

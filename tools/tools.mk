@@ -81,25 +81,8 @@ equivalence = set -e; rm -rf $(2); mkdir -p $(2)/in; dir=$$(readlink -e $(2)); \
 	[ $$status -eq 0 ] || { echo "$(2): the equivalence check exited $$status"; exit 1; }; \
 	grep -h 'Verdict' $$dir/eqcheck.log > $$dir/verdict.txt
 
-# $(call netlist_equivalence,GOLDEN,CANDIDATE,DIR): a layout netlist against a synthesized
-# one, in DIR, with the scan outputs taken off both. A test gives a sed script as a fourth
-# argument, which changes the candidate's copy in DIR/in before the proof.
-netlist_equivalence = set -e; rm -rf $(3); mkdir -p $(3)/in; dir=$$(readlink -e $(3)); \
-	tclsh tools/equiv.tcl strip $(1) $$dir/in/golden.v "$(EQUIV_REMOVED_PORTS)"; \
-	tclsh tools/equiv.tcl strip $(2) $$dir/in/net.v "$(EQUIV_REMOVED_PORTS)"; \
-	$(if $(4),cp $$dir/in/net.v $$dir/unchanged.v; sed -i -f $(4) $$dir/in/net.v; \
-		if cmp -s $$dir/unchanged.v $$dir/in/net.v; then echo "$(4) changed nothing"; exit 1; fi;) \
-	tclsh tools/equiv.tcl netlist_job in/golden.v in/net.v "$(EQUIV_CLOCKS)" "$(EQUIV_CONSTANTS)" \
-		$(EQUIV_BUDGET) $(THREADS) > $$dir/job.yaml; \
-	status=0; (cd $$dir && timeout $$(($(EQUIV_BUDGET) + 300)) $(EQUIV_TOOL) --config job.yaml > run.log 2>&1) || status=$$?; \
-	grep -h 'Verdict' $$dir/eqcheck.log || tail -20 $$dir/run.log; \
-	[ $$status -eq 0 ] || { echo "$(3): the equivalence check exited $$status"; exit 1; }; \
-	grep -h 'Verdict' $$dir/eqcheck.log > $$dir/verdict.txt
-
-# $(call equivalence_verdict,DIR): the verdict line of a proof; $(call equivalence_refused,DIR)
-# finds it only if the proof found a difference or could not decide.
+# $(call equivalence_verdict,DIR): the verdict line of a proof.
 equivalence_verdict = grep -h 'Verdict' $(1)/eqcheck.log
-equivalence_refused = grep -h -E 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(1)/eqcheck.log
 
 # $(call synthesize_unit,TOP,SOURCE,SDC,OUT): one small combinational unit alone, on the
 # slow cell libraries, with the flow's cells to avoid and the same polarity.
