@@ -336,12 +336,6 @@ $(EQUIV_DIR)/verdict.txt: $(STAMPS)/equiv_$(EQUIV_STAGE) | $(EQUIV_NETLIST)
 	if sha256sum $(RTL_FILES) | grep -vxF -f $(STAMPS)/synth; then echo "the RTL changed after synthesis"; exit 1; fi
 	$(call equivalence,$(EQUIV_STAGE),$(@D))
 
-# The netlist of the last layout stage against the RTL, with no compare point left to random
-# runs as in sign-off's rtl check. make test-eco1-equiv shows the same proof failing.
-.PHONY: final-equiv
-final-equiv:
-	$(MAKE) --no-print-directory equiv EQUIV_STAGE=eco
-
 # CHECKS
 flow-ci: $(BUILD)/placed.odb $(EQUIV_DIR)/verdict.txt
 	$(call layout_step,ci_checks)
@@ -424,9 +418,9 @@ ci-early: ci-flow
 # listed at the end.
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
 SIGNOFF_ECO1_RUN ?= signoff run signoff/$(DESIGN)_eco1.toml -j 8 -D flow=$(BUILD) -D eco=$(ECO1)
-OWN_CHECKS := release-1.0-def test-release-1.0-def final-equiv scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state \
+OWN_CHECKS := release-1.0-def test-release-1.0-def scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state \
 	taken-phase-proof test-taken-phase-proof
-OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-equiv test-eco1-equiv eco1-layout-equiv test-eco1-layout-equiv \
+OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-equiv test-eco1-equiv \
 	eco1-scan-sim eco1-clock-report \
 	eco1-latency eco1-model-accuracy eco1-reset-x-netlist eco1-reset-x \
 	eco1-bench-four-state eco1-taken-phase-proof

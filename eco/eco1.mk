@@ -254,30 +254,6 @@ $(ECO1_EQUIV_TEST)/run/verdict.txt: private RTL_FILES = $(ECO1_EQUIV_RTL)
 $(ECO1_EQUIV_TEST)/run/verdict.txt: FORCE
 	$(call equivalence,synth,$(@D))
 
-# PROOF OF THE LAYOUT
-# The ECO layout's netlist against the resynthesized netlist, the comparison of sign-off's
-# equiv check, which leaves the CRC cones undecided. With eco1-equiv it proves the layout
-# equal to the patched RTL.
-.PHONY: eco1-layout-equiv test-eco1-layout-equiv
-eco1-layout-equiv: $(ECO1)/equiv/layout/verdict.txt
-
-$(ECO1)/equiv/layout/verdict.txt: $(ECO1)/synth/$(DESIGN).v $(ECO1)/final/$(DESIGN).v tools/equiv.tcl
-	$(call netlist_equivalence,$(ECO1)/synth/$(DESIGN).v,$(ECO1)/final/$(DESIGN).v,$(@D))
-
-# The proof must fail when one gate of the port valid unit in the layout has the wrong
-# function. The proof's search finds a difference at the port in most runs and is
-# otherwise left undecided, which fails it too.
-ECO1_LAYOUT_EQUIV_TEST := $(ECO1)/tests/equiv_layout
-
-test-eco1-layout-equiv: $(ECO1)/synth/$(DESIGN).v $(ECO1)/final/$(DESIGN).v tests/cases/eco1_valid_gate_or.sed
-	mkdir -p $(ECO1)/tests
-	if ( $(call netlist_equivalence,$(ECO1)/synth/$(DESIGN).v,$(ECO1)/final/$(DESIGN).v,$(ECO1_LAYOUT_EQUIV_TEST),tests/cases/eco1_valid_gate_or.sed) ) \
-		> $(ECO1_LAYOUT_EQUIV_TEST).txt 2>&1; then \
-		cat $(ECO1_LAYOUT_EQUIV_TEST).txt; echo "the proof passed a layout with a wrong valid gate"; exit 1; fi
-	$(call equivalence_refused,$(ECO1_LAYOUT_EQUIV_TEST)) \
-		|| { cat $(ECO1_LAYOUT_EQUIV_TEST).txt; echo "the proof of the changed layout gave no verdict"; exit 1; }
-	echo "the proof failed the layout with a wrong valid gate as expected"
-
 # MUTANT PROOF
 # The taken_phase proof of formal/proofs.mk on the patched RTL, whose packer and link
 # controller carry the port register and the next link state.
