@@ -5,10 +5,12 @@ The plan was reviewed against the requirements before design work began. Concret
 were worked through it step by step, and its budgets were recomputed: area and pins
 against the floorplan, timing across boundaries and corners, the clock and power plans,
 and the design's own hazards. That gave R1 to R10. A second review added C1 to C6, and
-the review of the plan for ECO 1 (release 1.1) added E1 to E5. The fixes below are the
-ones that the specification and the plan now carry. The status column gives the result
-of each test or run at the commit that the README names, and the protocol models'
-results are in the models note.
+the review of the plan for ECO 1 (release 1.1) added E1 to E5. Release 1.1 as first
+built gave F1 and F2, from its constraints and its sign-off, and the review of the
+revised plan for release 1.1 added E6 to E9. The fixes below are the ones that the
+specification and the plan now carry. The status column gives the result of each test
+or run at the commit that the README names, and the protocol models' results are in
+the models note.
 
 .. list-table::
    :header-rows: 1
@@ -206,17 +208,19 @@ results are in the models note.
        allocation pointer), caught by ``test=hazard``.
      - bench passes
    * - E1
-     - Release 1.1 drives ``flit_tx_valid`` from one flit_clk register, with the same
-       trace as 1.0 cycle for cycle. A planted fault that brings 1.0's AND back leaves
-       every bench run passing, so the bench cannot catch it.
+     - Release 1.1 drives ``flit_tx_valid`` from one flit_clk register, which after every
+       flit edge equals the flit output register's valid AND ``link_up``. A planted fault
+       that brings 1.0's AND back gives the port the same values, so no bench run can
+       catch it.
      - serious
-     - The fault is caught by a netlist check instead. ``make eco1-port-check`` requires
-       every flit and sideband output to leave a register of its own clock through
-       buffers and an output inverter, and ``flit_tx_valid`` through buffers alone.
+     - The port valid is one register, and an immediate assertion in the patched RTL
+       checks it against the AND (E7). The AND itself is caught by a netlist check.
+       ``make eco1-port-check`` requires every flit and sideband output to leave a
+       register of its own clock through buffers and an output inverter, and
+       ``flit_tx_valid`` through buffers alone.
      - Planted fault ``eco1_valid_from_and`` (1.0's layout in place of 1.1's), caught by
-       ``make eco1-port-check``. ``make eco1-trace`` compares the port's trace with
-       1.0's in every run but ``link_rules``.
-     - port check and trace pass, fault caught (run 010)
+       ``make eco1-port-check``.
+     - to be run
    * - E2
      - Old flits 5 and 6 of one channel arrive out of window, 5 expected. If only the
        beat is dropped, 5 leaves the expected number at 5, the link is still up when 6
@@ -255,3 +259,71 @@ results are in the models note.
        window cases use a one-beat message and both beats of a two-beat message.
      - Bench cases (c) and (e).
      - bench passes (run 010)
+   * - F1
+     - Release 1.1 added a timing exception between ``sb_clk`` and ``flit_clk``, a
+       multicycle of two flit periods from ``sb_rx_valid`` and ``sb_rx_data`` into the
+       port valid register and a raised setup uncertainty, because a received sideband
+       word drove the next state of ``link_up`` within the same sideband cycle. The plan
+       (Clocks and modes) and the specification (Clocks and resets) time every path
+       among ``core_clk``, ``flit_clk`` and ``sb_clk`` as synchronous, with no
+       exception.
+     - serious
+     - Link control registers the sideband inputs that it reads, so the next state of
+       ``link_up`` depends on registers alone. The multicycle and the raised uncertainty
+       are dropped.
+     - Sign-off's exceptions and timing checks of the ECO's configuration, whose
+       ``func`` mode reads the released constraints alone, with no exception among
+       those clocks.
+     - to be run
+   * - F2
+     - Sign-off's equivalence check of release 1.1 left 445 registers of the CRC cones
+       undecided. Its reference netlist was a full resynthesis of the patched RTL, whose
+       CRC trees are built differently from the layout's.
+     - serious
+     - The ECO's reference netlist is 1.0's synthesized netlist with the ECO's own units
+       joined in by the same netlist edit as the layout's (``make eco1-synth``).
+       ``make eco1-equiv`` proves it equal to the patched RTL.
+     - Sign-off's equiv check of the ECO's configuration.
+     - to be run
+   * - E6
+     - With registered sideband inputs, the receive side would come up a sideband cycle
+       late if it took ``link_up``. The block samples the peer's ``LINK_ACK`` and the
+       peer's first flit at the same edge E, and ``link_up`` rises only at E + 4. The
+       flits sampled at E and E + 2 are dropped uncounted, and the third (sequence 2)
+       reads as a gap and is naked. This happens at every link-up with traffic waiting,
+       with a peer of either release.
+     - serious
+     - The receive check takes its link state from link control's next state, the value
+       that ``link_up`` takes at the coming sideband edge. This keeps 1.0's rule and L1.
+     - Bench ``test=link_reset``: the exchange completes with traffic queued on every
+       channel, ``SEQUENCE_ERROR_COUNT`` stays 0 and no flit is lost.
+     - to be run
+   * - E7
+     - A bench assertion that ``flit_tx_valid`` equals the output valid AND ``link_up``
+       cannot run on the netlist runs, which read a flat netlist without those names, so
+       the ECO's bench would fail on its netlists.
+     - serious
+     - An immediate assertion in the patched RTL (``flit_packer``), which only the RTL
+       runs compile.
+     - Planted fault ``eco1_valid_every_flit_edge`` (the port register takes the next
+       state of ``link_up`` at every flit edge), which fails the bench on RTL
+       (``[[fault]]`` with ``fails = "bench"`` in the ECO's sign-off configuration).
+     - to be run
+   * - E8
+     - L2 cannot be run at its new limit with the bench's old peer, which answers at the
+       edge that samples a word, and ``test=link_rules`` checked a round trip of 2L + 4.
+     - serious
+     - The bench's peer answers one sideband cycle after sampling a word, and
+       ``test=link_rules`` runs with a round trip of 2L + 8 and a reset of 2L + 9.
+     - Bench ``test=link_rules``.
+     - to be run
+   * - E9
+     - ``make final-equiv`` was the only full proof of 1.0's final netlist against its
+       RTL for the CRC cones, where sign-off's rtl check leaves 446 points to random
+       runs.
+     - minor
+     - Not adopted. The project keeps no copy of a comparison that sign-off makes, and
+       the rtl check's own note says which points rest on random runs. The README
+       reports that note.
+     - The rtl check's note, reported in the README.
+     - not adopted

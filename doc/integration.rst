@@ -181,28 +181,30 @@ input (560 ps).
 Port valid register
 ~~~~~~~~~~~~~~~~~~~
 
-From release 1.1, ``flit_tx_valid`` leaves one ``flit_clk`` register, fed from the next
-states of the flit output register's valid and of ``link_up``, which is a register on
-``sb_clk``. Every sideband edge is also a flit edge, so the port keeps 1.0's trace
-cycle for cycle.
+From release 1.1, ``flit_tx_valid`` leaves one ``flit_clk`` register
+(``u_flit_packer.tx_valid``) through buffers alone. After every flit edge it equals the
+flit output register's valid AND ``link_up``, the product that release 1.0 formed at the
+port from a flit register and a sideband register.
 
-* The register takes the next state of ``link_up`` only at a flit edge that is also a
-  sideband edge. The select is the sideband root gate's own enable, or ``scan_mode``,
-  which opens that gate, so it is high exactly when the gate passes the coming edge. At
-  the flit edges between, the register takes ``link_up`` itself.
-* A path from ``sb_clk`` through that next state is therefore caught at the second flit
-  edge after its launch, the next sideband edge. A realignment only stretches a
-  sideband period, never shortens it. The sideband inputs (``sb_rx_data``,
-  ``sb_rx_valid``) reach the port register, and every other flit register and output,
-  only through that next state. The ECO's constraint times their paths into the port
-  register with a multicycle of two flit periods for setup, and keeps hold at the launch
-  edge. The sideband registers' paths through the same next state keep the single flit
-  period, which they meet with 1.56 ns to spare at SS. ``make eco1-multicycle`` checks
-  both, and that the inputs have no other path.
-* Sideband inputs now reach a flit register, and the Liberty views time the sideband
-  ports against the sideband clock. The ECO's constraint gives paths from ``sb_clk`` into
-  flit registers the sideband setup uncertainty (150 ps) rather than the flit one, so that
-  the block's own timing and the top's agree.
+* The register takes the next states of both terms. At a flit edge that is also a
+  sideband edge it takes the next state of ``link_up``, and at the flit edges between,
+  ``link_up`` itself. The select is the sideband root gate's own enable, or
+  ``scan_mode``, which opens that gate, so it is high exactly when the gate passes the
+  coming edge.
+* An immediate assertion in the patched RTL (``flit_packer``) checks at every flit edge
+  that the register equals the product of the two registers, so every RTL run of the
+  bench checks the register. The netlist runs cannot, because the flat netlist holds
+  neither name.
+* Link control registers ``sb_rx_valid`` and the bits of ``sb_rx_data`` that it reads
+  (31:28 and 7:0) at every sideband edge and decodes the registered word. The next
+  state of ``link_up`` therefore depends on registers alone, and its paths into the port
+  register and into the receive check run from ``sb_clk`` to the next flit edge like any
+  other. Every path among ``core_clk``, ``flit_clk`` and ``sb_clk`` is timed as
+  synchronous with no exception (the plan, Clocks and modes), and the sideband inputs
+  end at ``sb_clk`` registers, as the Liberty views time them.
+* ``link_up`` changes one sideband cycle after the edge that samples a word, so the port
+  starts and stops sending one sideband cycle later than in release 1.0 (specification,
+  When a word takes effect). The port's trace is therefore not 1.0's.
 
 Latency file
 ------------
@@ -405,16 +407,26 @@ Reset length against the round trip (L2)
 
 The round trip counts at the block's ports, from the ``sb_clk`` edge at which the
 adapter takes a word from ``sb_tx_*`` to the ``sb_clk`` edge at which the block samples
-the peer's answer on ``sb_rx_*``. With a sideband latency of L core cycles each way,
+the peer's answer on ``sb_rx_*``. Let the sideband latency be L core cycles each way,
 from the edge that takes a word on one die to the edge that presents it on the other,
-the round trip is 2L + 4 core cycles, because a peer in down launches its answer at the
-edge that samples the word and its adapter takes it one ``sb_clk`` cycle later. The
-chip must therefore hold ``core_rst_n`` low for at least the larger of 16 and 2L + 5
-core cycles, on both dies. Counted so, even a reset that starts at the edge after the
-adapter takes the block's last word outlasts every answer to it. Each answer reaches
-the port while ``core_rst_n`` is still low, and the port drops it. The bench's adapter
-has L = 8, a round trip of 20 core cycles (25 ns), and ``test=link_rules`` resets each
-side for 21 core cycles (26.25 ns) at that point.
+and let the adapter take the block's word at edge T. The word then reaches the peer's
+port at T + L, where the peer registers it. A peer in down launches its answer one
+sideband cycle later, at T + L + 4, and its adapter takes the answer at the next
+sideband edge, T + L + 8. The block samples it at T + 2L + 8, so the round trip is
+2L + 8 core cycles.
+
+The chip must therefore hold ``core_rst_n`` low for at least the larger of 16 and
+2L + 9 core cycles, on both dies. Counted so, even a reset that starts at the edge after
+the adapter takes the block's last word, T + 1, is still low at T + 2L + 8, one edge
+before its last low edge. Each answer reaches the port while ``core_rst_n`` is low, and
+the port drops it. In release 1.0 the peer launched its answer at the edge that sampled
+the word, which gave a round trip of 2L + 4 and a reset of at least 2L + 5. The bench's
+adapter has L = 8, a round trip of 24 core cycles (30 ns), and ``test=link_rules``
+resets each side for 25 core cycles (31.25 ns) at that point.
+
+Both agents of one link must carry the same release. A 1.1 agent answers one sideband
+cycle later than a 1.0 agent, so the 1.0 agent on the other die sees a round trip of
+2L + 8 as well, and a reset held to 1.0's limit of 2L + 5 there no longer outlasts it.
 
 The block cannot see a break of this rule in every case. A ``LINK_REQ_ACK`` from before
 the reset that reaches it after its new ``LINK_REQ`` is taken as the answer, and the
@@ -436,10 +448,18 @@ The link control relies on the adapter for two things:
 In figures, a flit that the block presents on ``flit_tx_*`` before the ``sb_clk`` edge
 that launches a word on ``sb_tx_*`` reaches the peer ahead of that word. A flit for the
 block must be sampled on ``flit_rx_*`` at least one flit edge (2 core cycles, 2.5 ns)
-before the ``sb_clk`` edge that samples the word on ``sb_rx_*``. The block is up from the
-edge that samples the acknowledgement completing its exchange, and it checks a flit
-sampled at that same edge as a flit of the new link. There is no other bound, so a flit
-may be delayed as long as it stays ahead of the next word.
+before the ``sb_clk`` edge that samples the word on ``sb_rx_*``. The block's receive side
+is up from the edge that samples the acknowledgement completing its exchange, and it
+checks a flit sampled at that same edge as a flit of the new link. It takes its link
+state from link control's next state, so this holds in release 1.1 as in 1.0, although
+``link_up`` rises one sideband cycle later (specification, When a word takes effect).
+There is no other bound, so a flit may be delayed as long as it stays ahead of the next
+word.
+
+After a word that takes the link down, the block's transmit side offers flits for one
+more sideband cycle, until ``link_up`` falls. Every word that the block launches in
+answer leaves at that edge or later, so these flits are presented ahead of it, and the
+peer, which went down before it sent its word, drops them.
 
 The block cannot see every break of this rule. An old flit that arrives after the
 exchange with the sequence number the new link expects, and counts inside its window,
@@ -609,10 +629,32 @@ The chains of run 009 are these:
   Chain 7 and the APB ports count against ``apb_clk``, all others against
   ``core_clk``. Sign-off on the layout of run 010 shows +454 ps of setup slack at SS
   and +14.9 ps of hold slack at FF in this mode (+16.6 ps in run 009).
-* Release 1.1's port register (``u_flit_packer.tx_valid``, a ``DFFHQx4``) stands on no
-  chain. The ECO adds no scan flop, because a new link would move every flop behind it
-  on its chain. The register cannot be loaded by shift, and its input cone is observed
-  in capture only through ``flit_tx_valid``.
+* Release 1.1's new registers stand on no chain:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Register
+       - Clock
+       - Bits
+     * - ``u_flit_packer.tx_valid`` (port valid, a ``DFFHQx4``)
+       - ``flit_clk``
+       - 1
+     * - ``u_link_ctrl.rx_word_valid``
+       - ``sb_clk``
+       - 1
+     * - ``u_link_ctrl.rx_word_type[3:0]``
+       - ``sb_clk``
+       - 4
+     * - ``u_link_ctrl.rx_word_argument[7:0]``
+       - ``sb_clk``
+       - 8
+
+  The ECO adds no scan flop, because a new link would move every flop behind it on its
+  chain. None of these registers can be loaded by shift. The port register's input cone
+  is observed in capture only through ``flit_tx_valid``. The 13 sideband input registers
+  take ``sb_rx_*`` directly, and their outputs are observed in capture only through the
+  registers that read the decoded word.
 * In run 009, ``make scan-sim`` shifted a walking one in zeros, then a repeated 0011,
   through every chain of the placed netlist (chains stitched, before the clock tree),
   at 100 MHz and without cell delays. All eight chains passed, with 28 bits checked

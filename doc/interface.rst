@@ -248,6 +248,12 @@ Sideband messages
 One 32-bit word can be sent in each ``sb_clk`` cycle. Bits 31:28 hold the type and
 bits 7:0 the argument. Other bits are zero and are ignored on receipt.
 
+The block samples ``sb_rx_valid`` and bits 31:28 and 7:0 of ``sb_rx_data`` into
+registers of link control at every ``sb_clk`` edge, with the input budget of the port
+table, and acts on the word at the next ``sb_clk`` edge, one sideband cycle (four core
+cycles) later. A word that it sends in answer leaves on ``sb_tx_*`` from that edge.
+Release 1.0 acted and answered at the sampling edge.
+
 .. list-table::
    :header-rows: 1
 
@@ -319,9 +325,12 @@ drops every word; one with another depth is still counted, but no ``LINK_ERROR``
        clearing. Release 1.0 accepted its beat if its sequence number was the one expected.
 
 None of the words is counted. A flit with a good CRC that arrives while the block is down or
-clearing is dropped without being counted. The block is up from the ``sb_clk`` edge that
-samples the word bringing it up, and a flit sampled on ``flit_rx_*`` at that edge is
-checked as a flit of the new link.
+clearing is dropped without being counted. The receive side counts as up from the
+``sb_clk`` edge that samples the word bringing the block up, and a flit sampled on
+``flit_rx_*`` at that edge is checked as a flit of the new link. A flit sampled at the edge
+that samples a word taking the block down is dropped. The rest of the block follows one
+sideband cycle later: its link state and event counters, and the transmit side, which
+starts or stops offering flits (specification, When a word takes effect).
 
 APB registers
 -------------

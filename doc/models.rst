@@ -94,6 +94,15 @@ ages. While both agents are up, the sequence numbers and counts of each channel 
 rotated so that the sender's oldest unacknowledged flit is number zero. Only
 differences matter there, so every wrap-around is covered by the one stored state.
 
+Release 1.1 changes neither model. Its link control acts on a sideband word one
+sideband cycle after sampling it (specification, When a word takes effect). The message
+model has no clocks, and the extra cycle only delays what an agent does and sends after
+a word, as if the word stayed longer in flight, which the model already allows. The
+receive side still takes a flit sampled with the word as release 1.0 did, so the order
+in which an agent sees flits and words is unchanged. The added cycle lengthens the
+round trip, which the integration notes give in core cycles with L2's limit (Reset
+contract).
+
 Pipeline model
 --------------
 
@@ -337,15 +346,15 @@ How the design meets each finding, and the bench case for it:
        ``LINK_ERROR`` code 1.
    * - L2
      - A core reset must last longer than a sideband round trip (specification, Link
-       control, and integration notes, Reset contract), 2L + 4 core cycles for a
-       sideband latency of L each way.
-     - ``test=link_rules``, with 8 core cycles of adapter latency each way (a round trip
-       of 20): each side in turn reset twice, the second time for 21 core cycles from
-       the edge after its ``LINK_REQ_ACK`` is taken, so that the stale
-       ``LINK_REQ_ACK`` and ``LINK_ACK`` are lost, the last one edge before the reset
-       ends. The link comes up without a flit of an earlier link accepted. A reset of
-       16 core cycles with a round trip of 44 brings a stale ``LINK_ACK`` into down,
-       which the block keeps without answering.
+       control, and integration notes, Reset contract, which give the limit in core
+       cycles for a sideband latency of L each way).
+     - ``test=link_rules``, with the bench's adapter and a reset at that limit
+       (integration notes, Reset length against the round trip): each side in turn reset
+       twice, the second time from the edge after its ``LINK_REQ_ACK`` is taken, so that
+       the stale ``LINK_REQ_ACK`` and ``LINK_ACK`` are lost, the last one edge before the
+       reset ends. The link comes up without a flit of an earlier link
+       accepted. A reset of 16 core cycles against a much longer round trip brings a
+       stale ``LINK_ACK`` into down, which the block keeps without answering.
    * - L3
      - Link control fixed: a plain ``LINK_REQ`` in down clears a stored acknowledgement,
        and acknowledgements are dropped in clearing (specification, Link control).
@@ -411,7 +420,8 @@ The models leave out the following:
 * Timing assumptions stand in for fixed counters: the replay timeout fires only with
   nothing in flight, the idle ack timer may fire whenever nothing else is sent, and
   the quiet times of L1 and L2 are modelled as waiting until nothing is in flight.
-  Their values must come from the adapters' flit and sideband latencies.
+  Their values must come from the adapters' flit and sideband latencies and, for L2,
+  from the time that an agent takes to answer a word.
 * Two resets in quick succession can still produce one extra clearing round after
   the link first comes up, when a deferred ``LINK_REQ_ACK`` meets a newer request. The
   checks above hold through it and the drain check brings both sides up, so it costs

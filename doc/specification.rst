@@ -64,7 +64,8 @@ sequence number.
 The receiver handles each flit as follows.
 
 #. A flit with a bad CRC is dropped and counted. Nothing else in it is used.
-#. A flit with a good CRC is dropped while the link is not up.
+#. A flit with a good CRC is dropped while the link is not up, as the receive side
+   sees it (Link control).
 #. Otherwise its ack, nak and credit fields are used. A count that lies outside the
    window of flits actually sent is ignored and counted as a protocol error, and the
    link is then restarted. Such a flit is dropped whole. No part of its beat is
@@ -157,13 +158,33 @@ state is one of down, clearing and up.
 * No flit of the old link may arrive after the exchange. The adapter delivers a flit
   sent before a sideband word ahead of that word (integration notes, Adapter ordering),
   so every old flit reaches the far side while it is still down and is dropped there.
-  The block is up from the core edge that samples the acknowledgement completing its
-  exchange, and a flit sampled on ``flit_rx_*`` at that edge or later is checked as a
-  flit of the new link. Ahead of the word therefore means at least one flit edge (2
-  core cycles) earlier.
+  The receive side is up from the edge that samples the acknowledgement completing its
+  exchange (When a word takes effect), and a flit sampled on ``flit_rx_*`` at that edge
+  or later is checked as a flit of the new link. Ahead of the word therefore means at
+  least one flit edge (2 core cycles) earlier. Likewise a flit sampled at the edge that
+  samples a word taking the link down, or later, is dropped without being counted.
 * A core reset must last longer than a sideband round trip between the two agents, so
   that no word sent to the side before its reset arrives after the reset ends. The
   integration notes give the round trip in core cycles (Reset contract).
+
+When a word takes effect
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Link control registers each sideband word at the ``sb_clk`` edge that samples it and
+acts on the registered word at the next ``sb_clk`` edge, one sideband cycle (four core
+cycles) later. The link state (``link_up``, ``link_clear``), the words that the side
+sends in answer and the event counters that the word drives change at that edge.
+Release 1.0 decoded the word at the port and acted at the edge that sampled it.
+
+The receive side does not wait for that edge. It takes its link state from link
+control's next state, the value that ``link_up`` takes at the coming sideband edge, so
+it judges a flit sampled together with a word exactly as release 1.0 did. The transmit
+side offers flits only while ``link_up`` is high, so it starts and stops sending one
+sideband cycle later than in release 1.0.
+
+Link control's next state also goes down at once for the side's own causes, a count
+out of window or ``link_enable`` cleared. The receive side then drops flits for up to
+one sideband cycle before ``link_up`` falls, where release 1.0 still used them.
 
 What a core reset loses
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,6 +267,10 @@ Clocks and resets
   the division in scan shift.
 * The core logic takes its "next core edge is a flit edge" enable from the same
   counter, so paths among the three clocks are timed as synchronous.
+* Link control takes ``sb_rx_valid`` and the bits of ``sb_rx_data`` that it reads into
+  ``sb_clk`` registers, so the sideband inputs end at sideband registers and link
+  control's next state, which the flit domain reads, depends on registers alone. No
+  path among the three clocks needs a timing exception.
 
 Reset
 ~~~~~
@@ -268,9 +293,11 @@ Reset
   asynchronous reset.
 * No port accepts a transfer while the logic behind it is in reset. The ring ports
   ignore ``ring_in_valid`` and ``ring_out_credit`` while the core domain is in reset.
-  The flit and sideband inputs are ignored while their domains are in reset. APB
-  accesses to the core registers end at once with ``apb_pslverr`` while the core
-  domain is in reset.
+  The flit and sideband inputs are ignored while their domains are in reset. A
+  sideband word sampled at the last ``sb_clk`` edge before the sideband domain's reset
+  takes effect is lost as well, because link control would act on it only at the next
+  edge (release 1.0 still acted on it). APB accesses to the core registers end at once
+  with ``apb_pslverr`` while the core domain is in reset.
 * The flit port does not fall quiet at once. Until the fifth ``core_clk`` edge that
   samples ``core_rst_n`` low, ``flit_tx_valid`` can stay high, and the block can still
   offer the beat of its packer register once more, even after the reset has passed its
@@ -316,7 +343,8 @@ Units
      - round robin with link credits, replay priority and the hazard hold
    * - ``flit_packer``
      - core, flit
-     - packer register, sequence numbers, count insertion, CRC, flit output register
+     - packer register, sequence numbers, count insertion, CRC, flit output register,
+       port valid register
    * - ``replay_buffer``
      - flit
      - two macros per channel, go-back-N replay on nak or timeout
@@ -331,7 +359,7 @@ Units
      - channel arbitration with ring credits, error beats, output register
    * - ``link_ctrl``
      - sb
-     - link state machine and sideband messages
+     - sideband input register, link state machine and sideband messages
    * - ``apb_regs``
      - apb, core
      - APB bridge, handshake, registers and counters
