@@ -193,7 +193,7 @@ ECO1_MODEL_FLAT := $(foreach corner,$(CLOCK_CORNERS),$(ECO1)/reports/port_timing
 $(ECO1)/reports/port_timing_%.txt: private BUILD = $(ECO1)
 $(ECO1)/reports/port_timing_%.txt: $(MODEL_INPUTS) $(ECO1)/final/$(DESIGN).def $(ECO1_VIEWS)/$(DESIGN)_%.spef $(ECO1_MODEL_SDC) \
 		$(CONSTRAINTS)
-	export MODEL_PART=flat; $(call clock_session,model_accuracy,$*,$@,) || { tail -20 $(ECO1)/logs/port_timing_$*.log; exit 1; }
+	export MODEL_PART=flat MODEL_SDC=$(ECO1_MODEL_SDC); $(call clock_session,model_accuracy,$*,$@,) || { tail -20 $(ECO1)/logs/port_timing_$*.log; exit 1; }
 	$(call log_clean,$(ECO1)/logs/port_timing_$*.log,$(LAYOUT_LOG_FAULTS))
 
 $(ECO1)/reports/model_accuracy_%.txt: private BUILD = $(ECO1)

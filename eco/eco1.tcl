@@ -197,6 +197,7 @@ report_new_paths $build_dir/reports/eco1_placed_paths.txt
 # The margins of the flow's ECO stage, from the plan.
 set eco_setup_margin 10
 set eco_hold_margin 5
+set sideband_hold_margin 20
 set eco_slew_margin 10
 set eco_cap_margin 10
 
@@ -219,6 +220,27 @@ if {[dict get $worst_placed max] < $eco_setup_margin} {
 if {[dict get $worst_placed min] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -match_cell_footprint -skip_cell_moves -skip_buffer_removal
 }
+
+# SIDEBAND INPUT HOLD
+# The sideband inputs now end at the ECO's registers, whose clock leaves little hold slack
+# against the port budget's mean arrival, and the route took 14 ps of it on the first ECO
+# layout. Their hold is repaired once more with a margin for the route, with every other
+# start of a hold path left out of that one call.
+set other_starts [dict create]
+foreach mode {func shift} {
+    set_mode $mode
+    set sideband_names [lmap port [get_ports {sb_rx_valid sb_rx_data[*]}] {get_name $port}]
+    set other_ports [lmap port [all_inputs] {expr {[get_name $port] in $sideband_names ? [continue] : $port}}]
+    dict set other_starts $mode [concat [all_registers -clock_pins] $other_ports]
+    set_false_path -hold -from [dict get $other_starts $mode]
+}
+set_mode func
+repair_timing -hold -hold_margin $sideband_hold_margin -match_cell_footprint -skip_cell_moves -skip_buffer_removal
+foreach mode {func shift} {
+    set_mode $mode
+    unset_path_exceptions -hold -from [dict get $other_starts $mode]
+}
+set_mode func
 moved_report repair_timing
 
 # Repair makes room for its buffers by shifting neighbours, so every start cell is put back

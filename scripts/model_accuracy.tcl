@@ -62,7 +62,7 @@ if {$part eq "flat"} {
     set libs [dict get $corner_libs [dict get $corner_sets $corner]]
     set def_file $::env(CLOCK_DEF)
     set spef_file $views_dir/${design}_$corner.spef
-    set model_sdc $build_dir/timing_model/func.sdc
+    set model_sdc [expr {[info exists ::env(MODEL_SDC)] ? $::env(MODEL_SDC) : "$build_dir/timing_model/func.sdc"}]
     check_files [concat $tech_lef $cell_lefs $macro_lef $libs $def_file $spef_file $model_sdc]
 
     # DESIGN
