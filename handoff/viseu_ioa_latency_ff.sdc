@@ -11,16 +11,16 @@ set_clock_latency -max 217.5 [get_clocks core_clk]
 # FLIT_CLK
 set_clock_latency -source -early 65.1 [get_clocks flit_clk]
 set_clock_latency -source -late 76.4 [get_clocks flit_clk]
-set_clock_latency -min 103.3 [get_clocks flit_clk]
-set_clock_latency -max 140.3 [get_clocks flit_clk]
-# skew 20.5 ps over 1570 sinks, arrivals taken midway between early and late
+set_clock_latency -min 103.0 [get_clocks flit_clk]
+set_clock_latency -max 141.0 [get_clocks flit_clk]
+# skew 21.4 ps over 1570 sinks, arrivals taken midway between early and late
 
 # SB_CLK
 set_clock_latency -source -early 62.4 [get_clocks sb_clk]
 set_clock_latency -source -late 72.6 [get_clocks sb_clk]
-set_clock_latency -min 106.7 [get_clocks sb_clk]
-set_clock_latency -max 132.8 [get_clocks sb_clk]
-# skew 11.5 ps over 38 sinks, arrivals taken midway between early and late
+set_clock_latency -min 87.6 [get_clocks sb_clk]
+set_clock_latency -max 132.3 [get_clocks sb_clk]
+# skew 30.9 ps over 51 sinks, arrivals taken midway between early and late
 
 # APB_CLK
 set_clock_latency -source -early 0.0 [get_clocks apb_clk]
@@ -33,5 +33,5 @@ set_clock_latency -max 41.0 [get_clocks apb_clk]
 # Insertion from the core_clk pin to the sinks, in ps.
 # clock        early     mean     late  early gap   mean gap   late gap  within 80 ps
 # core_clk     160.6    193.2    217.5        0.0        0.0        0.0  yes
-# flit_clk     168.4    193.5    216.7        7.8        0.4       -0.8  yes
-# sb_clk       169.1    186.3    205.4        8.5       -6.9      -12.1  yes
+# flit_clk     168.1    193.5    217.3        7.5        0.4       -0.1  yes
+# sb_clk       150.0    180.1    204.9      -10.6      -13.1      -12.6  yes

@@ -11,16 +11,16 @@ set_clock_latency -max 350.2 [get_clocks core_clk]
 # FLIT_CLK
 set_clock_latency -source -early 103.4 [get_clocks flit_clk]
 set_clock_latency -source -late 121.3 [get_clocks flit_clk]
-set_clock_latency -min 174.9 [get_clocks flit_clk]
-set_clock_latency -max 229.9 [get_clocks flit_clk]
-# skew 26.1 ps over 1570 sinks, arrivals taken midway between early and late
+set_clock_latency -min 174.0 [get_clocks flit_clk]
+set_clock_latency -max 231.4 [get_clocks flit_clk]
+# skew 28.5 ps over 1570 sinks, arrivals taken midway between early and late
 
 # SB_CLK
 set_clock_latency -source -early 98.2 [get_clocks sb_clk]
 set_clock_latency -source -late 113.8 [get_clocks sb_clk]
-set_clock_latency -min 179.2 [get_clocks sb_clk]
-set_clock_latency -max 216.0 [get_clocks sb_clk]
-# skew 12.1 ps over 38 sinks, arrivals taken midway between early and late
+set_clock_latency -min 145.8 [get_clocks sb_clk]
+set_clock_latency -max 217.6 [get_clocks sb_clk]
+# skew 48.4 ps over 51 sinks, arrivals taken midway between early and late
 
 # APB_CLK
 set_clock_latency -source -early 0.0 [get_clocks apb_clk]
@@ -33,5 +33,5 @@ set_clock_latency -max 66.1 [get_clocks apb_clk]
 # Insertion from the core_clk pin to the sinks, in ps.
 # clock        early     mean     late  early gap   mean gap   late gap  within 80 ps
 # core_clk     257.8    315.4    350.2        0.0        0.0        0.0  yes
-# flit_clk     278.3    313.3    351.2       20.5       -2.1        1.0  yes
-# sb_clk       277.5    302.6    329.9       19.7      -12.8      -20.3  yes
+# flit_clk     277.4    313.5    352.7       19.6       -2.0        2.5  yes
+# sb_clk       244.0    293.8    331.4      -13.8      -21.6      -18.7  yes
