@@ -70,8 +70,8 @@ the models note.
      - bench and model pass
    * - R5
      - A core reset of one side alone: the ring stop may send credited beats into a
-       block in reset, held egress credits are lost or counted twice, and the peer
-       keeps its counts, so our restarted count of 0 reads as 88 new credits and
+       block in reset, held egress credits are lost or counted twice, and the peer keeps
+       its counts, so the block's restarted count of 0 reads as 88 new credits and
        overruns a 64-flit buffer.
      - serious
      - ``core_rst_n`` also resets the ring stop's port and the adapter's port, ring
@@ -220,7 +220,7 @@ the models note.
        ``flit_tx_valid`` through buffers alone.
      - Planted fault ``eco1_valid_from_and`` (1.0's layout in place of 1.1's), caught by
        ``make eco1-port-check``.
-     - to be run
+     - port check passes, fault caught (run 017)
    * - E2
      - Old flits 5 and 6 of one channel arrive out of window, 5 expected. If only the
        beat is dropped, 5 leaves the expected number at 5, the link is still up when 6
@@ -232,7 +232,7 @@ the models note.
      - Bench ``test=link_rules``, case (f): both flits dropped, no sequence error, no
        nak, one protocol error. Planted fault ``eco1_window_gate_removed``, caught by
        the bench.
-     - bench passes, fault caught (run 010)
+     - bench passes, fault caught (run 017)
    * - E3
      - The ECO's sign-off keeps 1.0's placement frozen, but the default repair resizes
        and moves start cells and removes buffers, which fails the frozen placement.
@@ -243,14 +243,14 @@ the models note.
        the new cells are legalized.
      - ``[frozen]`` in the ECO's sign-off (ports, pins, pin order, outline, placement)
        and its goals: no cell moved, removed or resized.
-     - frozen and goals pass (run 010)
+     - frozen and goals pass (run 017)
    * - E4
      - One allowance for ``flit_tx_valid`` in the model accuracy check cannot serve both
        layouts. Kept, it would hide a regression in 1.1. Dropped, 1.0 fails.
      - minor
      - The allowance is an argument of the 1.0 target only. 1.1's target gives none.
      - ``make model-accuracy`` (1.0) and ``make eco1-model-accuracy`` (1.1).
-     - both pass (run 010)
+     - both pass (run 017)
    * - E5
      - Two of the cases asked for cannot be built: the block has no link reset pin, and
        no message has a middle beat.
@@ -258,7 +258,7 @@ the models note.
      - ``link_enable`` cleared in mid-traffic stands in for a link reset, and the
        window cases use a one-beat message and both beats of a two-beat message.
      - Bench cases (c) and (e).
-     - bench passes (run 010)
+     - bench passes (run 017)
    * - F1
      - Release 1.1 added a timing exception between ``sb_clk`` and ``flit_clk``, a
        multicycle of two flit periods from ``sb_rx_valid`` and ``sb_rx_data`` into the
@@ -274,7 +274,7 @@ the models note.
      - Sign-off's exceptions and timing checks of the ECO's configuration, whose
        ``func`` mode reads the released constraints alone, with no exception among
        those clocks.
-     - to be run
+     - exceptions and slack pass (run 017)
    * - F2
      - Sign-off's equivalence check of release 1.1 left 445 registers of the CRC cones
        undecided. Its reference netlist was a full resynthesis of the patched RTL, whose
@@ -284,7 +284,7 @@ the models note.
        joined in by the same netlist edit as the layout's (``make eco1-synth``).
        ``make eco1-equiv`` proves it equal to the patched RTL.
      - Sign-off's equiv check of the ECO's configuration.
-     - to be run
+     - equiv passes (run 017)
    * - E6
      - With registered sideband inputs, the receive side would come up a sideband cycle
        late if it took ``link_up``. The block samples the peer's ``LINK_ACK`` and the
@@ -297,7 +297,7 @@ the models note.
        that ``link_up`` takes at the coming sideband edge. This keeps 1.0's rule and L1.
      - Bench ``test=link_reset``: the exchange completes with traffic queued on every
        channel, ``SEQUENCE_ERROR_COUNT`` stays 0 and no flit is lost.
-     - to be run
+     - bench passes (run 017)
    * - E7
      - A bench assertion that ``flit_tx_valid`` equals the output valid AND ``link_up``
        cannot run on the netlist runs, which read a flat netlist without those names, so
@@ -308,7 +308,7 @@ the models note.
      - Planted fault ``eco1_valid_every_flit_edge`` (the port register takes the next
        state of ``link_up`` at every flit edge), which fails the bench on RTL
        (``[[fault]]`` with ``fails = "bench"`` in the ECO's sign-off configuration).
-     - to be run
+     - fault caught by test=core_reset (run 017)
    * - E8
      - L2 cannot be run at its new limit with the bench's old peer, which answers at the
        edge that samples a word, and ``test=link_rules`` checked a round trip of 2L + 4.
@@ -316,7 +316,7 @@ the models note.
      - The bench's peer answers one sideband cycle after sampling a word, and
        ``test=link_rules`` runs with a round trip of 2L + 8 and a reset of 2L + 9.
      - Bench ``test=link_rules``.
-     - to be run
+     - bench passes (run 017)
    * - E9
      - ``make final-equiv`` was the only full proof of 1.0's final netlist against its
        RTL for the CRC cones, where sign-off's rtl check leaves 446 points to random

@@ -5,7 +5,7 @@ viseu-ioa is delivered as a hardened block that sits between one ring stop and o
 die-to-die link adapter, so each die carries two of them. Its ports, budgets and
 boundary timing are given in the interface note, and its behaviour in the
 specification. These notes give what the chip must provide around the block and what
-it receives with it. Figures name the run that gave them. Release 1.1 is run 010, an ECO
+it receives with it. Figures name the run that gave them. Release 1.1 is run 017, an ECO
 on the layout of release 1.0 (run 009, commit 449a29f). Where a figure of 1.0 still holds
 for 1.1, the note says so.
 
@@ -225,7 +225,7 @@ like the Liberty views.
   ``sb_clk`` runs from the ``core_clk`` pin to the output of the clock's root gate, and
   their network latency from there to their registers.
 
-Release 1.1 (run 010):
+Release 1.1 (run 017):
 
 .. list-table::
    :header-rows: 1
@@ -245,15 +245,15 @@ Release 1.1 (run 010):
    * - ``flit_clk``
      - SS
      - 103.4 / 121.3
-     - 174.9 / 229.9
-     - 26.1
+     - 174.0 / 231.4
+     - 28.5
      - 1,570
    * - ``sb_clk``
      - SS
      - 98.2 / 113.8
-     - 179.2 / 216.0
-     - 12.1
-     - 38
+     - 145.8 / 217.6
+     - 48.4
+     - 51
    * - ``apb_clk``
      - SS
      - 0.0 / 0.0
@@ -269,15 +269,15 @@ Release 1.1 (run 010):
    * - ``flit_clk``
      - FF
      - 65.1 / 76.4
-     - 103.3 / 140.3
-     - 20.5
+     - 103.0 / 141.0
+     - 21.4
      - 1,570
    * - ``sb_clk``
      - FF
      - 62.4 / 72.6
-     - 106.7 / 132.8
-     - 11.5
-     - 38
+     - 87.6 / 132.3
+     - 30.9
+     - 51
    * - ``apb_clk``
      - FF
      - 0.0 / 0.0
@@ -285,10 +285,14 @@ Release 1.1 (run 010):
      - 1.8
      - 68
 
+The 13 sideband input registers of release 1.1 take ``sb_clk`` one buffer ahead of
+link control's leaf, so that they meet hold against the port budget, which widens the
+skew of ``sb_clk`` to the figure above.
+
 The block is handed off only when ``flit_clk`` and ``sb_clk`` stand within 80 ps of
 ``core_clk`` at their earliest, mean and latest insertion from the ``core_clk`` pin, at
 both corners. ``make latency`` (``make eco1-latency`` for 1.1) keeps no file that misses
-this. Release 1.1 meets it with 20.5 ps at most (20.3 ps in 1.0):
+this. Release 1.1 meets it with 21.6 ps at most (20.3 ps in 1.0):
 
 .. list-table::
    :header-rows: 1
@@ -303,24 +307,24 @@ this. Release 1.1 meets it with 20.5 ps at most (20.3 ps in 1.0):
      -
    * - ``flit_clk``
      - SS
-     - 278.3 / 313.3 / 351.2
-     - +20.5 / -2.1 / +1.0
+     - 277.4 / 313.5 / 352.7
+     - +19.6 / -2.0 / +2.5
    * - ``sb_clk``
      - SS
-     - 277.5 / 302.6 / 329.9
-     - +19.7 / -12.8 / -20.3
+     - 244.0 / 293.8 / 331.4
+     - -13.8 / -21.6 / -18.7
    * - ``core_clk``
      - FF
      - 160.6 / 193.2 / 217.5
      -
    * - ``flit_clk``
      - FF
-     - 168.4 / 193.5 / 216.7
-     - +7.8 / +0.4 / -0.8
+     - 168.1 / 193.5 / 217.3
+     - +7.5 / +0.4 / -0.1
    * - ``sb_clk``
      - FF
-     - 169.1 / 186.3 / 205.4
-     - +8.5 / -6.9 / -12.1
+     - 150.0 / 180.1 / 204.9
+     - -10.6 / -13.1 / -12.6
 
 The Liberty views already hold the block's insertion. Every arc from ``core_clk`` and
 ``apb_clk`` counts from the block's pin and includes the tree behind it, and both pins
@@ -522,10 +526,10 @@ y = 2.151 um to y = 205.479 um. Each net has 14 straps at a pitch of 21.6 um, VS
 x = 6.36 um and VDD from x = 17.16 um (left edges), so the nets alternate every
 10.8 um. The top connects its grid to every strap.
 
-The workload run drew 96.6 mW at the typical corner (run 010; 96.5 mW in run 009), 76.2 mW of it in the
-macros by their typical-only model. The IR analysis takes each macro as 3 mW, 48 mW for
-the sixteen, as the specification assumes. The macro share of power and drop is
-therefore an estimate.
+The workload run drew 96.5 mW at the typical corner (run 017, and run 009 for 1.0),
+76.2 mW of it in the macros by their typical-only model. The IR analysis takes each
+macro as 3 mW, 48 mW for the sixteen, as the specification assumes. The macro share of
+power and drop is therefore an estimate.
 
 The chip allows a static drop of 3% of the supply on each of VDD and VSS, from the
 bumps to the block's cells. The drop in the top's grid from the bumps to the block's
@@ -542,7 +546,7 @@ run's activity and the supply fed at every M9 strap:
    * - Chip limit, top and block together
      - 3%
      - 21.0 mV
-   * - Block, M9 pins to cells (runs 009 and 010)
+   * - Block, M9 pins to cells (run 009; 1.84% in run 017)
      - 1.85%
      - 12.9 mV
    * - Left to the top, bumps to the block's M9 pins
@@ -627,8 +631,8 @@ The chains of run 009 are these:
 * The shift constraints (handoff/viseu_ioa_shift.sdc) give both clocks 10 ns, with
   300 ps setup and 10 ps hold uncertainty, and every port 5.0 ns in and 5.0 ns out.
   Chain 7 and the APB ports count against ``apb_clk``, all others against
-  ``core_clk``. Sign-off on the layout of run 010 shows +454 ps of setup slack at SS
-  and +14.9 ps of hold slack at FF in this mode (+16.6 ps in run 009).
+  ``core_clk``. Sign-off on the layout of run 017 shows +454 ps of setup slack at SS
+  and +13.7 ps of hold slack at FF in this mode (+16.6 ps in run 009).
 * Release 1.1's new registers stand on no chain:
 
   .. list-table::
@@ -721,9 +725,9 @@ on any difference, so a release proves the committed views to be its own. The vi
 Timing model accuracy
 ---------------------
 
-We compared the Liberty views with flat timing of the routed block on every port path,
+The Liberty views were compared with flat timing of the routed block on every port path,
 at SS and FF (run record Model accuracy of the hand-off views, layout of commit
-c7cf82f, and again on release 1.1's views in run 010). The model holds when the top uses
+c7cf82f, and again on release 1.1's views in run 017). The model holds when the top uses
 it as follows:
 
 * Clocks are propagated. The model gives every arc from ``core_clk``, the flit and
@@ -746,11 +750,11 @@ it as follows:
        - 290.9 / 339.9
        - 178.6 / 207.7
      * - ``flit_clk``
-       - 287.0 / 334.0
-       - 177.6 / 206.1
+       - 290.0 / 336.8
+       - 179.5 / 207.5
      * - ``sb_clk``
-       - 278.1 / 318.2
-       - 171.2 / 195.2
+       - 279.9 / 320.0
+       - 169.8 / 194.0
      * - ``apb_clk``
        - 55.9 / 65.0
        - 35.0 / 40.3
@@ -766,7 +770,7 @@ In release 1.0, ``flit_tx_valid`` was the exception. It was launched on ``flit_c
 gated by a register on ``sb_clk``, and the model held only the ``flit_clk`` path, so it
 showed up to 15.5 ps too much slack. Release 1.1 drives the port from one ``flit_clk``
 register (Port valid register), and its views agree with flat timing within the
-tolerance on every port, ``flit_tx_valid`` included, with no allowance (run 010). The
+tolerance on every port, ``flit_tx_valid`` included, with no allowance (run 017). The
 top keeps no margin of its own on this port.
 
 ``flit_tx_ready`` is the only port with arcs to ``fakeram7_64x256`` pins, the address,
@@ -795,16 +799,13 @@ What was not checked
   or the Liberty's clock-tree arcs by a tree builder was not tried, and neither was
   routing to the pins through the LEF's obstructions.
 * Equivalence of the netlists with the RTL was proved only with ``scan_en`` and
-  ``scan_mode`` at 0, without the scan outputs. In the RTL check of run 009, 446 of
-  36,192 compare points rest on 20,000 random cycles rather than a proof, and 446 of
-  36,195 in run 010. The project's own proofs of the final netlists (``make
-  final-equiv`` for 1.0, ``make eco1-layout-equiv`` with ``make eco1-equiv`` for 1.1)
-  leave none of them open.
-* Sign-off's equivalence check leaves 445 registers of release 1.1's CRC cones
-  undecided, because resynthesis builds the CRC trees anew, so 1.1 is not signed off.
-  The project's own proof (``make eco1-layout-equiv``) shows the layout's netlist equal
-  to the resynthesized netlist with no compare point open, and ``make eco1-equiv`` shows
-  that netlist equal to the patched RTL.
+  ``scan_mode`` at 0, without the scan outputs. In sign-off's RTL check, 446 compare
+  points of the CRC cones rest on 20,000 random cycles rather than a proof, in both
+  releases, as the check's own note says ("not a full proof: 446 of 36234 compare points
+  rest on 20000 random cycles" in release 1.1, 446 of 36192 in release 1.0, run 017).
+  Sign-off's equivalence check of release 1.1 proves its layout against its synthesized
+  netlist, 1.0's with the ECO's units joined in, with no point open, and ``make
+  eco1-equiv`` proves that netlist equal to the patched RTL.
 * Scan capture (``scan_mode`` high, ``scan_en`` low) has no constraints and was not
   timed. The shift simulation ran on the placed netlist, not the final one, and no test
   patterns or fault coverage exist.
@@ -825,13 +826,22 @@ What was not checked
   no output of the transmit slice (packer, arbiter and link controller, the only
   readers of the signals that the mutant changes) differs, for every input that keeps
   the reset contract, from the reset state; ``make eco1-taken-phase-proof`` does the
-  same for release 1.1. The proof keeps one bit of the beat's header and data and of a
+  same for release 1.1, whose slice also gives the next link state to the receive check. The proof keeps one bit of the beat's header and data and of a
   replayed flit free and ties the others to zero, since every such bit passes the same
   registers on the same enables and no control decision reads them. ``make
   taken-phase-proof-full``, outside CI, proved both releases with every bit free
   (runs/014-taken-phase-proof.rst). The rest of the block is covered by reasoning only: the units that read the slice are held in reset
   in the cycles in which it can differ, and a flit that the replay buffer writes then
   lies in an entry that is written again before a replay can read it.
+* When ``div_align`` comes four core cycles after ``core_rst_n`` rises, the sideband
+  domain leaves reset only at edge 8 in the numbering of the interface note (Divided
+  clocks at the boundary), and a word sampled at that edge is ignored. Both releases do
+  this. The interface note does not say at which edge the block first takes a word, so
+  an adapter should send its first word after a core reset for edge 12 or later, as the
+  bench does.
+* Release 1.1's receive side drops flits for up to one sideband cycle when link
+  control's next state goes down for the block's own cause (specification, When a word
+  takes effect). No bench case checks that window on its own.
 * ``HAZARD_ENTRIES`` is 40, which places 50,666 cells against the plan's 50,000, where
   about 37 entries would be nearest. The setting was not changed after RTL freeze, and
   the locked limits plan 100,000 cells.

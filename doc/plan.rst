@@ -60,9 +60,9 @@ The units, their first cell estimates and their place in the floorplan are:
      - 36,800
      -
 
-These are synthesis figures. Placement adds repeaters on the 512-bit buses, hold
-buffers at the crossings between the core and divided clocks, the clock trees and the
-scan logic. We allow about a third for these (some 13,000 cells), so the plan counts
+These are synthesis figures. Placement adds repeaters on the 512-bit buses, hold buffers
+at the crossings between the core and divided clocks, the clock trees and the scan
+logic. The plan allows about a third for these (some 13,000 cells), so the plan counts
 about 50,000 placed cells. All cell figures in this plan are estimates until trial
 synthesis.
 
@@ -138,11 +138,11 @@ Outline
 The outline is a 3:2 rectangle sized at 52% starting utilization, with the macros
 counted.
 
-* Macros: 16 x 33.25 x 46.8 um = 16 x 1,556.1 um² = 24,898 um². We count the LEF
-  footprint. The macro's Liberty gives 1,517.4 um², which we do not use.
-* Cells: 50,000 x 0.17 um² = 8,500 um². We take 0.17 um² as the average ASAP7 cell in
-  this design, where about a fifth of the cells are scan flops (``SDFHx1``, 0.36 um²)
-  and the rest are mostly gates of 0.06 to 0.13 um².
+* Macros: 16 x 33.25 x 46.8 um = 16 x 1,556.1 um² = 24,898 um². The plan counts the LEF
+  footprint. The macro's Liberty gives 1,517.4 um², which the plan does not use.
+* Cells: 50,000 x 0.17 um² = 8,500 um². The plan takes 0.17 um² as the average ASAP7
+  cell in this design, where about a fifth of the cells are scan flops (``SDFHx1``, 0.36
+  um²) and the rest are mostly gates of 0.06 to 0.13 um².
 * Core area: (24,898 + 8,500) / 0.52 = 64,230 um². At 3:2 the height is
   sqrt(64,230 / 1.5) = 206.9 um, so the core is 310 x 207 um (64,170 um²).
 
@@ -364,11 +364,11 @@ the transmit channel and the logic region. Registers on port paths must lie with
 of the period of the mean arrival at every corner (62 ps for ``core_clk``), so port
 registers, ``div_align``'s first register included, are leaf registers.
 
-We aim for far less than 80 ps between the core and divided clocks at the crossing
-registers, because late capture costs hold buffers. At FF a scan flop's clock-to-q is
-about 37 ps, so with 80 ps of late capture and 10 ps hold uncertainty a crossing bit
-needs some 50 ps of added minimum delay, about three small buffers, on more than a
-thousand bits.
+The plan aims for far less than 80 ps between the core and divided clocks at the
+crossing registers, because late capture costs hold buffers. At FF a scan flop's
+clock-to-q is about 37 ps, so with 80 ps of late capture and 10 ps hold uncertainty a
+crossing bit needs some 50 ps of added minimum delay, about three small buffers, on more
+than a thousand bits.
 
 Timing budgets
 --------------
@@ -519,12 +519,13 @@ side of caution. On the layout of run 008 the two compare as follows:
      - 12.9 ps
      - 16.6 ps
 
-We keep 5 ps of hold, a little over the largest of these gaps, so that a layout at the
-margin still meets hold at sign-off if the gap turns the other way on a later netlist.
-The 10 ps of setup is under 1% of the core period and covers the 8 ps gap. Slew and
-capacitance keep half of the route stage's slew margin, since extracted wires no longer
-move. The ECO stage repairs setup or hold only where an end misses its margin. With
-every end inside it, the stage changes nothing and the routed layout goes on as it is.
+The plan keeps 5 ps of hold, a little over the largest of these gaps, so that a layout
+at the margin still meets hold at sign-off if the gap turns the other way on a later
+netlist. The 10 ps of setup is under 1% of the core period and covers the 8 ps gap. Slew
+and capacitance keep half of the route stage's slew margin, since extracted wires no
+longer move. The ECO stage repairs setup or hold only where an end misses its margin.
+With every end inside it, the stage changes nothing and the routed layout goes on as it
+is.
 
 Functional ECOs
 ---------------

@@ -18,8 +18,8 @@ hold, worst       0.0        +28.0
 utilization       51.1%      52.8%
 ================= ========== ==========
 
-We build 40 entries. The design stays 519 cells under the planned 50,000 with the
-setting at the top of its range, and no function was added to close the gap. The
+The design is built with 40 entries. It stays 519 cells under the planned 50,000 with
+the setting at the top of its range, and no function was added to close the gap. The
 picture is the placed design at 40 entries (``make run-picture STAGE=placed``).
 
 .. image:: placed-hazard40.png

@@ -38,4 +38,4 @@ core_clk at SS and FF. runs/signoff.csv holds this run's figures.
 
 The placed count rose by 1,185 cells over run 003, mostly the port buffers that now go
 in after global placement. At 40 entries the design is 666 cells over 50,000, where
-about 37 entries would be nearest. We leave the setting as frozen and list it as open.
+about 37 entries would be nearest. The setting stays as frozen and is listed as open.

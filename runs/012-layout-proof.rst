@@ -2,7 +2,7 @@
 ===========================================================================
 
 Sign-off's equiv check leaves 445 registers of release 1.1's CRC cones undecided
-(signoff/pending). We ran it once more alone (``--only equiv``) with sign-off 1.6d on
+(signoff/pending). It was run once more alone (``--only equiv``) with sign-off 1.6d on
 run 011's layout, and it left the same 445 undecided.
 
 The same comparison, the ECO layout's netlist against the resynthesized netlist

@@ -170,3 +170,23 @@ fix.
      - 0
      - 58,397
      - 305.0 x 203.3 um
+   * - `016 <016-eco1-revised.rst>`_
+     - cbf76f5 (1.0 with eco/rtl.patch)
+     - sign-off, release 1.1 revised (registered sideband inputs), PASS
+     - +101 (signoff)
+     - 0
+     - +13.7 (signoff, FF)
+     - 0
+     - 0
+     - 58,516
+     - 305.0 x 203.3 um
+   * - `017 <017-release-1.1.rst>`_
+     - f0c510f (1.0 with eco/rtl.patch)
+     - clean make signoff, releases 1.0 and 1.1, both PASS
+     - +101 (signoff)
+     - 0
+     - +13.7 (signoff, FF)
+     - 0
+     - 0
+     - 58,516
+     - 305.0 x 203.3 um
