@@ -379,6 +379,9 @@ early: $(BUILD)/placed.def
 # Each step prints CI PASS or CI FAIL with its name; .ci/run counts them.
 .PHONY: ci ci-function ci-eco1 ci-flow ci-floorplan-check ci-scan ci-early ci-proofs
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
+# Release 1.1's function checks. The lists stand in variables: a comma written into a
+# $(call) argument would split it, and the step would run the first check alone.
+SIGNOFF_CI_ECO1_CHECKS ?= lock,design,bench
 
 ci_step = if $(2); then echo "CI PASS $(1)"; else echo "CI FAIL $(1)"; exit 1; fi
 
@@ -394,7 +397,7 @@ ci-proofs:
 # Release 1.1: the ECO's patches applied to a copy, and its design and bench checks.
 ci-eco1:
 	@$(call ci_step,eco1-sources,$(MAKE) --no-print-directory eco1-src)
-	@$(call ci_step,eco1-function,signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench --out build/signoff/ci-eco1)
+	@$(call ci_step,eco1-function,signoff run signoff/$(DESIGN)_eco1.toml --only $(SIGNOFF_CI_ECO1_CHECKS) --out build/signoff/ci-eco1)
 
 ci-function:
 	@$(call ci_step,function,signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci-function)
