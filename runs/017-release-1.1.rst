@@ -36,8 +36,16 @@ and runs both sign-off configurations and the project's own checks on both layou
 ``make signoff`` took 92 minutes on the machine's 15 cores. Release 1.0's routed DEF
 came out with the checksum that runs/release-1.0.sha256 holds, and release 1.1's views
 equal the committed handoff/ (sign-off's rebuilt check). CI (``.ci/run`` in a fresh
-clone with an empty HOME) passed 11 of 11 steps in 503 s on commit ea70b13, which
-differs from f0c510f only in runs/signoff.csv, which CI does not read.
+clone under /var/cache with an empty HOME) passed 11 of 11 steps in 857 s on commit
+31f09d4, which differs from f0c510f only in the run records and the CI step below.
+
+That CI run is the first in which the step eco1-function ran release 1.1's design and
+bench checks. Since release 1.1 was added (commit 4dea172), the step's check list stood
+as a literal inside a make call, whose commas split it, so sign-off ran the lock check
+alone. In clones that had the locked limits beside them this passed and judged nothing
+else, which is how CI reported 11 of 11 on earlier commits (503 s on ea70b13). In a
+clone without them the run judged nothing and failed; commit 31f09d4 puts the list in a
+variable. Sign-off's full runs of release 1.1 ran design and bench every time.
 
 Before and after
 ----------------
