@@ -7,7 +7,7 @@ ECO1 := build/eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_STAMPS := $(ECO1)/stamps
 ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(sort $(wildcard rtl/*.v)))
-ECO1_PATCHES := eco/rtl.patch eco/bench.patch
+ECO1_PATCHES := eco/rtl.patch
 ECO1_COPIED := $(sort $(wildcard rtl/*.v tb/*.sv tb/*.txt tb/cells/*.v models/*.v)) design.json
 
 .PHONY: eco1 eco1-all eco1-src eco1-synth eco1-views eco1-handoff eco1-port-check test-eco1-port-check

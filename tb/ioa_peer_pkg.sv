@@ -28,6 +28,11 @@ package ioa_peer_pkg;
     int last_error_edge;
     int last_request_edge;
 
+    // SIDEBAND INPUT REGISTER
+    // A word sampled at one sideband edge is acted on at the next, as in the block.
+    bit [31:0] input_words [$];
+    int input_edges [$];
+
     // SCRIPTED SIDEBAND
     // While scripted, link state still follows the words in both directions, but every
     // word sent comes from the script and none is queued in reply.
@@ -254,6 +259,8 @@ package ioa_peer_pkg;
         far_mid[c] = 0;
       end
       words.delete();
+      input_words.delete();
+      input_edges.delete();
       got_ack = 0;
       sent_ack = 0;
       answer_request = 0;
@@ -267,6 +274,46 @@ package ioa_peer_pkg;
       script.delete();
       words.delete();
       request_done = 1;
+    endfunction
+
+    function void sample_word(bit [31:0] word, int edge_number);
+      input_words.push_back(word);
+      input_edges.push_back(edge_number);
+    endfunction
+
+    // Words sampled a sideband cycle or more before the edge.
+    function void act_on_words(int edge_number);
+      while (input_edges.size() > 0 && input_edges[0] + 4 <= edge_number) begin
+        bit [31:0] word;
+        int sampled;
+        word = input_words.pop_front();
+        sampled = input_edges.pop_front();
+        receive_word(word, sampled);
+      end
+    endfunction
+
+    // The state that a flit sampled now is checked against: the one the link takes once the
+    // words already sampled have been acted on.
+    function bit receiving();
+      int next_state;
+      bit ack;
+      next_state = state;
+      ack = got_ack;
+      foreach (input_words[i]) begin
+        bit [3:0] kind;
+        kind = input_words[i][31:28];
+        if (kind < LINK_REQ || kind > LINK_REQ_ACK)
+          continue;
+        if (next_state == LINK_UP) begin
+          if (kind != LINK_ACK)
+            next_state = LINK_CLEARING;
+        end else if (next_state == LINK_DOWN) begin
+          ack = kind != LINK_REQ;
+          if (kind == LINK_REQ_ACK || (ack && sent_ack))
+            next_state = LINK_UP;
+        end
+      end
+      return next_state == LINK_UP;
     endfunction
 
     function void receive_word(bit [31:0] word, int edge_number);
@@ -379,7 +426,7 @@ package ioa_peer_pkg;
         fail("block flit has nonzero reserved bits 495:391");
       if (!flit[320] && flit[330:0] != 0)
         fail("block ack-only flit has nonzero bits 330:0");
-      if (state != LINK_UP) begin
+      if (!receiving()) begin
         dropped_down++;
         return;
       end
