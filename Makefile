@@ -421,7 +421,7 @@ ci-early: ci-flow
 # listed at the end.
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
 SIGNOFF_ECO1_RUN ?= signoff run signoff/$(DESIGN)_eco1.toml -j 8 -D flow=$(BUILD) -D eco=$(ECO1)
-OWN_CHECKS := release-1.0-def test-release-1.0-def scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state \
+OWN_CHECKS := release-1.0 test-release-checksum scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state \
 	taken-phase-proof test-taken-phase-proof
 OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-equiv test-eco1-equiv \
 	eco1-scan-sim eco1-clock-report \
@@ -452,18 +452,29 @@ signoff: all
 	$(call own_checks,$(OWN_CHECKS_ECO1),$$verdicts); \
 	echo; cat $$verdicts; ! grep -q '^FAIL' $$verdicts
 
-# RELEASE 1.0 LAYOUT
-# The routed DEF of release 1.0 must come out byte for byte as run 009's, whose checksum
-# runs/release-1.0.sha256 holds. The test changes one byte of a copy.
-.PHONY: release-1.0-def test-release-1.0-def
-release-1.0-def: $(BUILD)/final/$(DESIGN).def
-	sed 's|build/flow/|$(BUILD)/|' runs/release-1.0.sha256 | sha256sum --check --strict
+# EARLIER RELEASES
+# Each earlier release is rebuilt by its own commit's make, in a worktree under build/, and
+# its routed DEF must come out byte for byte as the one that was signed off. The commit must
+# be in this clone's history.
+RELEASES := build/releases
+RELEASE_COMMIT_1.0 := b7fb4f5f1ebcd14bd5923fd43857e50d9956504c
+RELEASE_COMMIT_1.1 := f0c510f42da68f1e5abee333918f013b1d175a2a
+.PHONY: release-1.0 release-1.1 test-release-checksum
 
-test-release-1.0-def: $(BUILD)/final/$(DESIGN).def
-	mkdir -p $(BUILD)/tests/release
-	sed '1s/$$/ /' $(BUILD)/route.def > $(BUILD)/tests/release/route.def
-	cp $(BUILD)/final/$(DESIGN).def $(BUILD)/tests/release/$(DESIGN).def
-	if sed 's|build/flow/\(final/\)\?|$(BUILD)/tests/release/|' runs/release-1.0.sha256 | sha256sum --check --strict; then \
+release-1.0 release-1.1: release-%:
+	git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || { echo "commit $(RELEASE_COMMIT_$*) of release $* is not in this clone's history"; exit 1; }
+	test -d $(RELEASES)/$* || git worktree add --detach $(RELEASES)/$* $(RELEASE_COMMIT_$*)
+	test "$$(git -C $(RELEASES)/$* rev-parse HEAD)" = $(RELEASE_COMMIT_$*) || { echo "$(RELEASES)/$* is not at $(RELEASE_COMMIT_$*)"; exit 1; }
+	test -z "$$(git -C $(RELEASES)/$* status --porcelain --untracked-files=no)" || { echo "$(RELEASES)/$* has changes"; exit 1; }
+	cd $(RELEASES)/$* && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) > make.log 2>&1 || { tail -30 make.log; exit 1; }
+	sed 's|  build/|  $(RELEASES)/$*/build/|' runs/release-$*.sha256 | sha256sum --check --strict
+
+# The checksum must fail a copy of 1.0's DEF with one byte changed.
+test-release-checksum: release-1.0
+	mkdir -p $(BUILD)/tests/release/build/flow/final
+	sed '1s/$$/ /' $(RELEASES)/1.0/build/flow/route.def > $(BUILD)/tests/release/build/flow/route.def
+	cp $(RELEASES)/1.0/build/flow/final/$(DESIGN).def $(BUILD)/tests/release/build/flow/final/
+	if sed 's|  build/|  $(BUILD)/tests/release/build/|' runs/release-1.0.sha256 | sha256sum --check --strict; then \
 		echo "the checksum passed a changed DEF"; exit 1; fi
 	echo "the checksum failed the changed DEF as expected"
 
