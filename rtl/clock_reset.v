@@ -11,7 +11,8 @@ module clock_reset (
   output reg  flit_reset,
   output reg  sb_reset,
   output wire flit_edge_next,
-  output wire sb_edge_next
+  output wire sb_edge_next,
+  output wire sb_edge
 );
 
   reg       core_enable;
@@ -104,6 +105,10 @@ module clock_reset (
 
   assign flit_edge_next = flit_enable;
   assign sb_edge_next   = sb_enable;
+
+  // The sideband clock ticks on the coming core edge when its gate is
+  // enabled, or always in scan mode, where both gates are bypassed.
+  assign sb_edge = sb_enable | scan_mode;
 
   // DIVIDED DOMAIN RESETS
   always @(posedge clk_flit) begin

@@ -5,6 +5,8 @@ module flit_packer (
   input  wire         core_reset,
   input  wire         flit_reset,
   input  wire         link_up,
+  input  wire         link_up_next,
+  input  wire         sb_edge,
   input  wire         link_clear,
 
   // GRANTED BEAT
@@ -80,6 +82,7 @@ module flit_packer (
   // flit output register, flit domain
   reg         taken_phase;                  // toggles when the packer register is taken
   reg         out_valid;
+  reg         tx_valid;                     // out_valid and link_up, on the port
   reg [390:0] out_message;
   reg [15:0]  out_crc;
   reg [7:0]   idle_count;
@@ -87,6 +90,8 @@ module flit_packer (
   wire         granted;
   reg  [6:0]   grant_sequence;
   wire         out_free;
+  reg          out_valid_next;
+  wire         link_up_after;
   wire         load;
   wire         select_new;
   wire         select_ack;
@@ -186,6 +191,34 @@ module flit_packer (
     end
   end
 
+  // PORT VALID REGISTER
+  // out_valid as the block above takes it.
+  always @* begin
+    if (flit_reset | ~link_up) begin
+      out_valid_next = 1'b0;
+    end else if (out_free) begin
+      out_valid_next = replay_valid | select_new | select_ack;
+    end else begin
+      out_valid_next = out_valid;
+    end
+  end
+
+  // Every sideband edge is also a flit edge, so registering the next
+  // states of both terms gives the port the product of the two registers
+  // in every cycle, from one flit_clk register.
+  assign link_up_after = sb_edge ? link_up_next : link_up;
+
+  always @(posedge clk_flit) begin
+    tx_valid <= out_valid_next & link_up_after;
+  end
+
+  // The port must show out_valid and link_up as they stand after each flit
+  // edge, so each edge checks what the one before it left. The case
+  // equality lets the unknown values before the first reset pass.
+  always @(posedge clk_flit) begin
+    assert (tx_valid === (out_valid & link_up));
+  end
+
   always @(posedge clk_flit) begin
     if (load) begin
       out_message <= message;
@@ -193,9 +226,9 @@ module flit_packer (
     end
   end
 
-  assign flit_tx_valid = out_valid & link_up;
+  assign flit_tx_valid = tx_valid;
   assign flit_tx_data  = {out_crc, 105'd0, out_message};
-  assign tx_sent       = flit_tx_valid & flit_tx_ready;
+  assign tx_sent       = out_valid & link_up & flit_tx_ready;
   assign tx_sent_nak   = out_message[362:359];
 
   // IDLE ACK TIMER

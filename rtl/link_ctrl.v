@@ -17,6 +17,7 @@ module link_ctrl (
   input  wire        rx_drain_done,
   input  wire        tx_protocol_error,
   output reg         link_up,
+  output reg         link_up_next,
   output reg         link_clear,
 
   // EVENTS
@@ -38,6 +39,9 @@ module link_ctrl (
   reg       answer_owed;                    // peer request seen while clearing
   reg       ack_received;
   reg       ack_sent;
+  reg       rx_word_valid;                  // sideband input register
+  reg [3:0] rx_word_type;
+  reg [7:0] rx_word_argument;
 
   wire [3:0] rx_type;
   wire [7:0] rx_argument;
@@ -51,12 +55,26 @@ module link_ctrl (
   wire       down_send;
   wire [3:0] down_type;
 
+  // SIDEBAND INPUT REGISTER
+  always @(posedge clk_sb) begin
+    if (sb_reset) begin
+      rx_word_valid <= 1'b0;
+    end else begin
+      rx_word_valid <= sb_rx_valid;
+    end
+  end
+
+  always @(posedge clk_sb) begin
+    rx_word_type     <= sb_rx_data[31:28];
+    rx_word_argument <= sb_rx_data[7:0];
+  end
+
   // RECEIVED WORD
-  assign rx_type      = sb_rx_data[31:28];
-  assign rx_argument  = sb_rx_data[7:0];
-  assign rx_link_word = sb_rx_valid & (rx_type[3:2] == 2'b00) & (rx_type[1:0] != 2'b00);
+  assign rx_type      = rx_word_type;
+  assign rx_argument  = rx_word_argument;
+  assign rx_link_word = rx_word_valid & (rx_type[3:2] == 2'b00) & (rx_type[1:0] != 2'b00);
   assign rx_depth_bad = rx_link_word & (rx_argument != RECEIVE_DEPTH);
-  assign rx_unknown   = sb_rx_valid & ~rx_link_word & (rx_type != LINK_ERROR);
+  assign rx_unknown   = rx_word_valid & ~rx_link_word & (rx_type != LINK_ERROR);
   assign rx_request   = rx_link_word & ~rx_depth_bad & rx_type[0];
   assign rx_ack       = rx_link_word & ~rx_depth_bad & rx_type[1];
 
@@ -69,6 +87,26 @@ module link_ctrl (
   assign have_ack   = rx_ack | (ack_received & ~rx_request);
   assign down_send  = owe_answer | ~request_sent;
   assign down_type  = ~owe_answer ? LINK_REQ : (have_ack ? LINK_ACK : LINK_REQ_ACK);
+
+  // NEXT LINK STATE
+  // link_up as the state block below takes it. The flit domain registers it
+  // with its own valid, and the receive check takes it as the link state, so
+  // that a flit sampled with the word that brings the link up belongs to the
+  // new link, as it did before the input register.
+  always @* begin
+    link_up_next = link_up;
+    if (sb_reset) begin
+      link_up_next = 1'b0;
+    end else if (link_up) begin
+      if (!cfg_link_enable | tx_protocol_error | rx_depth_bad | rx_request) begin
+        link_up_next = 1'b0;
+      end
+    end else if (!link_clear & cfg_link_enable & !rx_depth_bad) begin
+      if (have_ack & (ack_sent | owe_answer)) begin
+        link_up_next = 1'b1;
+      end
+    end
+  end
 
   // STATE
   always @(posedge clk_sb) begin

@@ -19,6 +19,9 @@ module replay_buffer (
   input  wire [27:0]  peer_credit,
   output wire [27:0]  ack_accepted,
   output wire [27:0]  credit_accepted,
+  output reg  [27:0]  write_sequence,        // next flit to be stored, per channel
+  output reg  [27:0]  ack_count_next,
+  output reg  [27:0]  credit_count_next,
 
   input  wire [11:0]  cfg_replay_timeout,
 
@@ -27,7 +30,6 @@ module replay_buffer (
   output reg          tx_protocol_error
 );
 
-  reg [27:0] write_sequence;                // next flit to be stored, per channel
   reg [27:0] ack_count;
   reg [27:0] credit_count;
   reg [47:0] timer;
@@ -190,6 +192,26 @@ module replay_buffer (
         end
         if (peer_update & credit_in_window[channel]) begin
           credit_count[7*channel +: 7] <= peer_credit[7*channel +: 7];
+        end
+      end
+    end
+  end
+
+  // The counts as the block above takes them, for the receive side, which
+  // checks the counts of a flit against them one flit cycle ahead.
+  always @* begin
+    ack_count_next    = ack_count;
+    credit_count_next = credit_count;
+    if (flit_reset | link_clear) begin
+      ack_count_next    = 28'd0;
+      credit_count_next = 28'd0;
+    end else begin
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (ack_advance[channel]) begin
+          ack_count_next[7*channel +: 7] = peer_ack[7*channel +: 7];
+        end
+        if (peer_update & credit_in_window[channel]) begin
+          credit_count_next[7*channel +: 7] = peer_credit[7*channel +: 7];
         end
       end
     end

@@ -8,8 +8,13 @@ module rx_unpacker (
   input  wire [511:0] flit_rx_data,
 
   // LINK STATE
-  input  wire         link_up,
+  input  wire         link_up_next,          // link state after the coming sideband edge
   input  wire         link_clear,
+
+  // REPLAY BUFFER COUNTS
+  input  wire [27:0]  write_sequence,
+  input  wire [27:0]  ack_count_next,
+  input  wire [27:0]  credit_count_next,
 
   // TRANSMIT SIDE
   input  wire         tx_sent,
@@ -49,6 +54,11 @@ module rx_unpacker (
   wire [6:0]  flit_sequence;
   wire [6:0]  channel_expected;
   wire [6:0]  distance;
+  reg         window_ok;
+  reg  [6:0]  ack_step;
+  reg  [6:0]  ack_window;
+  reg  [6:0]  credit_step;
+  reg  [6:0]  credit_window;
   wire        sequenced;
   wire        in_order;
   wire        duplicate;
@@ -114,7 +124,7 @@ module rx_unpacker (
   endgenerate
 
   assign crc_good     = crc_computed == input_flit[511:496];
-  assign flit_used    = input_valid & crc_good & link_up;
+  assign flit_used    = input_valid & crc_good & link_up_next;
 
   assign seq_valid        = input_flit[320];
   assign channel          = input_flit[322:321];
@@ -122,9 +132,28 @@ module rx_unpacker (
   assign channel_expected = expected[7*channel +: 7];
   assign distance         = flit_sequence - channel_expected;
 
+  // WINDOW CHECK
+  // The replay buffer takes the counts of this flit one flit cycle later and
+  // flags them if they lie outside its window. The same test is made here
+  // against the counts it will then hold, so that a flit whose counts will
+  // be flagged is dropped whole and is not taken as a sequence error. The
+  // window ends at the flits stored before this cycle, because the store of
+  // this cycle is decided too late. A count that reaches exactly the flit
+  // stored in this cycle is then dropped here but not flagged there.
+  always @* begin
+    window_ok = 1'b1;
+    for (index = 0; index < 4; index = index + 1) begin
+      ack_step      = input_flit[331 + 7*index +: 7] - ack_count_next[7*index +: 7];
+      ack_window    = write_sequence[7*index +: 7] - ack_count_next[7*index +: 7];
+      credit_step   = input_flit[363 + 7*index +: 7] - credit_count_next[7*index +: 7];
+      credit_window = write_sequence[7*index +: 7] - credit_count_next[7*index +: 7];
+      window_ok     = window_ok & (ack_step <= ack_window) & (credit_step <= credit_window);
+    end
+  end
+
   // A number up to 64 behind the expected one is a duplicate, anything else
   // that is not the expected number is a gap.
-  assign sequenced = flit_used & seq_valid;
+  assign sequenced = flit_used & seq_valid & window_ok;
   assign in_order  = sequenced & (distance == 7'd0);
   assign duplicate = sequenced & distance[6];
   assign gap       = sequenced & ~distance[6] & (distance != 7'd0);

@@ -66,9 +66,11 @@ module viseu_ioa #(
   wire         sb_reset;
   wire         flit_edge_next;
   wire         sb_edge_next;
+  wire         sb_edge;
 
   // LINK STATE
   wire         link_up;
+  wire         link_up_next;
   wire         link_clear;
   wire         tx_clear_done;
   wire         rx_drain_done;
@@ -126,6 +128,9 @@ module viseu_ioa #(
   wire [330:0] replay_flit;
   wire [27:0]  ack_accepted;
   wire [27:0]  credit_accepted;
+  wire [27:0]  write_sequence;
+  wire [27:0]  ack_count_next;
+  wire [27:0]  credit_count_next;
 
   // RECEIVE PATH
   wire         rx_write_valid;
@@ -157,7 +162,8 @@ module viseu_ioa #(
     .flit_reset    (flit_reset),
     .sb_reset      (sb_reset),
     .flit_edge_next(flit_edge_next),
-    .sb_edge_next  (sb_edge_next)
+    .sb_edge_next  (sb_edge_next),
+    .sb_edge       (sb_edge)
   );
 
   // TRANSMIT
@@ -235,6 +241,8 @@ module viseu_ioa #(
     .core_reset           (core_reset),
     .flit_reset           (flit_reset),
     .link_up              (link_up),
+    .link_up_next         (link_up_next),
+    .sb_edge              (sb_edge),
     .link_clear           (link_clear),
     .grant                (grant),
     .grant_hdr            (grant_hdr),
@@ -261,25 +269,28 @@ module viseu_ioa #(
   );
 
   replay_buffer u_replay_buffer (
-    .clk_flit          (clk_flit),
-    .flit_reset        (flit_reset),
-    .link_clear        (link_clear),
-    .take_new          (take_new),
-    .packer_flit       (packer_flit),
-    .take_replay       (take_replay),
-    .replay_busy       (replay_busy),
-    .replay_valid      (replay_valid),
-    .replay_flit       (replay_flit),
-    .peer_update       (peer_update),
-    .peer_ack          (peer_ack),
-    .peer_nak          (peer_nak),
-    .peer_credit       (peer_credit),
-    .ack_accepted      (ack_accepted),
-    .credit_accepted   (credit_accepted),
-    .cfg_replay_timeout(cfg_replay_timeout),
-    .ev_replay         (ev_replay),
-    .ev_protocol_error (ev_protocol_error),
-    .tx_protocol_error (tx_protocol_error)
+    .clk_flit           (clk_flit),
+    .flit_reset         (flit_reset),
+    .link_clear         (link_clear),
+    .take_new           (take_new),
+    .packer_flit        (packer_flit),
+    .take_replay        (take_replay),
+    .replay_busy        (replay_busy),
+    .replay_valid       (replay_valid),
+    .replay_flit        (replay_flit),
+    .peer_update        (peer_update),
+    .peer_ack           (peer_ack),
+    .peer_nak           (peer_nak),
+    .peer_credit        (peer_credit),
+    .ack_accepted       (ack_accepted),
+    .credit_accepted    (credit_accepted),
+    .write_sequence     (write_sequence),
+    .ack_count_next     (ack_count_next),
+    .credit_count_next  (credit_count_next),
+    .cfg_replay_timeout (cfg_replay_timeout),
+    .ev_replay          (ev_replay),
+    .ev_protocol_error  (ev_protocol_error),
+    .tx_protocol_error  (tx_protocol_error)
   );
 
   // RECEIVE
@@ -288,8 +299,11 @@ module viseu_ioa #(
     .flit_reset         (flit_reset),
     .flit_rx_valid      (flit_rx_valid),
     .flit_rx_data       (flit_rx_data),
-    .link_up            (link_up),
+    .link_up_next       (link_up_next),
     .link_clear         (link_clear),
+    .write_sequence     (write_sequence),
+    .ack_count_next     (ack_count_next),
+    .credit_count_next  (credit_count_next),
     .tx_sent            (tx_sent),
     .tx_sent_nak        (tx_sent_nak),
     .rx_ack_count       (rx_ack_count),
@@ -363,6 +377,7 @@ module viseu_ioa #(
     .rx_drain_done    (rx_drain_done),
     .tx_protocol_error(tx_protocol_error),
     .link_up          (link_up),
+    .link_up_next     (link_up_next),
     .link_clear       (link_clear),
     .ev_link_up       (ev_link_up),
     .ev_protocol_error(ev_sideband_error)
