@@ -1,6 +1,7 @@
 // Per-channel replay memories with go-back-N replay on nak or timeout.
 module replay_buffer (
   input  wire         clk_flit,
+  input  wire         scan_mode,
   input  wire         flit_reset,
   input  wire         link_clear,
 
@@ -69,21 +70,32 @@ module replay_buffer (
   // MEMORIES
   // A channel's macros are either written by a new flit or read for a
   // replay, never both in one flit cycle, because new flits wait while a
-  // replay is active.
+  // replay is active. The pair's clock runs only in the cycles that access
+  // it, and the macros keep their own enable.
   assign new_channel  = packer_flit[322:321];
   assign write_select = {4{take_new}} & (4'b0001 << new_channel);
 
   generate
     for (memory = 0; memory < 4; memory = memory + 1) begin : g_channel
       wire       read_select;
+      wire       access;
+      wire       memory_clk;
       wire [5:0] address;
 
       assign read_select = read_issue & (replay_channel == memory);
+      assign access      = write_select[memory] | read_select;
       assign address     = write_select[memory] ? packer_flit[329:324] : read_sequence[5:0];
 
+      clock_gate u_clock_gate (
+        .clk        (clk_flit),
+        .enable     (access),
+        .test_enable(scan_mode),
+        .gated_clk  (memory_clk)
+      );
+
       sram_64x256 u_low (
-        .clk       (clk_flit),
-        .enable    (write_select[memory] | read_select),
+        .clk       (memory_clk),
+        .enable    (access),
         .write     (write_select[memory]),
         .address   (address),
         .write_data(packer_flit[255:0]),
@@ -91,8 +103,8 @@ module replay_buffer (
       );
 
       sram_64x256 u_high (
-        .clk       (clk_flit),
-        .enable    (write_select[memory] | read_select),
+        .clk       (memory_clk),
+        .enable    (access),
         .write     (write_select[memory]),
         .address   (address),
         .write_data({181'd0, packer_flit[330:256]}),

@@ -1,6 +1,7 @@
 // Per-channel receive memories, written and read on alternate core cycles.
 module rx_buffer (
   input  wire         clk_core,
+  input  wire         scan_mode,
   input  wire         core_reset,
   input  wire         flit_edge_next,
   input  wire         link_clear,
@@ -44,19 +45,30 @@ module rx_buffer (
   // MEMORIES
   // The write phase is the core cycle that ends on a flit edge, so a checked
   // beat is written exactly once even when an alignment stall stretches the
-  // flit cycle. Reads use the other cycles.
+  // flit cycle. Reads use the other cycles. The pair's clock runs only in
+  // the cycles that access it, and the macros keep their own enable.
   generate
     for (channel = 0; channel < 4; channel = channel + 1) begin : g_channel
+      wire         access;
+      wire         memory_clk;
       wire [5:0]   address;
       wire [255:0] high_write;
 
       assign write_enable[channel] = flit_edge_next & rx_write_valid & (rx_write_channel == channel);
+      assign access     = write_enable[channel] | read_grant[channel];
       assign address    = flit_edge_next ? rx_write_address : read_count[7*channel +: 6];
       assign high_write = {188'd0, rx_write_last, 3'd0, rx_write_header};
 
+      clock_gate u_clock_gate (
+        .clk        (clk_core),
+        .enable     (access),
+        .test_enable(scan_mode),
+        .gated_clk  (memory_clk)
+      );
+
       sram_64x256 u_low (
-        .clk       (clk_core),
-        .enable    (write_enable[channel] | read_grant[channel]),
+        .clk       (memory_clk),
+        .enable    (access),
         .write     (flit_edge_next),
         .address   (address),
         .write_data(rx_write_data),
@@ -64,8 +76,8 @@ module rx_buffer (
       );
 
       sram_64x256 u_high (
-        .clk       (clk_core),
-        .enable    (write_enable[channel] | read_grant[channel]),
+        .clk       (memory_clk),
+        .enable    (access),
         .write     (flit_edge_next),
         .address   (address),
         .write_data(high_write),

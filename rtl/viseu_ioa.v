@@ -270,6 +270,7 @@ module viseu_ioa #(
 
   replay_buffer u_replay_buffer (
     .clk_flit           (clk_flit),
+    .scan_mode          (scan_mode),
     .flit_reset         (flit_reset),
     .link_clear         (link_clear),
     .take_new           (take_new),
@@ -325,6 +326,7 @@ module viseu_ioa #(
 
   rx_buffer u_rx_buffer (
     .clk_core        (clk_core),
+    .scan_mode       (scan_mode),
     .core_reset      (core_reset),
     .flit_edge_next  (flit_edge_next),
     .link_clear      (link_clear),
