@@ -69,17 +69,57 @@ foreach gate $root_gates {
 detailed_placement
 puts [format "Root gates at %.3f %.3f um, logic region %.1f to %.1f um" $root_x $root_y $logic_west $logic_east]
 
-# MACRO CLOCKS
-# The tree builder would put the memories on a branch of their own, clocked well ahead of
-# the registers that they talk to. Their clock pins are taken off for the register trees.
-set macro_gates {}
+# MEMORY GATES
+# Each memory pair has a gate of its own. The gate and a tap buffer for the pair's two clock
+# pins stand in the channel between the pair, at the height of its clock pins. The tree
+# builder would put the gates on a branch of their own, clocked well ahead of the registers,
+# so their clock pins are taken off for the register trees and fed after them.
+set pair_gates {}
+set root_pairs {}
+set macro_roots {}
+set memory_taps {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        dict set macro_gates [$inst getName] [[[[$pin getNet] getFirstOutput] getInst] getName]
-        $pin disconnect
+        set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+        dict lappend pair_gates [$gate getName] $inst
     }
 }
+dict for {gate_name macros} $pair_gates {
+    if {[llength $macros] != 2} {
+        error "Clock: gate $gate_name clocks [llength $macros] memories, not a pair"
+    }
+    set gate [$block findInst $gate_name]
+    set clock_pins {}
+    set pin_x {}
+    set pin_y {}
+    foreach macro $macros {
+        set pin [$macro findITerm clk]
+        set box [$pin getBBox]
+        lappend pin_x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        lappend pin_y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        lappend clock_pins [get_pins [$macro getName]/clk]
+    }
+    set middle_x [expr {([lindex $pin_x 0] + [lindex $pin_x 1]) / 2}]
+    set row [expr {int(round(([lindex $pin_y 0] + [lindex $pin_y 1]) / 2 - $core_y0) / $row_height)}]
+    set gate_y [expr {$core_y0 + $row * $row_height}]
+    set gate_width [expr {double([[$gate getMaster] getWidth]) / $dbu}]
+    set gate_x [expr {round(($middle_x - $gate_width - 0.5) / $site_width) * $site_width}]
+    place_inst -name $gate_name -location [list $gate_x $gate_y] -orientation [expr {$row % 2 ? "MX" : "R0"}] -status FIRM
+
+    set root_pin [$gate findITerm CLK]
+    set root [[[$root_pin getNet] getFirstOutput] getInst]
+    foreach macro $macros {
+        dict set macro_roots [$macro getName] [$root getName]
+    }
+    $root_pin disconnect
+    set tap [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $clock_pins \
+        -location [list [expr {$middle_x + 0.5}] $gate_y] -buffer_name clock_memory_tap -net_name clock_memory_tap]
+    lappend memory_taps [get_name $tap]
+    dict lappend root_pairs [$root getName] $gate_name
+}
+set_dont_touch $memory_taps
+detailed_placement
+puts "Memory gates: [dict size $pair_gates] pairs behind [dict size $root_pairs] root gates"
 
 # TRUNK
 # Built by hand, so that the three gates share the trunk's last net. Its two stages stand
@@ -120,26 +160,27 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# MACRO TREES
-# Each gate's memories get a tree of their own from a tap beside the gate, padded below
-# like the branches, so that they are clocked with the registers of their branch.
+# MEMORY TREES
+# The memory gates of each root gate get a tree of their own from a tap beside the root
+# gate, padded below like the branches, so that each memory is clocked with the registers of
+# its branch, gate and tap included.
 set taps {}
-foreach gate [lsort -unique [dict values $macro_gates]] {
+dict for {root gates} $root_pairs {
+    set root_net [[[$block findInst $root] findITerm GCLK] getNet]
     set group {}
-    dict for {macro macro_gate} $macro_gates {
-        if {$macro_gate eq $gate} {
-            [[$block findInst $macro] findITerm clk] connect [[[$block findInst $gate] findITerm GCLK] getNet]
-            lappend group [get_pins $macro/clk]
-        }
+    foreach gate $gates {
+        [[$block findInst $gate] findITerm CLK] connect $root_net
+        lappend group [get_pins $gate/CLK]
     }
-    lassign [[$block findInst $gate] getLocation] x y
-    dict set taps $gate [get_name [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $group \
+    lassign [[$block findInst $root] getLocation] x y
+    dict set taps $root [get_name [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $group \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu - 2 * $row_height}]] \
         -buffer_name clock_macro_tap -net_name clock_macro_tap]]
 }
 set tap_nets [lmap tap [dict values $taps] {[[[$block findInst $tap] findITerm Y] getNet] getName}]
 clock_tree_synthesis -clk_nets $tap_nets -root_buf BUFx12_ASAP7_75t_L -tree_buf BUFx12_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set_dont_touch [dict keys $pair_gates]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -163,7 +204,7 @@ set heads [dict create flit u_clock_reset.u_flit_gate.u_icg sb u_clock_reset.u_s
 dict for {gate tap} $taps {
     set branch [string map {u_clock_reset.u_ "" _gate.u_icg ""}  $gate]_macros
     dict set heads $branch $tap
-    dict set branches $branch [lmap {macro macro_gate} $macro_gates {expr {$macro_gate eq $gate ? [get_pins $macro/clk] : [continue]}}]
+    dict set branches $branch [lmap {macro root} $macro_roots {expr {$root eq $gate ? [get_pins $macro/clk] : [continue]}}]
 }
 dict for {branch head} $heads {
     set pins [dict get $branches $branch]
