@@ -7,7 +7,8 @@ against the floorplan, timing across boundaries and corners, the clock and power
 and the design's own hazards. That gave R1 to R10. A second review added C1 to C6, and
 the review of the plan for ECO 1 (release 1.1) added E1 to E5. Release 1.1 as first
 built gave F1 and F2, from its constraints and its sign-off, and the review of the
-revised plan for release 1.1 added E6 to E9. The fixes below are the ones that the
+revised plan for release 1.1 added E6 to E9. The review of release 2.0 added P1 to P4,
+in a section of their own at the end. The fixes below are the ones that the
 specification and the plan now carry. The status column gives the result of each test
 or run at the commit that the README names, and the protocol models' results are in
 the models note.
@@ -327,3 +328,67 @@ the models note.
        reports that note.
      - The rtl check's note, reported in the README.
      - not adopted
+
+Release 2.0
+-----------
+
+Release 2.0 gates the clock of each macro pair (plan, Memory clock gates). The review of
+its plan worked through the gates' drive and enable timing, and the checks that carry
+release 1.1's function and layout into the new release. That gave P1 to P4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - P1
+     - An ``ICGx2`` cannot drive its macro pair. Two clock pins of 25 fF give about
+       358 ps of rise transition at SS, over the cell's 320 ps and the macro's 227 ps
+       limits, and about 183 ps of delay, for which release 1.1's branches have no room
+       (core insertion 332 ps of the 350 ps target).
+     - serious
+     - A ``BUFx12`` tap after each gate drives the pair's clock pins, and the enable
+       budget counts gate and tap (plan, Memory clock gate enables).
+     - Sign-off's electrical and slack checks. The clock report's insertion and skew,
+       with the macro clock pins included.
+     - not yet run
+   * - P2
+     - A replay pair's enable cannot be registered a cycle ahead, because it holds
+       ``flit_tx_ready``, which arrives 1.25 ns into the flit cycle. A ``core_clk``
+       register would have about -68 ps of slack, and a ``flit_clk`` register would
+       sample it before the adapter drives it. A gate shut while ``ce_in`` is 1 sends a
+       flit that is never stored, and a later nak replays a stale entry forever.
+     - minor (serious wherever applied)
+     - Only a receive pair may take an enable registered a cycle ahead. A replay gate
+       may take a superset of its enable without ``flit_tx_ready``, and the macro keeps
+       its exact enable. In this release no enable is registered, because every enable
+       has the slack for its gate (plan, Memory clock gate enables).
+     - The bench's replay runs on the RTL and on both netlists. Sign-off's equiv and
+       rtl checks.
+     - not yet run
+   * - P3
+     - ECO 1's planted faults were patches on the copy of the sources under the ECO's
+       build folder, which main no longer makes now that release 1.1 is folded into its
+       RTL. The port check also allowed only buffers on ``flit_tx_valid``, while a scan
+       flop that has only QN brings an output inverter.
+     - minor
+     - The patches are rebased onto the folded RTL. The port check allows one output
+       inverter and still fails an AND.
+     - Sign-off's faults check of release 2.0's configuration. ``make port-check``
+       and ``make test-port-check``.
+     - not yet run
+   * - P4
+     - No checksum of release 1.1's routed DEF was recorded, so a rebuild of 1.1 could
+       not be shown equal to the layout that was signed off.
+     - minor
+     - The frozen check starts from 1.0's checksummed DEF. 1.1's checksum is recorded
+       from run 017's DEF (``runs/release-1.1.sha256``), and ``make release-1.0`` and
+       ``make release-1.1`` compare their rebuilds with the recorded checksums.
+     - ``make release-1.0``, ``make release-1.1`` and ``make test-release-checksum``.
+       Sign-off's frozen check.
+     - not yet run

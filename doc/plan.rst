@@ -105,8 +105,9 @@ root at the centre of the logic region. There, three integrated clock gates of t
 cell, placed side by side, start the core, flit and sideband trees. The flit gate is
 enabled every second core cycle and the sideband gate every fourth by the enable
 counter, and the core gate by a register that is 1 from reset on, so each branch
-carries one gate. The counter, its reset phase and its alignment by
-``div_align`` are described in the specification, section Clocks and resets.
+carries one gate at the root. The counter, its reset phase and its alignment by
+``div_align`` are described in the specification, section Clocks and resets. Each macro
+pair also has a clock gate of its own in its channel (Clock trees, Memory clock gates).
 
 * ``flit_clk`` and ``sb_clk`` are generated clocks on the gate outputs, with
   ``-edges {1 2 5}`` and ``-edges {1 2 9}`` of ``core_clk``. Their high phase is one
@@ -123,8 +124,9 @@ There are two modes:
 
 * ``func``: the four clocks above, with ``scan_mode`` and ``scan_en`` held low.
 * ``shift``: ``core_clk`` and ``apb_clk`` at 100 MHz, ``scan_mode`` = 1 and
-  ``scan_en`` = 1. ``scan_mode`` drives the test enables of the three root gates, so
-  the flit and sideband trees run at the core clock without a mux in the clock path.
+  ``scan_en`` = 1. ``scan_mode`` drives the test enables of the three root gates and
+  the eight memory gates, so the flit and sideband trees run at the core clock and
+  every macro is clocked, without a mux in the clock path.
   There are eight chains, chain 7 on ``apb_clk``. Each chain stays within one clock
   tree branch or has a lockup latch where it changes branch. All ports have 5.0 ns in
   and 5.0 ns out.
@@ -370,6 +372,175 @@ clock-to-q is about 37 ps, so with 80 ps of late capture and 10 ps hold uncertai
 crossing bit needs some 50 ps of added minimum delay, about three small buffers, on more
 than a thousand bits.
 
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+From release 2.0 the clock of each macro pair runs only in the cycles that access the
+pair. Each of the eight pairs has one integrated clock gate (``clock_gate``, an
+``ICGx2``) whose enable is the pair's access enable (``access``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pairs
+     - Clock
+     - Enable
+   * - Replay
+     - ``flit_clk``
+     - ``write_select | read_select``
+   * - Receive
+     - ``core_clk``
+     - ``write_enable | read_grant``
+
+The test enable is ``scan_mode``, as at the root gates. The macros keep their own enable
+on the same signal. A closed gate holds its output low, and the macro then holds its
+read data exactly as it does with its enable low, so no read path changes.
+
+Each gate stands in the macro channel beside its pair and drives a ``BUFx12`` tap next
+to it, which drives the pair's two clock pins. The gate alone cannot. An ``ICGx2`` into
+two clock pins of 25 fF gives about 358 ps of transition at SS, above the macro's
+227 ps limit (design review P1).
+
+The branch from the root feeds the gates' clock pins. The tree's balance counts gate and
+tap in the path to each macro, so each macro's clock arrives with the registers it talks
+to, within the skew targets above. The gate's clock pin therefore sees the clock ahead of
+the macros by the delay of gate and tap, which the enables pay for (Timing budgets,
+Memory clock gate enables).
+
+Power of release 2.0
+--------------------
+
+The gates save the clock power of the macros in the cycles that do not access them. We
+derived the expected workload power of release 2.0 from release 1.1's sign-off (run 017:
+the workload run on the final netlist, typical corner, 3,866.35 ns) before any layout of
+2.0 existed.
+
+The 96.53 mW of release 1.1 split as follows. Each macro figure comes from the run's
+power of each instance and the macro's Liberty view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Computed as
+   * - Macro clock pins
+     - 25.87
+     - 1.345 pJ at each rising and each falling edge, at the toggle rate of each
+       macro's clock pin in the run's activity (8.67 mW replay, 17.20 mW receive)
+   * - Macro data pins
+     - 0.22
+     - the macros' internal and switching power less their clock pins
+   * - Macro leakage
+     - 2.06
+     - 128.9 uW a macro
+   * - Added by the limits
+     - 48.00
+     - 3.0 mW a macro for IR and power, which does not scale with activity
+   * - Clock tree
+     - 3.97
+     - sign-off's clock group
+   * - The rest
+     - 16.41
+     - sequential and combinational cells
+   * - Total
+     - 96.53
+     -
+
+The gate of a pair passes both edges of each cycle in which its enable is 1 at the rising
+edge, and no edge of the others. We counted those cycles over the whole workload run,
+settling and backpressure phases included, because the power check charges the whole
+run. A monitor bound beside the bench counts, on the RTL of 2.0 (``make
+macro-enables``), the rising edges of each pair's clock, those at which its enable is 1
+and those that leave its gate. The last two agree for every pair. The run has the
+sign-off run's length (3,093 core cycles) and the same port trace.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Clock edges in the run
+     - Enabled edges
+     - Share
+   * - Replay 0
+     - 1,558
+     - 324
+     - 20.8%
+   * - Replay 1
+     - 1,558
+     - 321
+     - 20.6%
+   * - Replay 2
+     - 1,558
+     - 323
+     - 20.7%
+   * - Replay 3
+     - 1,558
+     - 324
+     - 20.8%
+   * - Receive 0
+     - 3,090
+     - 710
+     - 23.0%
+   * - Receive 1
+     - 3,090
+     - 710
+     - 23.0%
+   * - Receive 2
+     - 3,090
+     - 712
+     - 23.0%
+   * - Receive 3
+     - 3,090
+     - 710
+     - 23.0%
+
+``flit_clk`` has more edges than the 1,546 flit periods in the run's length, because it
+runs at the core rate while the core reset holds the enable counter. The counts agree
+with run 017's activity of every macro: the clock edges with half the toggles of its
+clock pin, the receive enables with the duty of ``ce_in`` over the run at 800 MHz, and
+the replay enables with half the toggles of ``ce_in``. The duty gives no count for a
+replay pair, because its enable rises at the core edge halfway through the flit cycle,
+when the packer register loads, and is high for only about half of each enabled cycle.
+
+With the counts, the macro clock pins take 2 x 2 x 1.345 pJ for each enabled edge of a
+pair, 1.80 mW for the replay pairs and 3.95 mW for the receive pairs. The eight gates and
+taps are priced from Liberty at the typical corner as if they passed every edge of their
+clock: the internal energy of the ``ICGx2`` and the ``BUFx12`` at 20 ps input transition,
+the largest of each pin's conditions, and the charge of the gate's clock pin and the
+tap's input, 9.4 fJ a pair and cycle. The taps' outputs are not added, because the clock
+tree is taken as in release 1.1, where it charges the macros' clock pins at every edge.
+Every other part stays as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 (mW)
+     - Release 2.0, derived (mW)
+   * - Macro clock pins
+     - 25.87
+     - 5.75
+   * - Gates and taps
+     -
+     - 0.05
+   * - All other parts
+     - 70.66
+     - 70.66
+   * - Total
+     - 96.53
+     - 76.46
+
+The gates save about 20.1 mW. The goal for release 2.0's workload power is the derived
+figure plus at most 2 mW, which is 78.4 mW, 18.1 mW below release 1.1's 96.5 mW. The
+release must come in at least 10 mW below 96.5 mW. ``make power-derivation`` repeats the
+figures from a sign-off folder (``POWER_BASELINE``, run 017's for release 1.1) and
+fails where the monitor's counts and that folder's activity differ.
+
+Every macro figure here rests on the macro's typical-only view and on the 3 mW a macro of
+the IR assumption, and the gates and taps on Liberty alone, so the split and the derived
+figure are estimates.
+
 Timing budgets
 --------------
 
@@ -464,6 +635,43 @@ The macro rows are estimates because ``fakeram7_64x256`` has only a typical mode
 (0.7 V, 25 C), with 218 ps read and 50 ps setup. Sign-off derates an instance that has
 only a typical view by 10%, which gives 240 ps and 55 ps. The true SS figures may be
 larger.
+
+Memory clock gate enables
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each memory gate takes its pair's exact enable. The enable must meet the gate's setup at
+the gate's clock pin, which sees the clock about 86 ps before the macros (gate and tap at
+SS). With the gate's setup, a little longer than the macro's, each enable loses about
+95 ps against the macro's own enable pin. The worst setup slack on the macros' enable
+pins in release 1.1 (run 017's layout, SS, extracted) leaves every enable at least 289 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Enable pins
+     - Worst path starts at
+     - Slack in release 1.1
+     - Left at the gate
+   * - Receive, channel 2 low
+     - ``u_rx_buffer.beat_available``
+     - +384.5 ps
+     - +289.5 ps
+   * - Receive, the other seven
+     -
+     - +385.0, +387.2, +388.3, +397.3, +405.0, +419.1, +424.7 ps
+     - +290.0 to +329.7 ps
+   * - Replay, channel 0
+     - the packer's channel register (``core_clk`` to ``flit_clk``)
+     - +442.9 and +447.3 ps
+     - +347.9 and +352.3 ps
+   * - Replay, channels 1 to 3
+     - ``flit_tx_ready`` (input delay 1.25 ns)
+     - +537.5 to +621.2 ps
+     - +442.5 to +526.2 ps
+
+No enable is therefore registered a cycle ahead. A replay pair could not take a
+registered enable anyway, because its enable holds ``flit_tx_ready``, which arrives
+1.25 ns into the flit cycle (design review P2).
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -628,6 +836,8 @@ slow-corner model exists:
 
 * the macro read and setup times in the path budgets above,
 * the 3 mW per macro in the IR analysis, and with it the macro share of the drop,
+* the split of release 1.1's workload power and the derived power of release 2.0
+  (Power of release 2.0),
 * any timing figure reported for a path that starts or ends at a macro pin.
 
 The cell counts, the 0.17 um² average cell and the placement allowance are estimates

@@ -267,6 +267,17 @@ Clocks and resets
   the division in scan shift.
 * The core logic takes its "next core edge is a flit edge" enable from the same
   counter, so paths among the three clocks are timed as synchronous.
+* Each macro pair has a clock gate of its own, so its clock runs only in the cycles that
+  access it. The gate's enable is the pair's access enable: a write or a replay read for
+  a replay pair, a write or an egress read for a receive pair. ``scan_mode`` drives its
+  test enable, as at the root gates. The macros keep their own enable on the same
+  signal. A closed gate leaves a macro holding its read data exactly as its enable low
+  does, so the buffers behave as in release 1.1 and no read path changes.
+* The gate stands beside its pair and drives the pair's two clock pins through a tap
+  buffer, because the gate alone gives too slow an edge. The branch from the root feeds
+  the gates, and the tree is balanced with gate and tap counted, so each macro's clock
+  arrives with the registers it talks to. The plan gives the tap and the timing of the
+  enable (Memory clock gates, Memory clock gate enables).
 * Link control takes ``sb_rx_valid`` and the bits of ``sb_rx_data`` that it reads into
   ``sb_clk`` registers, so the sideband inputs end at sideband registers and link
   control's next state, which the flit domain reads, depends on registers alone. No
@@ -347,13 +358,13 @@ Units
        port valid register
    * - ``replay_buffer``
      - flit
-     - two macros per channel, go-back-N replay on nak or timeout
+     - two macros and their clock gate per channel, go-back-N replay on nak or timeout
    * - ``rx_unpacker``
      - flit, core
      - flit input register, CRC and sequence check, acks and naks
    * - ``rx_buffer``
      - core
-     - two macros per channel, write and read phases, credit counts
+     - two macros and their clock gate per channel, write and read phases, credit counts
    * - ``ring_egress``
      - core
      - channel arbitration with ring credits, error beats, output register
