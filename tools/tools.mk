@@ -36,6 +36,11 @@ layout_step = mkdir -p $(BUILD)/logs; FLOW_BUILD=$(BUILD) THREADS=$(THREADS) \
 floorplan_check = CHECK_DB=$(1) CHECK_ALLOW="$(2)" CHECK_CASE="$(3)" \
 	$(LAYOUT_TOOL) -threads 1 -no_splash -exit scripts/check_floorplan.tcl > $(4) 2>&1
 
+# $(call port_check,DEF,CASES,LOG): the project's port register check on a layout, after the
+# fault scripts CASES if any.
+port_check = PORT_DEF=$(1) PORT_CASES="$(2)" \
+	$(LAYOUT_TOOL) -threads 1 -no_splash -exit scripts/port_registers.tcl > $(3) 2>&1
+
 # $(call picture,STAGE): PNG files of a stage's DEF.
 picture = QT_QPA_PLATFORM=offscreen FLOW_BUILD=$(BUILD) STAGE=$(1) \
 	$(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_$(1).log 2>&1
@@ -81,12 +86,6 @@ equivalence = set -e; rm -rf $(2); mkdir -p $(2)/in; dir=$$(readlink -e $(2)); \
 	[ $$status -eq 0 ] || { echo "$(2): the equivalence check exited $$status"; exit 1; }; \
 	grep -h 'Verdict' $$dir/eqcheck.log > $$dir/verdict.txt
 
-# $(call equivalence_verdict,DIR): the verdict line of a proof.
-equivalence_verdict = grep -h 'Verdict' $(1)/eqcheck.log
-
-# $(call synthesize_unit,TOP,SOURCE,SDC,OUT): one small combinational unit alone, on the
-# slow cell libraries, with the flow's cells to avoid and the same polarity.
-synthesize_unit = mkdir -p $(dir $(4)); set -f; \
-	$(SYNTH_TOOL) --top $(1) $$(tclsh tools/units.tcl) --threads $(THREADS) --same-polarity --sdc $(3) \
-		-o $(4) $(2) > $(basename $(4)).log 2>&1 || { tail -20 $(basename $(4)).log; exit 1; }; \
-	$(call log_clean,$(basename $(4)).log,$(SYNTH_LOG_FAULTS))
+# $(call equivalence_failed,DIR): the verdict line of a proof that did not pass. It fails when
+# the proof passed or left no verdict.
+equivalence_failed = grep -h 'Verdict' $(1)/eqcheck.log | grep -v 'Verdict: EQUIVALENT'
