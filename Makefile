@@ -1,11 +1,12 @@
 include tools/tools.mk
 include tools/bench.mk
+include tests/power/power.mk
 include formal/model.mk
 
 # The bench's include brings targets of its own, so the default goal is named. It builds
-# release 1.0, then release 1.1 as an ECO on its layout (eco/eco1.mk).
+# release 2.0. Earlier releases are rebuilt at their own commits (EARLIER RELEASES).
 .DEFAULT_GOAL := all
-all: final views scan-sim clock-report latency eco1-all
+all: final views scan-sim clock-report latency
 
 DESIGN := viseu_ioa
 BUILD ?= build/flow
@@ -190,20 +191,15 @@ $(BUILD)/reports/port_timing_%.txt: $(MODEL_INPUTS) $(BUILD)/final/$(DESIGN).def
 	export MODEL_PART=flat; $(call clock_session,model_accuracy,$*,$@,) || { tail -20 $(BUILD)/logs/port_timing_$*.log; exit 1; }
 	$(call log_clean,$(BUILD)/logs/port_timing_$*.log,$(LAYOUT_LOG_FAULTS))
 
-# $(call model_accuracy,CORNER,LIB,OUT,ALLOW): the model LIB against the flat figures of CORNER,
-# into OUT, with the larger gaps ALLOW (port and ps pairs).
-model_accuracy = export MODEL_PART=model MODEL_LIB=$(2) MODEL_FLAT=$(BUILD)/reports/port_timing_$(1).txt \
-	MODEL_ALLOW="$(4)"; $(call clock_session,model_accuracy,$(1),$(3),)
-
-# On the 1.0 layout, flit_tx_valid is the AND of the flit output register and link_up, a
-# register on sb_clk. The model keeps only the flit_clk arc, so it reads up to 16 ps better
-# than flat timing on this port, which has over 280 ps of hold and 850 ps of setup at SS.
-# Release 1.1 drives the port from one register and gets no allowance.
-MODEL_ALLOW_1_0 := flit_tx_valid 20.0
+# $(call model_accuracy,CORNER,LIB,OUT): the model LIB against the flat figures of CORNER, into
+# OUT. Every port is held to the tolerance, since each flit and sideband output comes from a
+# register of its own clock (make port-check).
+model_accuracy = export MODEL_PART=model MODEL_LIB=$(2) MODEL_FLAT=$(BUILD)/reports/port_timing_$(1).txt; \
+	$(call clock_session,model_accuracy,$(1),$(3),)
 
 $(BUILD)/reports/model_accuracy_%.txt: $(BUILD)/reports/port_timing_%.txt $(BUILD)/views/$(DESIGN)_%.lib \
 		$(BUILD)/views/$(DESIGN).lef $(BUILD)/views/$(DESIGN)_latency_%.sdc $(MODEL_INPUTS)
-	status=0; $(call model_accuracy,$*,$(BUILD)/views/$(DESIGN)_$*.lib,$@,$(MODEL_ALLOW_1_0)) || status=$$?; \
+	status=0; $(call model_accuracy,$*,$(BUILD)/views/$(DESIGN)_$*.lib,$@) || status=$$?; \
 	[ $$status -eq 0 ] || [ $$status -eq 2 ] || { tail -20 $(BUILD)/logs/model_accuracy_$*.log; exit 1; }; \
 	$(call log_clean,$(BUILD)/logs/model_accuracy_$*.log,$(LAYOUT_LOG_FAULTS))
 
@@ -220,7 +216,7 @@ test-model-accuracy: $(BUILD)/reports/model_accuracy_ss.txt $(BUILD)/reports/por
 	mkdir -p $(BUILD)/tests
 	python3 tests/cases/model_arc_shift.py $(BUILD)/views/$(DESIGN)_ss.lib $(BUILD)/tests/$(DESIGN)_ss_shifted.lib
 	rm -f $(MODEL_SHIFTED)
-	status=0; $(call model_accuracy,ss,$(BUILD)/tests/$(DESIGN)_ss_shifted.lib,$(MODEL_SHIFTED),$(MODEL_ALLOW_1_0)) || status=$$?; \
+	status=0; $(call model_accuracy,ss,$(BUILD)/tests/$(DESIGN)_ss_shifted.lib,$(MODEL_SHIFTED)) || status=$$?; \
 		[ $$status -eq 2 ] || { tail -20 $(BUILD)/logs/model_accuracy_shifted.log; \
 		echo "model accuracy exited $$status on the shifted arc, not 2"; exit 1; }
 	grep -q "^PASS  *ring  *output  *hold " $< || { echo "ring output hold fails without the shift"; exit 1; }
@@ -336,6 +332,29 @@ $(EQUIV_DIR)/verdict.txt: $(STAMPS)/equiv_$(EQUIV_STAGE) | $(EQUIV_NETLIST)
 	if sha256sum $(RTL_FILES) | grep -vxF -f $(STAMPS)/synth; then echo "the RTL changed after synthesis"; exit 1; fi
 	$(call equivalence,$(EQUIV_STAGE),$(@D))
 
+# The proof of the synthesized netlist must fail against a copy of the RTL whose receive
+# window no longer gates the sequence checks. Any verdict but a pass counts, since every
+# other one fails make equiv.
+.PHONY: test-equiv
+EQUIV_TEST := $(BUILD)/tests/equiv_rtl
+EQUIV_BAD_PATCH := tests/cases/eco1_window_gate_removed.patch
+
+test-equiv: $(BUILD)/synth/$(DESIGN).v $(EQUIV_BAD_PATCH)
+	rm -rf $(EQUIV_TEST)
+	mkdir -p $(EQUIV_TEST)/root
+	cp --parents $(RTL_FILES) $(EQUIV_TEST)/root/
+	patch -p1 -s -d $(EQUIV_TEST)/root < $(EQUIV_BAD_PATCH)
+	if $(MAKE) --no-print-directory $(EQUIV_TEST)/run/verdict.txt \
+		EQUIV_TEST_RTL="$(addprefix $(EQUIV_TEST)/root/,$(RTL_FILES))" > $(EQUIV_TEST)/result.txt 2>&1; then \
+		cat $(EQUIV_TEST)/result.txt; echo "the proof passed an RTL without the window gate"; exit 1; fi
+	$(call equivalence_failed,$(EQUIV_TEST)/run) \
+		|| { tail -20 $(EQUIV_TEST)/result.txt; echo "the proof gave no verdict on the RTL without the window gate"; exit 1; }
+	echo "the proof failed the RTL without the window gate as expected"
+
+$(EQUIV_TEST)/run/verdict.txt: private RTL_FILES = $(EQUIV_TEST_RTL)
+$(EQUIV_TEST)/run/verdict.txt: FORCE
+	$(call equivalence,synth,$(@D))
+
 # CHECKS
 flow-ci: $(BUILD)/placed.odb $(EQUIV_DIR)/verdict.txt
 	$(call layout_step,ci_checks)
@@ -376,28 +395,20 @@ early: $(BUILD)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
 # CONTINUOUS INTEGRATION
-# Each step prints CI PASS or CI FAIL with its name; .ci/run counts them.
-.PHONY: ci ci-function ci-eco1 ci-flow ci-floorplan-check ci-scan ci-early ci-proofs
+# Each step prints CI PASS or CI FAIL with its name; .ci/run counts them. The list of checks
+# stands in a variable, because a comma written into a $(call) argument would split it.
+.PHONY: ci ci-function ci-flow ci-floorplan-check ci-scan ci-early ci-proofs
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
-# Release 1.1's function checks. The lists stand in variables: a comma written into a
-# $(call) argument would split it, and the step would run the first check alone.
-SIGNOFF_CI_ECO1_CHECKS ?= lock,design,bench
 
 ci_step = if $(2); then echo "CI PASS $(1)"; else echo "CI FAIL $(1)"; exit 1; fi
 
-ci: ci-function ci-eco1 ci-flow ci-floorplan-check ci-scan ci-early ci-proofs
+ci: ci-function ci-flow ci-floorplan-check ci-scan ci-early ci-proofs
 
-# The proof that the surviving mutant changes no output while core_rst_n is high, on
-# both releases, and its test.
+# The proof that the surviving mutant changes no output while core_rst_n is high, and its
+# test.
 ci-proofs:
 	@$(call ci_step,taken-phase-proof,$(MAKE) --no-print-directory taken-phase-proof)
 	@$(call ci_step,taken-phase-proof-fails-bad-mutant,$(MAKE) --no-print-directory test-taken-phase-proof)
-	@$(call ci_step,eco1-taken-phase-proof,$(MAKE) --no-print-directory eco1-taken-phase-proof)
-
-# Release 1.1: the ECO's patches applied to a copy, and its design and bench checks.
-ci-eco1:
-	@$(call ci_step,eco1-sources,$(MAKE) --no-print-directory eco1-src)
-	@$(call ci_step,eco1-function,signoff run signoff/$(DESIGN)_eco1.toml --only $(SIGNOFF_CI_ECO1_CHECKS) --out build/signoff/ci-eco1)
 
 ci-function:
 	@$(call ci_step,function,signoff run signoff/$(DESIGN).toml --only $(SIGNOFF_CI_CHECKS) --out build/signoff/ci-function)
@@ -416,17 +427,12 @@ ci-early: ci-flow
 	@$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/ci-early)
 
 # SIGN-OFF
-# The whole sign-off of release 1.0 and of release 1.1 (ECO 1), each followed by the project's
-# own checks of that layout. Each runs even when one before it failed, and the verdicts are
-# listed at the end.
+# The whole sign-off of release 2.0, then the project's own checks of its layout. Release 1.0
+# is rebuilt first, because its final DEF is the start of the frozen check. Each step runs
+# even when one before it failed, and the verdicts are listed at the end.
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
-SIGNOFF_ECO1_RUN ?= signoff run signoff/$(DESIGN)_eco1.toml -j 8 -D flow=$(BUILD) -D eco=$(ECO1)
-OWN_CHECKS := release-1.0 test-release-checksum scan-sim clock-report latency model-accuracy reset-x-netlist reset-x bench-four-state \
-	taken-phase-proof test-taken-phase-proof
-OWN_CHECKS_ECO1 := eco1-port-check test-eco1-port-check eco1-equiv test-eco1-equiv \
-	eco1-scan-sim eco1-clock-report \
-	eco1-latency eco1-model-accuracy eco1-reset-x-netlist eco1-reset-x \
-	eco1-bench-four-state eco1-taken-phase-proof
+OWN_CHECKS := release-1.0 test-release-checksum port-check test-port-check test-equiv scan-sim clock-report latency \
+	model-accuracy reset-x-netlist reset-x bench-four-state taken-phase-proof test-taken-phase-proof
 
 # $(call signoff_verdict,RUN,LABEL,LOG,VERDICTS): one sign-off run, whose verdict line must be
 # SIGNOFF PASS, since OPEN and PARTIAL exit 0 too.
@@ -446,10 +452,9 @@ own_checks = for check in $(1); do \
 
 signoff: all
 	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; rm -f $$verdicts; \
-	$(call signoff_verdict,$(SIGNOFF_RUN),1.0,$(BUILD)/reports/signoff.log,$$verdicts); \
-	$(call own_checks,$(OWN_CHECKS),$$verdicts); \
-	$(call signoff_verdict,$(SIGNOFF_ECO1_RUN),1.1,$(BUILD)/reports/signoff_eco1.log,$$verdicts); \
-	$(call own_checks,$(OWN_CHECKS_ECO1),$$verdicts); \
+	$(call own_checks,release-1.0,$$verdicts); \
+	$(call signoff_verdict,$(SIGNOFF_RUN),2.0,$(BUILD)/reports/signoff.log,$$verdicts); \
+	$(call own_checks,$(filter-out release-1.0,$(OWN_CHECKS)),$$verdicts); \
 	echo; cat $$verdicts; ! grep -q '^FAIL' $$verdicts
 
 # EARLIER RELEASES
@@ -478,10 +483,46 @@ test-release-checksum: release-1.0
 		echo "the checksum passed a changed DEF"; exit 1; fi
 	echo "the checksum failed the changed DEF as expected"
 
+# PORT REGISTERS
+# Every flit and sideband output comes from a register of its own clock, flit_tx_valid
+# through buffers and one inverter at most. The check names its layout by path only, so that
+# it runs on what stands there and never starts a build of its own, as when a planted fault
+# puts 1.0's layout in place of the final one.
+.PHONY: port-check test-port-check
+PORT_DEF := $(BUILD)/final/$(DESIGN).def
+
+port-check: scripts/port_registers.tcl
+	test -s $(PORT_DEF) || { echo "no layout $(PORT_DEF): run make final"; exit 1; }
+	mkdir -p $(BUILD)/reports
+	$(call port_check,$(PORT_DEF),,$(BUILD)/reports/port_registers.txt) || { cat $(BUILD)/reports/port_registers.txt; exit 1; }
+	grep -E '^(PASS|FAIL)|checked' $(BUILD)/reports/port_registers.txt
+
+# The check must fail 1.0's layout on flit_tx_valid, which is the AND of the flit output
+# register and link_up there, and the final layout with a second inverter in that port's
+# path, each on flit_tx_valid alone.
+PORT_TESTS := $(BUILD)/tests/port_registers
+
+test-port-check: release-1.0 scripts/port_registers.tcl tests/cases/port_second_inverter.tcl
+	test -s $(PORT_DEF) || { echo "no layout $(PORT_DEF): run make final"; exit 1; }
+	mkdir -p $(PORT_TESTS)
+	if $(call port_check,$(RELEASES)/1.0/build/flow/final/$(DESIGN).def,,$(PORT_TESTS)/release_1_0.txt); then \
+		echo "port register check passed the 1.0 layout"; exit 1; fi
+	if $(call port_check,$(PORT_DEF),tests/cases/port_second_inverter.tcl,$(PORT_TESTS)/second_inverter.txt); then \
+		echo "port register check passed two inverters before flit_tx_valid"; exit 1; fi
+	for report in release_1_0 second_inverter; do \
+		grep -q '^FAIL flit_tx_valid: ' $(PORT_TESTS)/$$report.txt && test $$(grep -c '^FAIL' $(PORT_TESTS)/$$report.txt) -eq 1 \
+			|| { cat $(PORT_TESTS)/$$report.txt; echo "port register check failed $$report for another reason"; exit 1; }; \
+		grep '^FAIL' $(PORT_TESTS)/$$report.txt; \
+	done
+	grep -q '^FAIL flit_tx_valid: .* (AND[^)]*), .* is not a register on flit_clk alone$$' $(PORT_TESTS)/release_1_0.txt \
+		|| { echo "port register check missed the AND on 1.0's flit_tx_valid"; exit 1; }
+	grep -q '^FAIL flit_tx_valid: .*, has 2 inverters$$' $(PORT_TESTS)/second_inverter.txt \
+		|| { echo "port register check missed the second inverter"; exit 1; }
+	echo "port register check failed the 1.0 layout and the second inverter on flit_tx_valid as expected"
+
 # RECORDS
 # A small picture of a stage's DEF for runs/ and the README: make run-picture STAGE=placed OUT=runs/name.png
 .PHONY: run-picture
 run-picture:
 	PICTURE_RESOLUTION=0.2 PICTURE_FILE=$(abspath $(basename $(OUT))) $(call picture,$(STAGE))
-include eco/eco1.mk
 include formal/proofs.mk

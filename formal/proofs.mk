@@ -3,8 +3,7 @@
 # change no output of the transmit slice while core_rst_n is high, and the RTL to offer
 # no flit from the fifth core_clk edge of a core reset on (scripts/taken_phase_proof.py).
 # The test makes the packer keep taken_phase, a fault that the bench catches, and the proof
-# must find that difference. Release 1.1's proof is eco1-taken-phase-proof (eco/eco1.mk). This
-# file comes after eco/eco1.mk, whose folders it names.
+# must find that difference.
 PROOF_DIR := build/proofs
 PROOF_BAD_MUTATION := 'taken_phase <= ~taken_phase;' 'taken_phase <= taken_phase;'
 
@@ -13,12 +12,10 @@ PROOF_BAD_MUTATION := 'taken_phase <= ~taken_phase;' 'taken_phase <= taken_phase
 taken-phase-proof:
 	python3 scripts/taken_phase_proof.py --rtl rtl --out $(PROOF_DIR)/taken_phase
 
-# The same with every data bit free, 20 minutes for 1.0 and 45 for 1.1 in run 015's record,
+# The same with every data bit free, 45 minutes on release 1.1's RTL in run 015's record,
 # outside CI and sign-off.
-taken-phase-proof-full: $(ECO1_SRC)/design.json
+taken-phase-proof-full:
 	python3 scripts/taken_phase_proof.py --rtl rtl --full-data --time-limit 6000 --out $(PROOF_DIR)/taken_phase_full
-	python3 scripts/taken_phase_proof.py --rtl $(ECO1_SRC)/rtl --eco1 --full-data --time-limit 6000 \
-		--out $(ECO1)/proofs/taken_phase_full
 
 test-taken-phase-proof:
 	mkdir -p $(PROOF_DIR)

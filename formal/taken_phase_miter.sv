@@ -111,9 +111,7 @@ module taken_phase_miter (
   wire sb_reset;
   wire flit_edge_next;
   wire sb_edge_next;
-`ifdef ECO1
   wire sb_edge;
-`endif
 
   clock_reset u_clock_reset (
     .core_clk      (core_clk),
@@ -127,9 +125,7 @@ module taken_phase_miter (
     .flit_reset    (flit_reset),
     .sb_reset      (sb_reset),
     .flit_edge_next(flit_edge_next),
-`ifdef ECO1
     .sb_edge       (sb_edge),
-`endif
     .sb_edge_next  (sb_edge_next)
   );
 
@@ -156,9 +152,7 @@ module taken_phase_miter (
     for (copy = 0; copy < 2; copy = copy + 1) begin : g_copy
       wire packer_valid;
       wire tx_clear_done;
-`ifdef ECO1
       wire link_up_next;
-`endif
 
       tx_arbiter u_tx_arbiter (
         .clk_core       (clk_core),
@@ -186,10 +180,8 @@ module taken_phase_miter (
           .core_reset           (core_reset),
           .flit_reset           (flit_reset),
           .link_up              (link_up[copy]),
-`ifdef ECO1
           .link_up_next         (link_up_next),
           .sb_edge              (sb_edge),
-`endif
           .link_clear           (link_clear[copy]),
           .grant                (grant[copy]),
           .grant_hdr            (beat_hdr),
@@ -221,10 +213,8 @@ module taken_phase_miter (
           .core_reset           (core_reset),
           .flit_reset           (flit_reset),
           .link_up              (link_up[copy]),
-`ifdef ECO1
           .link_up_next         (link_up_next),
           .sb_edge              (sb_edge),
-`endif
           .link_clear           (link_clear[copy]),
           .grant                (grant[copy]),
           .grant_hdr            (beat_hdr),
@@ -263,9 +253,7 @@ module taken_phase_miter (
         .rx_drain_done    (rx_drain_done),
         .tx_protocol_error(tx_protocol_error),
         .link_up          (link_up[copy]),
-`ifdef ECO1
         .link_up_next     (link_up_next),
-`endif
         .link_clear       (link_clear[copy]),
         .ev_link_up       (ev_link_up[copy]),
         .ev_protocol_error(ev_sideband_error[copy])
@@ -274,18 +262,14 @@ module taken_phase_miter (
   endgenerate
 
   // Every output of the slice, to the other units or to the ports, with link_up's next
-  // state in release 1.1, which the receive check reads. Data is compared in
-  // the cycles in which its reader takes it: the adapter takes flit_tx_data only with
-  // flit_tx_valid, and the receive side reads tx_sent_nak only with tx_sent. The replay
-  // buffer reads take_new and packer_flit only to write a flit into its memories and
-  // count it. While flit_reset or link_clear is high its counts restart at zero, so a
-  // flit written then lies in an entry that is written again before a replay can read
-  // it; those cycles are left out of the comparison of these two signals.
-`ifdef ECO1
+  // state, which the receive check reads. Data is compared in the cycles in which its
+  // reader takes it: the adapter takes flit_tx_data only with flit_tx_valid, and the
+  // receive side reads tx_sent_nak only with tx_sent. The replay buffer reads take_new
+  // and packer_flit only to write a flit into its memories and count it. While
+  // flit_reset or link_clear is high its counts restart at zero, so a flit written then
+  // lies in an entry that is written again before a replay can read it; those cycles
+  // are left out of the comparison of these two signals.
   wire [921:0] seen [0:1];
-`else
-  wire [920:0] seen [0:1];
-`endif
   wire [1:0]   stored;
 
   generate
@@ -297,9 +281,7 @@ module taken_phase_miter (
                            take_replay[copy], next_sequence[copy],
                            flit_tx_valid[copy], tx_sent[copy], grant[copy],
                            ev_hazard_hold[copy], sb_tx_valid[copy], sb_tx_data[copy],
-`ifdef ECO1
                            g_copy[copy].link_up_next,
-`endif
                            link_up[copy], link_clear[copy], ev_link_up[copy],
                            ev_sideband_error[copy]};
     end

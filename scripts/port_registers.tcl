@@ -1,6 +1,7 @@
 source flow/config.tcl
 set def_file $::env(PORT_DEF)
-foreach file [concat $tech_lef $cell_lefs $macro_lef $slow_libs $def_file] {
+set cases [expr {[info exists ::env(PORT_CASES)] ? $::env(PORT_CASES) : ""}]
+foreach file [concat $tech_lef $cell_lefs $macro_lef $slow_libs $def_file $cases] {
     if {![file isfile $file]} {
         error "no file $file"
     }
@@ -20,10 +21,14 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 
+foreach case $cases {
+    source $case
+}
+
 # OUTPUTS ON DIVIDED CLOCKS
 # Each flit and sideband output must come from a register of its own clock, through buffers
-# and the inverter that turns a register's QN around, or from a tie cell for a reserved bit.
-# flit_tx_valid must come through buffers alone.
+# and inverters, or from a tie cell for a reserved bit. flit_tx_valid may pass one inverter
+# at most, the one that turns the scan flop's QN around, so a second one fails it.
 set groups {flit_* flit_clk sb_* sb_clk}
 set failed 0
 set checked 0
@@ -32,6 +37,7 @@ foreach {pattern clock} $groups {
         set port_name [get_name $port]
         set net [[$block findBTerm $port_name] getNet]
         set path {}
+        set inverters 0
         while 1 {
             set driver NULL
             foreach iterm [$net getITerms] {
@@ -44,7 +50,9 @@ foreach {pattern clock} $groups {
             }
             set inst [$driver getInst]
             set master [[$inst getMaster] getName]
-            if {![string match BUF* $master] && !([string match INV* $master] && $port_name ne "flit_tx_valid")} {
+            if {[string match INV* $master]} {
+                incr inverters
+            } elseif {![string match BUF* $master]} {
                 break
             }
             lappend path [string range $master 0 2]
@@ -62,20 +70,21 @@ foreach {pattern clock} $groups {
             }
         }
         set through [expr {[llength $path] ? [join $path ,] : "no cell"}]
-        if {$clocks eq [list $clock]} {
-            if {$port_name eq "flit_tx_valid"} {
-                puts "PASS $port_name: register $name ($master) on $clock, then $through"
-            }
-        } else {
+        if {$clocks ne [list $clock]} {
             puts "FAIL $port_name: $name ($master), then $through, is not a register on $clock alone"
             incr failed
+        } elseif {$port_name eq "flit_tx_valid" && $inverters > 1} {
+            puts "FAIL $port_name: register $name ($master) on $clock, then $through, has $inverters inverters"
+            incr failed
+        } elseif {$port_name eq "flit_tx_valid"} {
+            puts "PASS $port_name: register $name ($master) on $clock, then $through"
         }
     }
 }
 if {!$checked} {
     error "no flit or sideband output found"
 }
-puts "$checked outputs checked, $failed not driven by a register of their clock"
+puts "$checked outputs checked, $failed failed"
 if {$failed} {
     exit 2
 }

@@ -1,12 +1,11 @@
 """Proof that the surviving taken_phase mutant changes no output while core_rst_n is high.
 
-Usage: taken_phase_proof.py --rtl DIR --out DIR [--eco1] [--full-data] [--time-limit S]
-                            [--mutation OLD NEW]
+Usage: taken_phase_proof.py --rtl DIR --out DIR [--full-data] [--time-limit S] [--mutation OLD NEW]
 
 The mutated packer is made from DIR/flit_packer.v by replacing the statement OLD with NEW
 (by default the reset value of taken_phase, 1'b0, with 1'b1), which must occur exactly
 once. formal/taken_phase_miter.sv holds the two copies of the transmit slice, and Yosys
-turns it into an AIGER model that ABC's dprove decides. Three questions are asked of the
+turns it into an AIGER model that ABC's dprove decides. Five questions are asked of the
 same model:
 
   reach   copy 0 sends a flit after its second core reset: must be reachable, so that the
@@ -20,7 +19,7 @@ same model:
   proof   an output differs while core_rst_n is high: must be unreachable.
 
 The model keeps one bit of the beat's header and data and of a replayed flit free and
-ties the others to zero (NARROW_DATA in the miter), which takes the proof from 20 to 45
+ties the others to zero (NARROW_DATA in the miter), which takes the proof from about 45
 minutes to under one. --full-data keeps every bit free. --time-limit bounds each
 question's dprove run (600 s unless given).
 
@@ -94,8 +93,6 @@ def make_mutant(rtl, out, old, new):
 
 def build_model(question, args, mutant, out):
     defines = [] if args.full_data else ["-DNARROW_DATA"]
-    if args.eco1:
-        defines.append("-DECO1")
     if question == "reach":
         defines.append("-DREACH")
     elif question == "late":
@@ -159,7 +156,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--rtl", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--eco1", action="store_true")
     parser.add_argument("--full-data", action="store_true")
     parser.add_argument("--time-limit", type=int, default=TIME_LIMIT_S)
     parser.add_argument("--mutation", nargs=2, metavar=("OLD", "NEW"))

@@ -3,6 +3,7 @@ design = "design.json"
 
 [vars]
 flow = "build/flow"
+releases = "build/releases"
 
 [files]
 synth = "$flow/synth/viseu_ioa.v"
@@ -78,9 +79,22 @@ scheme = "qualified"
 from = ["u_apb_regs.core_read_data", "u_apb_regs.core_error"]
 reason = "read data and error held by the core domain while the acknowledge is high; the APB side takes them only when its synchronized acknowledge ends the access"
 
+# FROZEN OUTLINE AND PINS
+[frozen]
+start = "$releases/1.0/build/flow/final/viseu_ioa.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 keeps the outline, ports and pins of releases 1.0 and 1.1, so that the top takes it in place of 1.1; its placement is new"
+
+# POWER
+# The workload power derived before the first layout, 76.5 mW, plus 2 mW (plan, Power of
+# release 2.0). Release 1.1 drew 96.5 mW.
+[[goal]]
+figure = "power_mw"
+max = 78.4
+
 # PLANTED FAULTS
-# Each brings back the fault of a serious review finding in the RTL (design review, review
-# table), and the bench case written for that finding must catch it.
+# Each of the first six brings back the fault of a serious review finding in the RTL (design
+# review, review table), and the bench case written for that finding must catch it.
 [[fault]]
 name = "r1_release_on_ack"
 patch = "tests/cases/r1_release_on_ack.patch"
@@ -110,3 +124,46 @@ fails = "bench"
 name = "c6_snoop_allocation_pointer"
 patch = "tests/cases/c6_snoop_allocation_pointer.patch"
 fails = "bench"
+
+# Each of these brings back 1.0's form of one change of release 1.1.
+[[fault]]
+name = "eco1_window_gate_removed"
+patch = "tests/cases/eco1_window_gate_removed.patch"
+fails = "bench"
+
+# The port register must take link_up's next state only at sideband edges. The assertion
+# in flit_packer.v sees the port differ from out_valid and link_up.
+[[fault]]
+name = "eco1_valid_every_flit_edge"
+patch = "tests/cases/eco1_valid_every_flit_edge.patch"
+fails = "bench"
+
+# Only the port register check sees 1.0's AND come back on the port.
+[[fault]]
+name = "eco1_valid_from_and"
+build = "cp build/releases/1.0/build/flow/final/viseu_ioa.def build/flow/final/viseu_ioa.def"
+command = "make port-check"
+says = "FAIL flit_tx_valid"
+needs = ["$releases/1.0/build/flow/final/viseu_ioa.def", "$flow/final/viseu_ioa.def"]
+
+# HAND-OFF VIEWS
+# handoff/ holds release 2.0's views, equal to the ones that make views has just built.
+[[rebuilt]]
+committed = "handoff/viseu_ioa.lef"
+built = "$flow/views/viseu_ioa.lef"
+
+[[rebuilt]]
+committed = "handoff/viseu_ioa_*.lib"
+built = "$flow/views/viseu_ioa_*.lib"
+
+[[rebuilt]]
+committed = "handoff/viseu_ioa_func.sdc"
+built = "$flow/views/viseu_ioa_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/viseu_ioa_shift.sdc"
+built = "$flow/views/viseu_ioa_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/viseu_ioa_latency_*.sdc"
+built = "$flow/views/viseu_ioa_latency_*.sdc"
