@@ -108,7 +108,7 @@ set nets_before [signal_nets]
 # Slack and limit margins in ps and percent, for the difference between the flow's
 # timing and sign-off's, as derived in the plan.
 set eco_setup_margin 10
-set eco_hold_margin 5
+set eco_hold_margin 12
 set eco_slew_margin 10
 set eco_cap_margin 10
 
