@@ -218,10 +218,14 @@ the models note.
        checks it against the AND (E7). The AND itself is caught by a netlist check.
        ``make eco1-port-check`` requires every flit and sideband output to leave a
        register of its own clock through buffers and an output inverter, and
-       ``flit_tx_valid`` through buffers alone.
+       ``flit_tx_valid`` through buffers alone. In release 2.0, ``make port-check``
+       makes the same check on 2.0's final layout and allows ``flit_tx_valid`` the one
+       inverter of its scan flop (P3).
      - Planted fault ``eco1_valid_from_and`` (1.0's layout in place of 1.1's), caught by
-       ``make eco1-port-check``.
-     - port check passes, fault caught (run 017)
+       ``make eco1-port-check``, which stands at commit f0c510f. In release 2.0 the
+       fault puts 1.0's layout in place of 2.0's and is caught by ``make port-check``.
+       ``make test-port-check`` fails 1.0's AND and a second inverter.
+     - port check passes, fault caught (run 017). Release 2.0: the same (run 020)
    * - E2
      - Old flits 5 and 6 of one channel arrive out of window, 5 expected. If only the
        beat is dropped, 5 leaves the expected number at 5, the link is still up when 6
@@ -243,15 +247,19 @@ the models note.
        removes no buffer. Start cells that repair shifts for room are put back before
        the new cells are legalized.
      - ``[frozen]`` in the ECO's sign-off (ports, pins, pin order, outline, placement)
-       and its goals: no cell moved, removed or resized.
+       and its goals: no cell moved, removed or resized. The ECO's configuration stands
+       at commit f0c510f. Release 2.0 is a new layout, and its frozen check keeps only
+       ports, pins, pin order and outline.
      - frozen and goals pass (run 017)
    * - E4
      - One allowance for ``flit_tx_valid`` in the model accuracy check cannot serve both
        layouts. Kept, it would hide a regression in 1.1. Dropped, 1.0 fails.
      - minor
      - The allowance is an argument of the 1.0 target only. 1.1's target gives none.
-     - ``make model-accuracy`` (1.0) and ``make eco1-model-accuracy`` (1.1).
-     - both pass (run 017)
+     - ``make model-accuracy`` (1.0) and ``make eco1-model-accuracy`` (1.1), which
+       stand at commit f0c510f. In release 2.0, ``make model-accuracy`` on 2.0's views,
+       with no allowance.
+     - both pass (run 017). Release 2.0: passes with no allowance (run 020)
    * - E5
      - Two of the cases asked for cannot be built: the block has no link reset pin, and
        no message has a middle beat.
@@ -274,8 +282,9 @@ the models note.
        are dropped.
      - Sign-off's exceptions and timing checks of the ECO's configuration, whose
        ``func`` mode reads the released constraints alone, with no exception among
-       those clocks.
-     - exceptions and slack pass (run 017)
+       those clocks. In release 2.0, the same checks of 2.0's configuration, which reads
+       the same constraints.
+     - exceptions and slack pass (run 017). Release 2.0: the same (run 020)
    * - F2
      - Sign-off's equivalence check of release 1.1 left 445 registers of the CRC cones
        undecided. Its reference netlist was a full resynthesis of the patched RTL, whose
@@ -284,8 +293,11 @@ the models note.
      - The ECO's reference netlist is 1.0's synthesized netlist with the ECO's own units
        joined in by the same netlist edit as the layout's (``make eco1-synth``).
        ``make eco1-equiv`` proves it equal to the patched RTL.
-     - Sign-off's equiv check of the ECO's configuration.
-     - equiv passes (run 017)
+     - Sign-off's equiv check of the ECO's configuration. ``make eco1-synth`` and
+       ``make eco1-equiv`` stand at commit f0c510f. Release 2.0 has no netlist edit.
+       Sign-off's equiv check compares its layout with its own synthesized netlist, and
+       ``make equiv`` proves the placed netlist equal to the RTL.
+     - equiv passes (run 017). Release 2.0: equiv passes (run 020)
    * - E6
      - With registered sideband inputs, the receive side would come up a sideband cycle
        late if it took ``link_up``. The block samples the peer's ``LINK_ACK`` and the
@@ -308,8 +320,9 @@ the models note.
        runs compile.
      - Planted fault ``eco1_valid_every_flit_edge`` (the port register takes the next
        state of ``link_up`` at every flit edge), which fails the bench on RTL
-       (``[[fault]]`` with ``fails = "bench"`` in the ECO's sign-off configuration).
-     - fault caught by test=core_reset (run 017)
+       (``[[fault]]`` with ``fails = "bench"`` in the ECO's sign-off configuration). In
+       release 2.0 the patch applies to the RTL itself, in 2.0's configuration (P3).
+     - fault caught by test=core_reset (run 017). Release 2.0: the same (run 020)
    * - E8
      - L2 cannot be run at its new limit with the bench's old peer, which answers at the
        edge that samples a word, and ``test=link_rules`` checked a round trip of 2L + 4.
@@ -356,7 +369,7 @@ release 1.1's function and layout into the new release. That gave P1 to P4.
        budget counts gate and tap (plan, Memory clock gate enables).
      - Sign-off's electrical and slack checks. The clock report's insertion and skew,
        with the macro clock pins included.
-     - not yet run
+     - electrical, slack and clock report pass (run 020)
    * - P2
      - A replay pair's enable cannot be registered a cycle ahead, because it holds
        ``flit_tx_ready``, which arrives 1.25 ns into the flit cycle. A ``core_clk``
@@ -370,7 +383,7 @@ release 1.1's function and layout into the new release. That gave P1 to P4.
        has the slack for its gate (plan, Memory clock gate enables).
      - The bench's replay runs on the RTL and on both netlists. Sign-off's equiv and
        rtl checks.
-     - not yet run
+     - bench passes on RTL and both netlists, equiv and rtl pass (run 020)
    * - P3
      - ECO 1's planted faults were patches on the copy of the sources under the ECO's
        build folder, which main no longer makes now that release 1.1 is folded into its
@@ -381,7 +394,8 @@ release 1.1's function and layout into the new release. That gave P1 to P4.
        inverter and still fails an AND.
      - Sign-off's faults check of release 2.0's configuration. ``make port-check``
        and ``make test-port-check``.
-     - not yet run
+     - faults pass, 9 of 9 with ECO 1's three, and port check and its test pass
+       (run 020)
    * - P4
      - No checksum of release 1.1's routed DEF was recorded, so a rebuild of 1.1 could
        not be shown equal to the layout that was signed off.
@@ -391,4 +405,5 @@ release 1.1's function and layout into the new release. That gave P1 to P4.
        ``make release-1.1`` compare their rebuilds with the recorded checksums.
      - ``make release-1.0``, ``make release-1.1`` and ``make test-release-checksum``.
        Sign-off's frozen check.
-     - not yet run
+     - both releases match their checksums (run 018), checksum test and frozen pass
+       (run 020)

@@ -5,9 +5,10 @@ viseu-ioa is delivered as a hardened block that sits between one ring stop and o
 die-to-die link adapter, so each die carries two of them. Its ports, budgets and
 boundary timing are given in the interface note, and its behaviour in the
 specification. These notes give what the chip must provide around the block and what
-it receives with it. Figures name the run that gave them. Release 1.1 is run 017, an ECO
-on the layout of release 1.0 (run 009, commit 449a29f). Where a figure of 1.0 still holds
-for 1.1, the note says so.
+it receives with it. Figures name the run that gave them. Release 2.0 (run 020) is a
+new netlist and layout with release 1.1's function, in the outline and with the ports
+and pins of release 1.0. Release 1.1 (run 017) was an ECO on the layout of release 1.0
+(run 009, commit 449a29f). Where the note compares releases, it names the run of each.
 
 Placement
 ---------
@@ -159,6 +160,9 @@ Two clocks enter the block, and two more are made inside it.
   handshake inside the block, so the top needs no relation between them.
 * In scan shift, ``scan_mode`` opens the three root gates, so the flit and sideband
   registers run on ``core_clk`` without division (Scan).
+* From release 2.0 each macro pair takes its clock through a gate of its own behind the
+  root gates (the plan, Memory clock gates). ``scan_mode`` opens these gates too. The
+  latency file and the Liberty views include them.
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -182,16 +186,19 @@ Port valid register
 ~~~~~~~~~~~~~~~~~~~
 
 From release 1.1, ``flit_tx_valid`` leaves one ``flit_clk`` register
-(``u_flit_packer.tx_valid``) through buffers alone. After every flit edge it equals the
-flit output register's valid AND ``link_up``, the product that release 1.0 formed at the
-port from a flit register and a sideband register.
+(``u_flit_packer.tx_valid``). After every flit edge it equals the flit output register's
+valid AND ``link_up``, the product that release 1.0 formed at the port from a flit
+register and a sideband register. In release 1.1 the register was a ``DFFHQx4`` on no
+scan chain, and the port followed it through buffers alone. From release 2.0 it is a
+scan flop (``SDFHx1``) with only a QN output, and the port follows it through a buffer
+and the inverter of that output. ``make port-check`` checks this on the final layout.
 
 * The register takes the next states of both terms. At a flit edge that is also a
   sideband edge it takes the next state of ``link_up``, and at the flit edges between,
   ``link_up`` itself. The select is the sideband root gate's own enable, or
   ``scan_mode``, which opens that gate, so it is high exactly when the gate passes the
   coming edge.
-* An immediate assertion in the patched RTL (``flit_packer``) checks at every flit edge
+* An immediate assertion in the RTL (``flit_packer``) checks at every flit edge
   that the register equals the product of the two registers, so every RTL run of the
   bench checks the register. The netlist runs cannot, because the flat netlist holds
   neither name.
@@ -225,7 +232,7 @@ like the Liberty views.
   ``sb_clk`` runs from the ``core_clk`` pin to the output of the clock's root gate, and
   their network latency from there to their registers.
 
-Release 1.1 (run 017):
+Release 2.0 (run 020):
 
 .. list-table::
    :header-rows: 1
@@ -239,60 +246,62 @@ Release 1.1 (run 017):
    * - ``core_clk``
      - SS
      - 0.0 / 0.0
-     - 257.8 / 350.2
-     - 47.8
+     - 252.4 / 346.6
+     - 49.6
      - 8,688
    * - ``flit_clk``
      - SS
-     - 103.4 / 121.3
-     - 174.0 / 231.4
-     - 28.5
+     - 105.0 / 123.0
+     - 160.8 / 217.3
+     - 29.8
      - 1,570
    * - ``sb_clk``
      - SS
-     - 98.2 / 113.8
-     - 145.8 / 217.6
-     - 48.4
+     - 99.1 / 114.8
+     - 149.3 / 185.1
+     - 14.5
      - 51
    * - ``apb_clk``
      - SS
      - 0.0 / 0.0
-     - 54.7 / 66.1
-     - 2.4
+     - 54.7 / 67.0
+     - 3.8
      - 68
    * - ``core_clk``
      - FF
      - 0.0 / 0.0
-     - 160.6 / 217.5
-     - 29.7
+     - 150.8 / 216.4
+     - 39.1
      - 8,688
    * - ``flit_clk``
      - FF
-     - 65.1 / 76.4
-     - 103.0 / 141.0
-     - 21.4
+     - 66.1 / 77.4
+     - 94.9 / 131.9
+     - 21.6
      - 1,570
    * - ``sb_clk``
      - FF
-     - 62.4 / 72.6
-     - 87.6 / 132.3
-     - 30.9
+     - 63.1 / 73.4
+     - 91.0 / 117.2
+     - 13.3
      - 51
    * - ``apb_clk``
      - FF
      - 0.0 / 0.0
-     - 34.0 / 41.0
-     - 1.8
+     - 32.6 / 41.6
+     - 3.9
      - 68
 
-The 13 sideband input registers of release 1.1 take ``sb_clk`` one buffer ahead of
-link control's leaf, so that they meet hold against the port budget, which widens the
-skew of ``sb_clk`` to the figure above.
+In release 1.1 the 13 sideband input registers took ``sb_clk`` one buffer ahead of link
+control's leaf, so that they met hold against the port budget, which widened the skew of
+``sb_clk`` to 48.4 ps at SS (run 017). Release 2.0's tree takes them like every other
+``sb_clk`` register.
 
 The block is handed off only when ``flit_clk`` and ``sb_clk`` stand within 80 ps of
 ``core_clk`` at their earliest, mean and latest insertion from the ``core_clk`` pin, at
-both corners. ``make latency`` (``make eco1-latency`` for 1.1) keeps no file that misses
-this. Release 1.1 meets it with 21.6 ps at most (20.3 ps in 1.0):
+both corners. ``make latency`` keeps no file that misses this. Release 2.0 meets it with
+46.7 ps at most, against 21.6 ps in release 1.1 (run 017) and 20.3 ps in release 1.0
+(run 009):
 
 .. list-table::
    :header-rows: 1
@@ -303,45 +312,47 @@ this. Release 1.1 meets it with 21.6 ps at most (20.3 ps in 1.0):
      - Difference from ``core_clk``, early / mean / late (ps)
    * - ``core_clk``
      - SS
-     - 257.8 / 315.4 / 350.2
+     - 252.4 / 312.7 / 346.6
      -
    * - ``flit_clk``
      - SS
-     - 277.4 / 313.5 / 352.7
-     - +19.6 / -2.0 / +2.5
+     - 265.7 / 309.5 / 340.3
+     - +13.3 / -3.2 / -6.3
    * - ``sb_clk``
      - SS
-     - 244.0 / 293.8 / 331.4
-     - -13.8 / -21.6 / -18.7
+     - 248.4 / 272.1 / 299.9
+     - -4.1 / -40.6 / -46.7
    * - ``core_clk``
      - FF
-     - 160.6 / 193.2 / 217.5
+     - 150.8 / 191.1 / 216.4
      -
    * - ``flit_clk``
      - FF
-     - 168.1 / 193.5 / 217.3
-     - +7.5 / +0.4 / -0.1
+     - 161.0 / 190.0 / 209.4
+     - +10.2 / -1.0 / -7.0
    * - ``sb_clk``
      - FF
-     - 150.0 / 180.1 / 204.9
-     - -10.6 / -13.1 / -12.6
+     - 154.1 / 170.3 / 190.7
+     - +3.3 / -20.7 / -25.7
 
 The Liberty views already hold the block's insertion. Every arc from ``core_clk`` and
 ``apb_clk`` counts from the block's pin and includes the tree behind it, and both pins
 carry it again as clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``).
-Those are the file's early and late figures without the derates, for example 271.4 and
-333.5 ps for ``core_clk`` at SS with no input slew. The top uses the file and the model
-as follows:
+These run to the earliest and latest register behind the pin, the divided clocks'
+registers included, and are the file's figures for those registers without the
+derates. For ``core_clk`` at SS with no input slew they are 261.5 and 330.1 ps, where
+the earliest register is on ``sb_clk`` (248.4 ps in the file) and the latest on
+``core_clk`` (346.6 ps). The top uses the file and the model as follows:
 
 * When the top builds its clock tree, the block's ``core_clk`` and ``apb_clk`` pins are
   sinks with an insertion delay of their own. The top balances the block's registers,
   not its pins, against its own registers, so its tree reaches the ``core_clk`` pin
-  earlier than its own registers by the block's mean insertion (315.4 ps at SS,
-  193.1 ps at FF). This is also the midpoint of the arrival at the reference register
+  earlier than its own registers by the block's mean insertion (312.7 ps at SS,
+  191.1 ps at FF). This is also the midpoint of the arrival at the reference register
   of the ring budgets (Timing model accuracy). The ``apb_clk`` pin is reached earlier
-  by 60.4 ps at SS and 37.5 ps at FF, midway between the file's early and late. A tree builder that reads the Liberty's
-  clock-tree arcs takes the insertion from there, and one that does not is given the
-  file's figures as the pin's insertion delay.
+  by 60.9 ps at SS and 37.1 ps at FF, midway between the file's early and late. A
+  tree builder that reads the Liberty's clock-tree arcs takes the insertion from there,
+  and one that does not is given the file's figures as the pin's insertion delay.
 * With its tree built, the top times the model with propagated clocks and applies none
   of the file's latencies, neither to the block's clocks nor to its pins. A
   ``set_clock_latency`` on the block's pin would be added to arcs that already hold the
@@ -428,9 +439,10 @@ the word, which gave a round trip of 2L + 4 and a reset of at least 2L + 5. The 
 adapter has L = 8, a round trip of 24 core cycles (30 ns), and ``test=link_rules``
 resets each side for 25 core cycles (31.25 ns) at that point.
 
-Both agents of one link must carry the same release. A 1.1 agent answers one sideband
-cycle later than a 1.0 agent, so the 1.0 agent on the other die sees a round trip of
-2L + 8 as well, and a reset held to 1.0's limit of 2L + 5 there no longer outlasts it.
+Both agents of one link must answer alike. Releases 1.1 and 2.0 may be paired, but
+neither with release 1.0. A 1.1 or 2.0 agent answers one sideband cycle later than a
+1.0 agent, so the 1.0 agent on the other die sees a round trip of 2L + 8 as well, and a
+reset held to 1.0's limit of 2L + 5 there no longer outlasts it.
 
 The block cannot see a break of this rule in every case. A ``LINK_REQ_ACK`` from before
 the reset that reaches it after its new ``LINK_REQ`` is taken as the answer, and the
@@ -455,7 +467,7 @@ block must be sampled on ``flit_rx_*`` at least one flit edge (2 core cycles, 2.
 before the ``sb_clk`` edge that samples the word on ``sb_rx_*``. The block's receive side
 is up from the edge that samples the acknowledgement completing its exchange, and it
 checks a flit sampled at that same edge as a flit of the new link. It takes its link
-state from link control's next state, so this holds in release 1.1 as in 1.0, although
+state from link control's next state, so this holds from release 1.1 as in 1.0, although
 ``link_up`` rises one sideband cycle later (specification, When a word takes effect).
 There is no other bound, so a flit may be delayed as long as it stays ahead of the next
 word.
@@ -526,10 +538,12 @@ y = 2.151 um to y = 205.479 um. Each net has 14 straps at a pitch of 21.6 um, VS
 x = 6.36 um and VDD from x = 17.16 um (left edges), so the nets alternate every
 10.8 um. The top connects its grid to every strap.
 
-The workload run drew 96.5 mW at the typical corner (run 017, and run 009 for 1.0),
-76.2 mW of it in the macros by their typical-only model. The IR analysis takes each
-macro as 3 mW, 48 mW for the sixteen, as the specification assumes. The macro share of
-power and drop is therefore an estimate.
+The workload run drew 76.1 mW at the typical corner in release 2.0 (run 020),
+56.0 mW of it in the macros by their typical-only model. Releases 1.1 and 1.0 drew
+96.5 mW (runs 017 and 009), 76.2 mW of it in the macros, whose clocks ran at every edge
+there (the plan, Power of release 2.0). The IR analysis takes each macro as 3 mW, 48 mW
+for the sixteen, as the specification assumes. The macro share of power and drop is
+therefore an estimate.
 
 The chip allows a static drop of 3% of the supply on each of VDD and VSS, from the
 bumps to the block's cells. The drop in the top's grid from the bumps to the block's
@@ -546,14 +560,14 @@ run's activity and the supply fed at every M9 strap:
    * - Chip limit, top and block together
      - 3%
      - 21.0 mV
-   * - Block, M9 pins to cells (run 009; 1.84% in run 017)
-     - 1.85%
-     - 12.9 mV
+   * - Block, M9 pins to cells (run 020; 1.85% in run 009, 1.84% in run 017)
+     - 1.84%
+     - 12.8 mV
    * - Left to the top, bumps to the block's M9 pins
-     - 1.15%
-     - 8.1 mV
+     - 1.16%
+     - 8.2 mV
 
-The top must hold its own drop at every M9 strap of the block within 1.15%. The
+The top must hold its own drop at every M9 strap of the block within 1.16%. The
 block's own sign-off allows it the whole 3%, so a later layout with a larger drop
 would leave the top less.
 
@@ -582,7 +596,7 @@ ports on the west edge. The two modes are:
      - 100 MHz
      - 100 MHz
 
-The chains of run 009 are these:
+The chains of release 2.0 are these:
 
 .. list-table::
    :header-rows: 1
@@ -596,25 +610,25 @@ The chains of run 009 are these:
    * - 0, 1, 2
      - ``core_clk``
      - core gate
-     - 1,469 each
+     - 1,471 each
      - inverted
      -
    * - 3, 4
      - ``core_clk``
      - core gate
-     - 1,468 each
+     - 1,470 each
      - true
      -
    * - 5
      - ``core_clk``
      - core gate, flit gate
-     - 1,468
+     - 1,470
      - true
      - ``scan_lockup_5_0``
    * - 6
      - ``core_clk``
      - flit gate, sideband gate, ``core_clk`` ahead of the gates
-     - 1,468
+     - 1,470
      - true
      - ``scan_lockup_6_0``, ``scan_lockup_6_1``
    * - 7
@@ -631,9 +645,12 @@ The chains of run 009 are these:
 * The shift constraints (handoff/viseu_ioa_shift.sdc) give both clocks 10 ns, with
   300 ps setup and 10 ps hold uncertainty, and every port 5.0 ns in and 5.0 ns out.
   Chain 7 and the APB ports count against ``apb_clk``, all others against
-  ``core_clk``. Sign-off on the layout of run 017 shows +454 ps of setup slack at SS
-  and +13.7 ps of hold slack at FF in this mode (+16.6 ps in run 009).
-* Release 1.1's new registers stand on no chain:
+  ``core_clk``. Sign-off of release 2.0 shows +322 ps of setup slack at SS and
+  +15.4 ps of hold slack at FF in this mode (run 020). Release 1.1 had +454 ps of
+  setup and +13.7 ps of hold (run 017), and release 1.0 +16.6 ps of hold (run 009).
+* Every register of release 2.0 is on a chain. Release 1.0's chains held 1,469 flops
+  each on chains 0 to 2 and 1,468 on chains 3 to 6. Release 1.1 left its new registers
+  off the chains:
 
   .. list-table::
      :header-rows: 1
@@ -654,15 +671,15 @@ The chains of run 009 are these:
        - ``sb_clk``
        - 8
 
-  The ECO adds no scan flop, because a new link would move every flop behind it on its
-  chain. None of these registers can be loaded by shift. The port register's input cone
-  is observed in capture only through ``flit_tx_valid``. The 13 sideband input registers
-  take ``sb_rx_*`` directly, and their outputs are observed in capture only through the
-  registers that read the decoded word.
-* In run 009, ``make scan-sim`` shifted a walking one in zeros, then a repeated 0011,
-  through every chain of the placed netlist (chains stitched, before the clock tree),
-  at 100 MHz and without cell delays. All eight chains passed, with 28 bits checked
-  on each.
+  The ECO added no scan flop, because a new link would have moved every flop behind it
+  on its chain, so in release 1.1 none of these registers could be loaded by shift.
+  Release 2.0 stitches them like any other register, and chains 0 to 6 each hold two
+  flops more than in release 1.0. The port register is now a scan flop with only a QN
+  output (Port valid register).
+* ``make scan-sim`` shifts a walking one in zeros, then a repeated 0011, through every
+  chain of the placed netlist (chains stitched, before the clock tree), at 100 MHz and
+  without cell delays. All eight chains of release 2.0 pass, with 28 bits checked on
+  each, as in run 009.
 
 Hand-off views
 --------------
@@ -715,20 +732,20 @@ views are committed in handoff/, and the rest stay in the build.
      - ``make views``
      - no
 
-handoff/ holds the views of the newest release, 1.1. ``make eco1-views`` and
-``make eco1-latency`` write them from the ECO 1 layout with the same scripts as the table
-gives for 1.0, and ``make eco1-handoff`` copies the seven text views into handoff/.
-Sign-off's rebuilt check compares each committed file with the one just built and fails
-on any difference, so a release proves the committed views to be its own. The views of
-1.0 are rebuilt by ``make handoff`` from commit b7fb4f5.
+handoff/ holds the views of release 2.0. ``make views`` writes them from its final
+layout, and ``make handoff`` copies the seven text views into handoff/. Sign-off's
+rebuilt check compares each committed file with the one just built and fails on any
+difference, so a release proves the committed views to be its own. The views of earlier
+releases are rebuilt at their own commits, 1.0's by ``make handoff`` at commit b7fb4f5
+and 1.1's by ``make eco1-views`` and ``make eco1-handoff`` at commit f0c510f.
 
 Timing model accuracy
 ---------------------
 
 The Liberty views were compared with flat timing of the routed block on every port path,
 at SS and FF (run record Model accuracy of the hand-off views, layout of commit
-c7cf82f, and again on release 1.1's views in run 017). The model holds when the top uses
-it as follows:
+c7cf82f, again on release 1.1's views in run 017, and on release 2.0's in run
+020). The model holds when the top uses it as follows:
 
 * Clocks are propagated. The model gives every arc from ``core_clk``, the flit and
   sideband ones included, so the top times the flit and sideband ports against divided
@@ -747,31 +764,34 @@ it as follows:
        - SS early / late (ps)
        - FF early / late (ps)
      * - ``core_clk``
-       - 290.9 / 339.9
-       - 178.6 / 207.7
+       - 288.8 / 336.6
+       - 176.7 / 205.5
      * - ``flit_clk``
-       - 290.0 / 336.8
-       - 179.5 / 207.5
+       - 286.1 / 332.9
+       - 176.3 / 203.8
      * - ``sb_clk``
-       - 279.9 / 320.0
-       - 169.8 / 194.0
+       - 250.6 / 287.7
+       - 155.7 / 178.7
      * - ``apb_clk``
-       - 55.9 / 65.0
-       - 35.0 / 40.3
+       - 56.3 / 64.6
+       - 34.0 / 39.3
 
-Used so, the model agrees with flat timing to within 1 ps at every input, for setup and
-hold. At the outputs it shows up to 40 ps less slack at SS, and up to 23 ps less at FF,
-than the block's own reports. The block's flat timing credits the clock path that a
-launching register shares with the budget's reference register, and the top's
-registers share no part of the block's tree. The model's figure is the one that the
-chip will see. Without that credit the two agree to within 1 ps.
+Used so, the model of release 2.0 agrees with flat timing to within 0.1 ps at every
+input, for setup and hold. At the outputs it shows up to 38.5 ps less slack at SS, and
+up to 18.8 ps less at FF, than the block's own reports. The block's flat timing
+credits the clock path that a launching register shares with the budget's reference
+register, and the top's registers share no part of the block's tree. The model's
+figure is the one that the chip will see. Without that credit the two agree to within
+0.6 ps.
 
 In release 1.0, ``flit_tx_valid`` was the exception. It was launched on ``flit_clk`` and
 gated by a register on ``sb_clk``, and the model held only the ``flit_clk`` path, so it
 showed up to 15.5 ps too much slack. Release 1.1 drives the port from one ``flit_clk``
 register (Port valid register), and its views agree with flat timing within the
-tolerance on every port, ``flit_tx_valid`` included, with no allowance (run 017). The
-top keeps no margin of its own on this port.
+tolerance on every port, ``flit_tx_valid`` included, with no allowance (run 017).
+Release 2.0 keeps the register, and ``make model-accuracy`` holds its views to the same
+tolerance with no allowance (run 020). The top keeps no margin of its own on this
+port.
 
 ``flit_tx_ready`` is the only port with arcs to ``fakeram7_64x256`` pins, the address,
 write and chip enables of the replay memories. Its setup arc to a memory address is the
@@ -799,13 +819,15 @@ What was not checked
   or the Liberty's clock-tree arcs by a tree builder was not tried, and neither was
   routing to the pins through the LEF's obstructions.
 * Equivalence of the netlists with the RTL was proved only with ``scan_en`` and
-  ``scan_mode`` at 0, without the scan outputs. In sign-off's RTL check, 446 compare
-  points of the CRC cones rest on 20,000 random cycles rather than a proof, in both
-  releases, as the check's own note says ("not a full proof: 446 of 36234 compare points
-  rest on 20000 random cycles" in release 1.1, 446 of 36192 in release 1.0, run 017).
-  Sign-off's equivalence check of release 1.1 proves its layout against its synthesized
-  netlist, 1.0's with the ECO's units joined in, with no point open, and ``make
-  eco1-equiv`` proves that netlist equal to the patched RTL.
+  ``scan_mode`` at 0, without the scan outputs. In sign-off's RTL check, compare points
+  of the CRC cones rest on 20,000 random cycles rather than a proof, as the check's own
+  note says: 446 of 36242 points in release 2.0 (run 020). In run 017 the note
+  gave 446 of 36234 points for release 1.1 ("not a full proof: 446 of 36234 compare
+  points rest on 20000 random cycles") and 446 of 36192 for release 1.0. Sign-off's
+  equivalence check proves release 2.0's layout against its own synthesized netlist,
+  and ``make equiv`` proves the placed netlist equal to the RTL. Release 1.1's reference
+  netlist was 1.0's with the ECO's units joined in, which ``make eco1-equiv`` proved
+  equal to the patched RTL. That target stands at commit f0c510f.
 * Scan capture (``scan_mode`` high, ``scan_en`` low) has no constraints and was not
   timed. The shift simulation ran on the placed netlist, not the final one, and no test
   patterns or fault coverage exist.
@@ -825,23 +847,26 @@ What was not checked
   tells the two apart there. While ``core_rst_n`` is high the same target proves that
   no output of the transmit slice (packer, arbiter and link controller, the only
   readers of the signals that the mutant changes) differs, for every input that keeps
-  the reset contract, from the reset state; ``make eco1-taken-phase-proof`` does the
-  same for release 1.1, whose slice also gives the next link state to the receive check. The proof keeps one bit of the beat's header and data and of a
-  replayed flit free and ties the others to zero, since every such bit passes the same
-  registers on the same enables and no control decision reads them. ``make
-  taken-phase-proof-full``, outside CI, proved both releases with every bit free
-  (runs/014-taken-phase-proof.rst). The rest of the block is covered by reasoning only: the units that read the slice are held in reset
-  in the cycles in which it can differ, and a flit that the replay buffer writes then
-  lies in an entry that is written again before a replay can read it.
+  the reset contract, from the reset state. From release 1.1 the slice also gives the
+  next link state to the receive check. The target runs on release 2.0's RTL, which
+  carries 1.1's port register and next link state, and release 1.1 was proved by ``make
+  eco1-taken-phase-proof``, which stands at commit f0c510f. The proof keeps one bit of
+  the beat's header and data and of a replayed flit free and ties the others to zero,
+  since every such bit passes the same registers on the same enables and no control
+  decision reads them. ``make taken-phase-proof-full``, outside CI, proved releases 1.0
+  and 1.1 with every bit free (run 014). The rest of the block is covered by reasoning
+  only: the units that read the slice are held in reset in the cycles in which it can
+  differ, and a flit that the replay buffer writes then lies in an entry that is written
+  again before a replay can read it.
 * When ``div_align`` comes four core cycles after ``core_rst_n`` rises, the sideband
   domain leaves reset only at edge 8 in the numbering of the interface note (Divided
-  clocks at the boundary), and a word sampled at that edge is ignored. Both releases do
-  this. The interface note does not say at which edge the block first takes a word, so
-  an adapter should send its first word after a core reset for edge 12 or later, as the
-  bench does.
-* Release 1.1's receive side drops flits for up to one sideband cycle when link
+  clocks at the boundary), and a word sampled at that edge is ignored. Every release
+  does this. The interface note does not say at which edge the block first takes a
+  word, so an adapter should send its first word after a core reset for edge 12 or
+  later, as the bench does.
+* From release 1.1 the receive side drops flits for up to one sideband cycle when link
   control's next state goes down for the block's own cause (specification, When a word
   takes effect). No bench case checks that window on its own.
-* ``HAZARD_ENTRIES`` is 40, which places 50,666 cells against the plan's 50,000, where
-  about 37 entries would be nearest. The setting was not changed after RTL freeze, and
-  the locked limits plan 100,000 cells.
+* ``HAZARD_ENTRIES`` is 40, which placed 50,666 cells in release 1.0 (51,124 in release
+  2.0) against the plan's 50,000, where about 37 entries would have been nearest. The
+  setting was not changed after RTL freeze, and the locked limits plan 100,000 cells.

@@ -117,8 +117,9 @@ Budgets count from the mean clock arrival at the block's registers.
      - flit_clk
      - 1.10 ns
      - Transmit flit. From release 1.1 each bit leaves a flit_clk register through
-       buffers and the inverter of the register's output only, ``flit_tx_valid``
-       through buffers alone.
+       buffers and the inverter of the register's output only. ``flit_tx_valid``
+       passed buffers alone in release 1.1, and from release 2.0 it also passes the
+       inverter of its scan flop's output.
    * - ``flit_tx_ready``
      - in
      - 1

@@ -698,7 +698,7 @@ extracted routed layout and reroutes what it changed.
      - 10 ps
    * - Hold slack, every mode at SS and FF
      - 20 ps
-     - 5 ps
+     - 12 ps
    * - Slew, below the library's limit
      - 20%
      - 10%
@@ -727,9 +727,11 @@ side of caution. On the layout of run 008 the two compare as follows:
      - 12.9 ps
      - 16.6 ps
 
-The plan keeps 5 ps of hold, a little over the largest of these gaps, so that a layout
-at the margin still meets hold at sign-off if the gap turns the other way on a later
-netlist. The 10 ps of setup is under 1% of the core period and covers the 8 ps gap. Slew
+The ECO stage first kept 5 ps of hold, a little over the largest of these gaps. On the
+first layout of release 2.0 the gap turned the other way: the stage read +7.7 ps at FF
+where sign-off read +2.3 ps, on the hold of a ring input (run 019). The stage now keeps
+12 ps, which covers that 5.4 ps gap and the 4 to 6 ps that flat timing at the top can take
+from hold inside a block, so that the block keeps its hold at FF in the top. The 10 ps of setup is under 1% of the core period and covers the 8 ps gap. Slew
 and capacitance keep half of the route stage's slew margin, since extracted wires no
 longer move. The ECO stage repairs setup or hold only where an end misses its margin.
 With every end inside it, the stage changes nothing and the routed layout goes on as it
@@ -743,14 +745,19 @@ RTL, constraints and flow stay as they are, so that make still rebuilds the rele
 byte for byte. The ECO's RTL change is a patch that make applies to a copy, and its
 bench change is a second patch on the same copy.
 
+Release 1.1 was built so, as ECO 1 on the layout of release 1.0, and this section and
+the next describe how. Its patches, units, scripts and sign-off configuration stand at
+commit f0c510f, where ``make release-1.1`` rebuilds it. Release 2.0 carries its
+function in the RTL and the bench themselves, as a new netlist and layout.
+
 The ECO's own logic is written as small units on the signals that the routed database
 already carries, with the polarity that they have there (the scan flops give QN only).
 Each unit is synthesized alone. One netlist edit, a set of procedures shared by two
 sessions, finds every register and net that the units join by name and joins them in.
 The first session makes the edit on the released synthesized netlist. The result keeps
 the released structure in every cone that the ECO does not touch, so it is the netlist
-that sign-off compares the ECO layout with, and ``make eco1-equiv`` proves it equal to the
-patched RTL. The second session makes the same edit on the routed database and then
+that sign-off compared the ECO layout with, and ``make eco1-equiv`` proved it equal to
+the patched RTL. The second session makes the same edit on the routed database and then
 places, repairs and routes.
 
 The ECO script places each new cell at the mean place of the cells it joins, and
@@ -774,9 +781,9 @@ ECO 1 makes four changes: the sideband input register, the window check ahead of
 sequence checks, the receive check on the next link state, and the port valid register.
 The bounds on the layout difference follow from the netlist edit and two budgets, which
 the ECO script enforces: repair adds at most one buffer for each cell that the edit
-adds, and at most 100 start nets are released from hold. The edit's figures are those
+adds, and at most 100 start nets are released from hold. The edit's figures were those
 of ``make eco1-synth`` on the released synthesized netlist, which the edit on the routed
-database repeats cell for cell.
+database repeated cell for cell.
 
 .. list-table::
    :header-rows: 1
