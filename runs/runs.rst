@@ -190,3 +190,33 @@ fix.
      - 0
      - 58,516
      - 305.0 x 203.3 um
+   * - `018 <018-release-rebuilds.rst>`_
+     - b7fb4f5 and f0c510f
+     - make release-1.0 and make release-1.1, both DEFs equal to their checksums
+     - as runs 009 and 017
+     - 0
+     - as runs 009 and 017
+     - 0
+     - 0
+     - 57,920 and 58,516
+     - 305.0 x 203.3 um
+   * - `019 <019-release-2.0-first-layout.rst>`_
+     - 905de37 (1.1's function, memory clock gates)
+     - sign-off with 1.0's configuration, all passed but record
+     - +152 (signoff)
+     - 0
+     - +2.3 (signoff, FF)
+     - 0
+     - 0
+     - 56,977
+     - 305.0 x 203.3 um
+   * - `020 <020-release-2.0-signoff.rst>`_
+     - 905de37
+     - sign-off of release 2.0, PASS
+     - +152 (signoff)
+     - 0
+     - +15.4 (signoff, FF)
+     - 0
+     - 0
+     - 57,252
+     - 305.0 x 203.3 um
