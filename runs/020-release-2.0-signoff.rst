@@ -43,6 +43,9 @@ Figure                             Run 009 (1.0) Run 017 (1.1) Run 019 (2.0) Run
 power_mw                           96.53         96.53         76.03         76.06
 macro_power_mw                     76.16         76.16         56.04         56.04
 clock_power_mw                     3.97          3.97          3.68          3.68
+internal_power_mw                  38.28         38.28         17.93         17.95
+switching_power_mw                 8.14          8.14          8.01          8.02
+leakage_power_mw                   2.11          2.11          2.09          2.09
 setup slack, func                  +115 ps       +101.3 ps     +152.1 ps     +152.0 ps
 setup slack, shift                 not recorded  +454 ps       +321.9 ps     +322.1 ps
 hold slack, func, FF               +16.6 ps      +16.6 ps      +2.3 ps       +15.4 ps
@@ -57,10 +60,32 @@ die area                           64,222.5 um2  64,222.5 um2  64,222.5 um2  64,
 DRC                                0             0             0             0
 ================================== ============= ============= ============= =============
 
-Run 009's and 017's power is 96.53 mW each because release 1.1 changed only a few hundred
-cells. The largest gap of the latency file is ``sb_clk``'s late arrival, 46.7 ps ahead of
+Release 1.0's power figures come from run 017's sign-off of 1.0's layout, whose DEF is
+run 009's byte for byte; run 009's record gives only the total. Releases 1.0 and 1.1 both
+drew 96.53 mW, since release 1.1 changed only a few hundred cells. The largest gap of the latency file is ``sb_clk``'s late arrival, 46.7 ps ahead of
 ``core_clk`` at SS (25.7 ps at FF), within the 80 ps of the hand-off. The sideband branch
 got one balance buffer where release 1.0's got three: the balance stops before a buffer
 would carry the branch's latest sink within one buffer of the core branch's latest, and
 here the core branch's latest sink was 3 ps earlier than in 1.0. The sideband registers
 then sit 40 ps ahead of the core mean, which the crossings' skew (54.3 ps) includes.
+
+Memory enables
+--------------
+
+Each pair's enable on this layout, timed at SS on extracted wires in a session of its
+own (functional mode): the setup and hold slack at its gate's enable pin and the setup
+slack at its low macro's own enable. Every gate keeps over 340 ps of setup, against the
+plan's budget of at least 289 ps.
+
+============ ============= ============ ============== ===================================
+Pair         Gate setup    Gate hold    Macro enable   Start of the worst gate path
+============ ============= ============ ============== ===================================
+Replay 0     +404.8 ps     +460.4 ps    +513.8 ps      packer channel register (core_clk)
+Replay 1     +341.3 ps     +482.2 ps    +461.0 ps      packer channel register (core_clk)
+Replay 2     +509.2 ps     +415.9 ps    +444.6 ps      packer channel register (core_clk)
+Replay 3     +508.3 ps     +363.9 ps    +345.7 ps      packer channel register (core_clk)
+Receive 0    +433.0 ps     +333.0 ps    +466.2 ps      receive buffer's beat_available
+Receive 1    +418.2 ps     +350.6 ps    +453.9 ps      link control's link_clear
+Receive 2    +437.8 ps     +351.2 ps    +472.5 ps      link control's link_clear
+Receive 3    +496.2 ps     +315.9 ps    +550.4 ps      receive buffer's beat_available
+============ ============= ============ ============== ===================================

@@ -220,3 +220,13 @@ fix.
      - 0
      - 57,252
      - 305.0 x 203.3 um
+   * - `021 <021-release-2.0.rst>`_
+     - 905de37
+     - clean make signoff, release 2.0, PASS
+     - +152 (signoff)
+     - 0
+     - +15.4 (signoff, FF)
+     - 0
+     - 0
+     - 57,252
+     - 305.0 x 203.3 um
