@@ -176,6 +176,12 @@ input (560 ps).
 * The divided clocks then follow the alignment rule in the interface note, section
   Divided clocks at the boundary. The adapter must derive its own flit and sideband
   phases from the same pulse by the same rule.
+* After a core reset the block takes its first sideband word at edge 8 of the pulse,
+  whatever the distance from the reset, so the adapter sends its first word for edge
+  8 or later (interface note, Divided clocks at the boundary).
+* A later pulse that moves the phase leaves edges 1 to 7 without a defined transfer.
+  The adapter should neither offer nor take flits or sideband words there, and what
+  crosses anyway is recovered as the interface note says.
 * The pulse must come no earlier than four core cycles after ``core_rst_n`` rises,
   so that it never meets the block's reset synchronizer while it is releasing. A pulse
   while the core domain is still in reset is ignored.
@@ -388,15 +394,15 @@ input (560 ps). Around the block the chip must keep the following:
 
 * The same ``core_rst_n`` also resets the ring stop's port logic for this block and
   the adapter's flit and sideband port.
-* The flit port falls quiet only at the fifth ``core_clk`` edge that samples
-  ``core_rst_n`` low (specification, Reset). Before it, the block can offer its packer
-  register's beat once more, also after its own reset synchronizer has passed the
-  reset. An adapter whose reset takes effect later than the block's can pass such a
-  flit on. The peer then receives a repeat, which it drops as a duplicate, or a beat
-  that the block had not yet sent, which the peer delivers although the specification
-  counts it among the flits that a core reset drops. ``make taken-phase-proof``
-  proves the bound of five edges, and finds a trace in which the packer register's
-  beat is taken for the port after the reset has passed the synchronizer.
+* The adapter takes no flit and no sideband word from the third ``core_clk`` edge that
+  samples ``core_rst_n`` low, to the end of the reset. From that edge the block's flit
+  and sideband domains are reset at each of their edges, so a beat that the port still
+  shows at edge 3 or 4 is one that the block no longer holds (specification, Reset,
+  which gives the port edge by edge for both flit phases). ``flit_tx_valid`` and
+  ``sb_tx_valid`` are low after edge 4 at the latest. The rule counts the edges at
+  which the adapter samples ``core_rst_n`` with the same budget as the block. Where
+  the reset reaches the two asynchronously and they can sample it one edge apart, the
+  adapter takes nothing from its second such edge.
 * ``core_rst_n`` is held low for at least 16 core cycles, with ``core_clk`` running,
   and for longer than a sideband round trip between the two agents through both
   adapters (below).

@@ -168,6 +168,33 @@ long period, of at most three extra core cycles, and never a short one. A pulse 
 finds the phase already right changes nothing. Flit and sideband outputs change only
 after their own clock's edges, and flit and sideband inputs are sampled only at them.
 
+After a core reset the flit and sideband domains wait for the first pulse. The first
+sideband word that the block takes is the one sampled at edge 8 of that pulse. A word
+sampled at any earlier edge, edge 4 included, is ignored. This holds for every
+distance from the end of the reset to the pulse that the integration notes allow
+(four core cycles or more), so the adapter sends its first word for edge 8 or later.
+Release 2.0 ignored the word at edge 8 too when the pulse came a multiple of four core
+cycles after the reset.
+
+A pulse that moves the phase means that the block and the adapter had found different
+phases, so the two sides cannot agree on the divided edges between edge 0 and edge 8.
+No transfer is defined there, and the adapter should neither offer nor take a flit or
+a sideband word at an edge in that window. In the window the block keeps these rules:
+
+* Flit and sideband outputs change only after the block's own divided edges. A flit
+  period is never shorter than two core cycles, and a sideband period never shorter
+  than four.
+* The block keeps its link state. It does not restart the link for the pulse, and its
+  sequence numbers, acks and replay buffers stay as they were.
+* Inputs are sampled at the block's own edges only.
+
+A flit that crosses the port in the window anyway can be lost or seen twice. A
+repeat is dropped as a duplicate. A sequenced flit that is lost shows a gap at the
+receiver with the next flit of its channel and is replayed after the nak, or after
+the replay timeout if it was the channel's last. A lost ack-only flit is repeated by
+the idle ack. A sideband word lost in the window is not repeated, and the link is then
+recovered only by a restart, with ``link_enable`` cleared and set again at both agents.
+
 Ring ports
 ----------
 

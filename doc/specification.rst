@@ -78,11 +78,12 @@ The receiver handles each flit as follows.
    outstanding for the channel, a nak is sent. The nak stays outstanding until the
    next accepted flit of the channel.
 
-The flit is dropped for its counts one flit cycle before they are flagged, by the same
-test against the same accepted counts, but with the window ending at the flits stored
-before that cycle. A count that covers exactly the flit that the block stores in that
-cycle therefore drops the flit without a protocol error. A peer that keeps the protocol
-never sends one, because that flit has not been sent yet.
+The counts are judged against the window that ends at the flits stored before the
+cycle in which the flit is checked. A count that covers exactly the flit that the
+block stores in that cycle is therefore out of window like any other: the flit is
+dropped, the protocol error is counted, the count is not taken and the link is
+restarted. A peer that keeps the protocol never sends one, because that flit has not
+been sent yet. Release 2.0 dropped such a flit without a protocol error.
 
 A nak for channel ``c`` makes the transmitter resend every unacknowledged flit of
 ``c``, oldest first, from the replay buffer. A channel whose oldest unacknowledged
@@ -183,8 +184,14 @@ side offers flits only while ``link_up`` is high, so it starts and stops sending
 sideband cycle later than in release 1.0.
 
 Link control's next state also goes down at once for the side's own causes, a count
-out of window or ``link_enable`` cleared. The receive side then drops flits for up to
-one sideband cycle before ``link_up`` falls, where release 1.0 still used them.
+out of window or ``link_enable`` cleared. The receive side judges a flit in the flit
+cycle after the edge that samples it, and drops it if the next state is down at the
+end of that cycle. For a count out of window the next state goes down at the second
+flit edge after the edge that samples the flit, so the flit sampled at the first flit
+edge after it is still used. For ``link_enable`` it goes down at the ``core_clk`` edge
+at which the register's new value takes effect. ``link_up`` follows at the next
+sideband edge, so the drops start at most one sideband cycle before ``link_up`` falls.
+Release 1.0 still used those flits.
 
 What a core reset loses
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,7 +301,9 @@ Reset
 * When the core reset ends, the enable counter runs freely. The flit and sideband
   domains stay in reset until the first ``div_align`` pulse after the core reset has
   been applied and the divided clocks have their aligned phase, so the sideband is
-  never used before the two dies' dividers agree. The top must send ``div_align``
+  never used before the two dies' dividers agree. The first sideband word that the
+  block takes after a core reset is the one sampled at edge 8 of that pulse (interface
+  note, Divided clocks at the boundary). The top must send ``div_align``
   after every core reset, at least four core cycles after ``core_rst_n`` rises so
   that the reset synchronizer has released. A pulse while the core domain is in
   reset is ignored.
@@ -309,12 +318,46 @@ Reset
   takes effect is lost as well, because link control would act on it only at the next
   edge (release 1.0 still acted on it). APB accesses to the core registers end at once
   with ``apb_pslverr`` while the core domain is in reset.
-* The flit port does not fall quiet at once. Until the fifth ``core_clk`` edge that
-  samples ``core_rst_n`` low, ``flit_tx_valid`` can stay high, and the block can still
-  offer the beat of its packer register once more, even after the reset has passed its
-  synchronizer: a repeat of a flit already sent, or a beat that waited there and that
-  the reset otherwise drops. From the fifth such edge ``flit_tx_valid`` is low for the
-  rest of the reset.
+* The divided domains are reset at their first edge after the synchronizer's output
+  rises, the same edge at which the core domain is reset, and the ports fall quiet a
+  few edges into the reset. The table numbers the ``core_clk`` edges that sample
+  ``core_rst_n`` low from 1, for the two phases that the flit clock can have. A beat
+  can be transferred at a flit edge only while ``flit_tx_valid`` is high just before
+  it.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Edge
+       - Flit edges at 1 and 3
+       - Flit edges at 2 and 4
+     * - 1, 2
+       - The synchronizer takes the reset. Every domain runs as before, and a beat
+         offered at edge 1 or 2 is a normal transfer.
+       - The same.
+     * - 3
+       - The core, flit and sideband domains are reset. ``flit_tx_valid`` is low
+         after this edge. The beat that it showed before the edge is no longer held by
+         the block.
+       - The core domain is reset. Edge 3 is no flit edge, so ``flit_tx_valid`` keeps
+         the value of edge 2.
+     * - 4
+       - ``flit_tx_valid`` stays low. From this edge both divided clocks run at the core
+         rate for the rest of the reset.
+       - The flit and sideband domains are reset, and ``flit_tx_valid`` is low after this
+         edge. The beat that it showed before the edge is no longer held by the block.
+     * - 5 on
+       - Low for the rest of the reset.
+       - Low for the rest of the reset.
+
+  ``sb_tx_valid`` falls at the same edge as ``flit_tx_valid``, or at edge 3 where edge
+  3 is a sideband edge. The packer register is reset at edge 3 and no flit edge comes
+  between its reset and the flit domain's, so the block never offers a beat that the
+  reset has dropped. The beat on the port at edge 3 or 4 is one that the block no
+  longer holds, so the adapter must take no flit and no sideband word from the third
+  edge that samples ``core_rst_n`` low (integration notes, Reset contract). Release 2.0
+  reset the divided domains one divided edge later, and ``flit_tx_valid`` could stay
+  high until the fifth edge.
 * A reset ends at the first ``core_clk`` edge that samples ``core_rst_n`` high, as
   seen at the port.
 * Ring credits start at zero on both sides. The block accepts egress credits from
