@@ -332,27 +332,40 @@ $(EQUIV_DIR)/verdict.txt: $(STAMPS)/equiv_$(EQUIV_STAGE) | $(EQUIV_NETLIST)
 	if sha256sum $(RTL_FILES) | grep -vxF -f $(STAMPS)/synth; then echo "the RTL changed after synthesis"; exit 1; fi
 	$(call equivalence,$(EQUIV_STAGE),$(@D))
 
-# The proof of the synthesized netlist must fail against a copy of the RTL whose receive
-# window no longer gates the sequence checks. Any verdict but a pass counts, since every
-# other one fails make equiv.
+# The proof of the synthesized netlist must fail against copies of the RTL with a fault. With
+# one register's reset value changed it must decide NOT-EQUIVALENT. With the receive window
+# no longer gating the sequence checks it must not pass at its budget, and it must fail as
+# undecided (INCONCLUSIVE) when a wall budget of 5 s stops it before it decides.
 .PHONY: test-equiv
 EQUIV_TEST := $(BUILD)/tests/equiv_rtl
-EQUIV_BAD_PATCH := tests/cases/eco1_window_gate_removed.patch
+EQUIV_BAD_PATCHES := tests/cases/eco1_window_gate_removed.patch tests/cases/idle_ack_reset_value.patch
 
-test-equiv: $(BUILD)/synth/$(DESIGN).v $(EQUIV_BAD_PATCH)
-	rm -rf $(EQUIV_TEST)
-	mkdir -p $(EQUIV_TEST)/root
-	cp --parents $(RTL_FILES) $(EQUIV_TEST)/root/
-	patch -p1 -s -d $(EQUIV_TEST)/root < $(EQUIV_BAD_PATCH)
-	if $(MAKE) --no-print-directory $(EQUIV_TEST)/run/verdict.txt \
-		EQUIV_TEST_RTL="$(addprefix $(EQUIV_TEST)/root/,$(RTL_FILES))" > $(EQUIV_TEST)/result.txt 2>&1; then \
-		cat $(EQUIV_TEST)/result.txt; echo "the proof passed an RTL without the window gate"; exit 1; fi
-	$(call equivalence_failed,$(EQUIV_TEST)/run) \
-		|| { tail -20 $(EQUIV_TEST)/result.txt; echo "the proof gave no verdict on the RTL without the window gate"; exit 1; }
-	echo "the proof failed the RTL without the window gate as expected"
+# $(call equiv_bad_rtl,NAME,PATCH,BUDGET): the proof of the synthesized netlist against the RTL
+# with PATCH applied, in $(EQUIV_TEST)/NAME, at BUDGET seconds or the usual budget. It fails
+# when the proof passes.
+equiv_bad_rtl = rm -rf $(EQUIV_TEST)/$(1); mkdir -p $(EQUIV_TEST)/$(1)/root; \
+	cp --parents $(RTL_FILES) $(EQUIV_TEST)/$(1)/root/; \
+	patch -p1 -s -d $(EQUIV_TEST)/$(1)/root < $(2); \
+	if $(MAKE) --no-print-directory $(EQUIV_TEST)/$(1)/run/verdict.txt $(if $(3),EQUIV_BUDGET=$(3)) \
+		EQUIV_TEST_RTL="$(addprefix $(EQUIV_TEST)/$(1)/root/,$(RTL_FILES))" > $(EQUIV_TEST)/$(1)/result.txt 2>&1; then \
+		cat $(EQUIV_TEST)/$(1)/result.txt; echo "the proof passed the RTL of $(2)"; exit 1; fi
 
-$(EQUIV_TEST)/run/verdict.txt: private RTL_FILES = $(EQUIV_TEST_RTL)
-$(EQUIV_TEST)/run/verdict.txt: FORCE
+# $(call equiv_verdict_is,NAME,VERDICT,WHAT): the failed proof in NAME ended with VERDICT.
+equiv_verdict_is = $(call equivalence_failed,$(EQUIV_TEST)/$(1)/run) | grep -q 'Verdict: $(2)' \
+	|| { tail -20 $(EQUIV_TEST)/$(1)/result.txt; echo "the proof did not end $(2) on $(3)"; exit 1; }
+
+test-equiv: $(BUILD)/synth/$(DESIGN).v $(EQUIV_BAD_PATCHES)
+	$(call equiv_bad_rtl,reset_value,tests/cases/idle_ack_reset_value.patch,)
+	$(call equiv_verdict_is,reset_value,NOT-EQUIVALENT,the changed reset value)
+	$(call equiv_bad_rtl,window_gate,tests/cases/eco1_window_gate_removed.patch,)
+	$(call equivalence_failed,$(EQUIV_TEST)/window_gate/run) \
+		|| { tail -20 $(EQUIV_TEST)/window_gate/result.txt; echo "the proof gave no verdict on the RTL without the window gate"; exit 1; }
+	$(call equiv_bad_rtl,window_gate_5s,tests/cases/eco1_window_gate_removed.patch,5)
+	$(call equiv_verdict_is,window_gate_5s,INCONCLUSIVE,the RTL without the window gate at 5 s)
+	echo "the proof failed every bad RTL copy as expected"
+
+$(EQUIV_TEST)/%/run/verdict.txt: private RTL_FILES = $(EQUIV_TEST_RTL)
+$(EQUIV_TEST)/%/run/verdict.txt: FORCE
 	$(call equivalence,synth,$(@D))
 
 # CHECKS
@@ -464,9 +477,10 @@ signoff: all
 RELEASES := build/releases
 RELEASE_COMMIT_1.0 := b7fb4f5f1ebcd14bd5923fd43857e50d9956504c
 RELEASE_COMMIT_1.1 := f0c510f42da68f1e5abee333918f013b1d175a2a
-.PHONY: release-1.0 release-1.1 test-release-checksum
+RELEASE_COMMIT_2.0 := 1576137621f3d511dc4a4c271eb83fde7ff5e6ee
+.PHONY: release-1.0 release-1.1 release-2.0 test-release-checksum
 
-release-1.0 release-1.1: release-%:
+release-1.0 release-1.1 release-2.0: release-%:
 	git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || { echo "commit $(RELEASE_COMMIT_$*) of release $* is not in this clone's history"; exit 1; }
 	test -d $(RELEASES)/$* || git worktree add --detach $(RELEASES)/$* $(RELEASE_COMMIT_$*)
 	test "$$(git -C $(RELEASES)/$* rev-parse HEAD)" = $(RELEASE_COMMIT_$*) || { echo "$(RELEASES)/$* is not at $(RELEASE_COMMIT_$*)"; exit 1; }
