@@ -78,8 +78,10 @@ The receiver handles each flit as follows.
    outstanding for the channel, a nak is sent. The nak stays outstanding until the
    next accepted flit of the channel.
 
-The counts are judged against the window that ends at the flits stored before the
-cycle in which the flit is checked. A count that covers exactly the flit that the
+A flit is stored at the flit edge after which it appears on ``flit_tx_data``. The counts
+of a received flit are judged against the window that ends at the flits stored before
+the cycle in which the flit is checked, which is the flit cycle after the edge that
+samples it. A count that covers exactly the flit that the
 block stores in that cycle is therefore out of window like any other: the flit is
 dropped, the protocol error is counted, the count is not taken and the link is
 restarted. A peer that keeps the protocol never sends one, because that flit has not
@@ -189,7 +191,8 @@ cycle after the edge that samples it, and drops it if the next state is down at 
 end of that cycle. For a count out of window the next state goes down at the second
 flit edge after the edge that samples the flit, so the flit sampled at the first flit
 edge after it is still used. For ``link_enable`` it goes down at the ``core_clk`` edge
-at which the register's new value takes effect. ``link_up`` follows at the next
+at which the register's new value takes effect, so the first flit dropped is the one
+sampled one or two flit edges before the sideband edge at which ``link_up`` falls. ``link_up`` follows at the next
 sideband edge, so the drops start at most one sideband cycle before ``link_up`` falls.
 Release 1.0 still used those flits.
 
@@ -336,8 +339,8 @@ Reset
          offered at edge 1 or 2 is a normal transfer.
        - The same.
      * - 3
-       - The core, flit and sideband domains are reset. ``flit_tx_valid`` is low
-         after this edge. The beat that it showed before the edge is no longer held by
+       - The core and flit domains are reset, and the sideband domain where edge 3 is
+         a sideband edge. ``flit_tx_valid`` is low after this edge. The beat that it showed before the edge is no longer held by
          the block.
        - The core domain is reset. Edge 3 is no flit edge, so ``flit_tx_valid`` keeps
          the value of edge 2.
@@ -350,8 +353,8 @@ Reset
        - Low for the rest of the reset.
        - Low for the rest of the reset.
 
-  ``sb_tx_valid`` falls at the same edge as ``flit_tx_valid``, or at edge 3 where edge
-  3 is a sideband edge. The packer register is reset at edge 3 and no flit edge comes
+  ``sb_tx_valid`` falls at the first sideband edge from edge 3 on: at edge 3 where edge 3
+  is a sideband edge, and otherwise at edge 4. The packer register is reset at edge 3 and no flit edge comes
   between its reset and the flit domain's, so the block never offers a beat that the
   reset has dropped. The beat on the port at edge 3 or 4 is one that the block no
   longer holds, so the adapter must take no flit and no sideband word from the third
