@@ -151,6 +151,72 @@ module viseu_ioa_tb;
   bit  damaged_after_reset;
   bit  first_credit_pending;
   int  ring_credits_after_reset [4];
+  int  reset_flit_phase;
+  int  reset_start_edge;
+
+  // RESET OFFER WINDOW
+  // Each core reset after the power-on one is checked edge by edge against the specified
+  // port behaviour for the flit phase that it meets. Phase 1 has flit edges at reset edges 1
+  // and 3, phase 2 at edges 2 and 4; reset_window_sideband is the reset edge among 1 to 4 that
+  // is a sideband edge.
+  int  resets_started;
+  int  reset_window_first;
+  int  reset_window_phase;
+  int  reset_window_sideband;
+  bit  reset_window_quiet;
+  bit  reset_window_flit;
+  bit  reset_window_sb;
+  bit  reset_window_offered;
+  bit  reset_window_word;
+  int  reset_windows [3];
+  int  reset_windows_offered [3];
+  int  reset_windows_word [5];
+
+  // FIRST SIDEBAND WORDS AFTER A CORE RESET
+  // Armed before a core reset: early_word is driven from the div_align edge, so that the block
+  // samples it at edge 4 at the latest, and first_word is injected for edge 8.
+  bit  first_words_armed;
+  bit [31:0] early_word;
+  bit [31:0] first_word;
+  int  early_word_edge;
+  int  inject_sampled_edge;
+
+  // ADAPTER THROUGH A PHASE-MOVING PULSE
+  // With align_follow set, the adapter moves its own dividers at the pulse by the same rule as
+  // the block and keeps sending and taking flits at its new edges from edge 2 on, with no
+  // period shorter than two core cycles. follow_pulse is the pulse edge while its window of
+  // edges 1 to 7 lasts.
+  bit  align_follow;
+  int  follow_pulse;
+  int  follow_flit_old;
+  int  follow_sb_old;
+  bit  follow_flit_moved;
+  bit  follow_sb_moved;
+  int  adapter_drive_tick;
+  int  follow_taken;
+  int  follow_driven;
+
+  // PEER FLIT FOR ONE EDGE
+  // In place of the peer's own flit, the block samples at forced_edge a flit with the peer's
+  // counts, one ack or credit count replaced, and optionally a beat of forced_message.
+  int  forced_edge;
+  int  forced_channel;
+  bit  forced_credit;
+  int  forced_ahead;
+  Message forced_message;
+  int  forced_sequence;
+  int  forced_sampled;
+
+  // PEER FLITS AROUND THE BLOCK'S OWN RESTART
+  // The edge and header of every sequenced peer flit that the block samples while the log is
+  // armed, the edge of the peer's flit with a count out of window, and flit_tx_valid after
+  // each flit edge.
+  bit  drop_log_armed;
+  int  drop_log_edges [$];
+  bit [63:0] drop_log_headers [$];
+  int  bad_count_edge;
+  int  port_log_edges [$];
+  bit  port_log_valid [$];
 
   // BLOCK LINK STATE AS SEEN AT THE PORTS
   // block_up is the state that the flit port follows. The block acts on a sideband word at
@@ -356,6 +422,46 @@ module viseu_ioa_tb;
     reset_offer_valid = 0;
     damaged_after_reset = 0;
     first_credit_pending = 0;
+    reset_flit_phase = 0;
+    reset_start_edge = -1;
+    resets_started = 0;
+    reset_window_first = -1;
+    reset_window_phase = 0;
+    reset_window_sideband = 0;
+    reset_window_quiet = 0;
+    reset_window_flit = 0;
+    reset_window_sb = 0;
+    reset_window_offered = 0;
+    reset_window_word = 0;
+    for (int i = 0; i < 3; i++) begin
+      reset_windows[i] = 0;
+      reset_windows_offered[i] = 0;
+    end
+    for (int i = 0; i < 5; i++)
+      reset_windows_word[i] = 0;
+    forced_edge = -1;
+    forced_channel = 0;
+    forced_credit = 0;
+    forced_ahead = 0;
+    forced_message = null;
+    forced_sequence = 0;
+    forced_sampled = -1;
+    drop_log_armed = 0;
+    bad_count_edge = -1;
+    first_words_armed = 0;
+    early_word = '0;
+    first_word = '0;
+    early_word_edge = -1;
+    inject_sampled_edge = -1;
+    align_follow = 0;
+    follow_pulse = -1;
+    follow_flit_old = 0;
+    follow_sb_old = 0;
+    follow_flit_moved = 0;
+    follow_sb_moved = 0;
+    adapter_drive_tick = -100;
+    follow_taken = 0;
+    follow_driven = 0;
     block_up = 0;
     block_sent_ack = 0;
     block_got_ack = 0;
@@ -462,15 +568,29 @@ module viseu_ioa_tb;
     end
     if (n == align_shift_edge) begin
       note($sformatf("div_align sampled at edge %0d, %0d edges after the last one", n, n - align_edge));
+      if (align_follow) begin
+        follow_pulse = n;
+        follow_flit_old = (align_edge - n) & 1;
+        follow_sb_old = (align_edge - n) & 3;
+        follow_flit_moved = 0;
+        follow_sb_moved = 0;
+      end
       align_edge = n;
       align_shift_edge = -1;
     end
+    if (follow_pulse >= 0 && n - follow_pulse >= 8)
+      follow_pulse = -1;
 
+    check_reset_window(n);
     if (judging) begin
       check_unknown();
       check_reset_outputs(n);
       monitor_changes(n);
       egress_beat(n);
+    end
+    if (drop_log_armed && aligned && !block_reset && (n - align_edge) % 2 == 0) begin
+      port_log_edges.push_back(n);
+      port_log_valid.push_back(flit_tx_valid === 1'b1);
     end
 
     drive_ring(n);
@@ -483,16 +603,21 @@ module viseu_ioa_tb;
     peer.act_on_words(n);
     if (aligned && !block_reset && n + 1 - align_edge >= 8 && (n + 1 - align_edge) % 4 == 0)
       take_word(n);
-    if (aligned && !block_reset && n + 1 - align_edge >= 8 && (n + 1 - align_edge) % 2 == 0)
+    if (aligned && !block_reset && (n + 1 - align_edge) % 2 == 0
+        && (n + 1 - align_edge >= 8 || (follow_pulse >= 0 && n + 1 - align_edge >= 2)))
       take_flit(n);
-    if (aligned && !block_reset && n - align_edge >= 6 && (n - align_edge) % 2 == 0)
+    if (aligned && !block_reset && (n - align_edge) % 2 == 0
+        && (n - align_edge >= 6 || (follow_pulse >= 0 && n - adapter_drive_tick >= 2))) begin
       drive_flit(n);
-    else if (!aligned || block_reset)
+      adapter_drive_tick = n;
+    end else if (!aligned || block_reset)
       flit_rx_valid = 1'b0;
     if (aligned && !block_reset && n - align_edge >= 4 && (n - align_edge) % 4 == 0)
       drive_word(n);
     else if (!aligned || block_reset)
       sb_rx_valid = 1'b0;
+    else if (first_words_armed && n == align_edge)
+      drive_early_word(n);
 
     drive_reset(n);
     if (adapter_model)
@@ -527,11 +652,23 @@ module viseu_ioa_tb;
     align_delay = delay;
   endfunction
 
+  // Whether edge n + 1 suits the flit phase and the first edge asked of a coming reset.
+  function automatic bit reset_edge_wanted(int n);
+    if (reset_start_edge >= 0)
+      return n + 1 == reset_start_edge;
+    if (reset_flit_phase == 0 || !aligned)
+      return 1;
+    return ((n + 1 - align_edge) % 2 == 0) == (reset_flit_phase == 1);
+  endfunction
+
   function automatic void drive_reset(int n);
-    if (reset_request > 0 && (!reset_on_offer || flit_tx_valid === 1'b1)) begin
+    if (reset_request > 0 && (!reset_on_offer || flit_tx_valid === 1'b1) && reset_edge_wanted(n)) begin
       int planned_end;
       reset_offer_valid = flit_tx_valid === 1'b1;
       reset_on_offer = 0;
+      reset_flit_phase = 0;
+      reset_start_edge = -1;
+      open_reset_window(n);
       reset_hold = reset_request;
       reset_request = 0;
       planned_end = n + 1 + reset_hold;
@@ -602,6 +739,102 @@ module viseu_ioa_tb;
       pulse_offer_valid = flit_tx_valid === 1'b1;
   endfunction
 
+  // RESET OFFER WINDOW
+  // Called at the tick of the edge before reset edge 1, where the ports show what they held
+  // when the reset arrived. The power-on reset starts from an unknown state on a netlist, and
+  // the divided phase is not known within 8 edges of a div_align pulse.
+  function automatic void open_reset_window(int n);
+    int position;
+    resets_started++;
+    reset_window_first = -1;
+    if (resets_started == 1)
+      return;
+    reset_window_flit = flit_tx_valid === 1'b1;
+    reset_window_sb = sb_tx_valid === 1'b1;
+    reset_window_offered = 0;
+    reset_window_word = 0;
+    if (!aligned) begin
+      reset_window_first = n + 1;
+      reset_window_quiet = 1;
+      reset_window_phase = 0;
+      reset_window_sideband = 0;
+      return;
+    end
+    if (n + 1 - align_edge < 8) begin
+      note("core reset within 8 edges of div_align: the flit phase is not known, its offer window is not checked");
+      return;
+    end
+    position = (n + 1 - align_edge) % 4;
+    reset_window_first = n + 1;
+    reset_window_quiet = 0;
+    reset_window_phase = position % 2 == 0 ? 1 : 2;
+    reset_window_sideband = position == 0 ? 1 : 5 - position;
+  endfunction
+
+  // The value of flit_tx_valid and sb_tx_valid after reset edge k, against the table of the
+  // specification (Reset). Up to its fall a port changes only at its own edges among edges 1
+  // and 2. flit_tx_valid is low from edge 3 with flit edges at 1 and 3, from edge 4 with flit
+  // edges at 2 and 4. sb_tx_valid falls at the first sideband edge from edge 3 on, which is
+  // edge 3 where that is a sideband edge and edge 4 otherwise, because the divided clocks run
+  // at the core rate from edge 4.
+  function automatic void check_reset_window(int n);
+    int k;
+    bit flit_now;
+    bit sb_now;
+    bit flit_free;
+    bit sb_free;
+    int fall;
+    int sb_fall;
+    if (reset_window_first < 0 || n < reset_window_first)
+      return;
+    if (!block_reset) begin
+      reset_window_first = -1;
+      return;
+    end
+    k = n - reset_window_first + 1;
+    flit_now = flit_tx_valid === 1'b1;
+    sb_now = sb_tx_valid === 1'b1;
+    if ($isunknown({flit_tx_valid, sb_tx_valid})) begin
+      fail($sformatf("reset edge %0d: flit_tx_valid %b sb_tx_valid %b", k, flit_tx_valid, sb_tx_valid));
+      return;
+    end
+    if (reset_window_quiet) begin
+      if (flit_now || sb_now)
+        fail($sformatf("reset edge %0d with the divided domains already in reset: flit_tx_valid %0d sb_tx_valid %0d",
+                       k, flit_now, sb_now));
+      return;
+    end
+
+    fall = reset_window_phase == 1 ? 3 : 4;
+    sb_fall = reset_window_sideband == 3 ? 3 : 4;
+    flit_free = reset_window_phase == 1 ? k == 1 : k == 2;
+    sb_free = k == reset_window_sideband;
+    if (k >= fall && flit_now)
+      fail($sformatf("flit_tx_valid high after reset edge %0d, flit edges at %0d and %0d", k, reset_window_phase, reset_window_phase + 2));
+    else if (k < fall && !flit_free && flit_now != reset_window_flit)
+      fail($sformatf("flit_tx_valid changed to %0d after reset edge %0d, which is no flit edge (flit edges at %0d and %0d)",
+                     flit_now, k, reset_window_phase, reset_window_phase + 2));
+    if (k >= sb_fall && sb_now)
+      fail($sformatf("sb_tx_valid high after reset edge %0d, sideband edge at %0d", k, reset_window_sideband));
+    else if (k < sb_fall && !sb_free && sb_now != reset_window_sb)
+      fail($sformatf("sb_tx_valid changed to %0d after reset edge %0d, which is no sideband edge (sideband edge at %0d)",
+                     sb_now, k, reset_window_sideband));
+    if (k == fall - 1)
+      reset_window_offered = flit_now;
+    if (k == sb_fall - 1)
+      reset_window_word = sb_now;
+    reset_window_flit = flit_now;
+    reset_window_sb = sb_now;
+
+    if (k == 4) begin
+      reset_windows[reset_window_phase]++;
+      if (reset_window_offered)
+        reset_windows_offered[reset_window_phase]++;
+      if (reset_window_word)
+        reset_windows_word[reset_window_sideband]++;
+    end
+  endfunction
+
   // CHECKS ON OUTPUTS
   function automatic void check_unknown();
     if ($isunknown({ring_in_credit, ring_out_valid, ring_out_vc, ring_out_last, flit_tx_valid, sb_tx_valid}))
@@ -662,6 +895,10 @@ module viseu_ioa_tb;
           fail($sformatf("flit outputs changed %0d core cycle after the previous change", n - flit_change_edge));
       end
       flit_change_edge = block_reset ? -100 : n;
+      if (follow_pulse >= 0 && !block_reset)
+        window_flit_change(n);
+      if ((align_follow || follow_pulse >= 0) && !block_reset && flit_tx_valid === 1'b1)
+        wire_seen(flit_tx_data);
     end
     if (sb_now != sb_last) begin
       if (quiet_domain)
@@ -673,9 +910,43 @@ module viseu_ioa_tb;
           fail($sformatf("sideband outputs changed %0d core cycles after the previous change", n - sb_change_edge));
       end
       sb_change_edge = block_reset ? -100 : n;
+      if (follow_pulse >= 0 && !block_reset)
+        window_sb_change(n);
     end
     flit_last = flit_now;
     sb_last = sb_now;
+  endfunction
+
+  // In the window after a pulse that moves the phase, a divided clock keeps its old edges until
+  // its one long period and has its new edges after it (interface note, Divided clocks at the
+  // boundary), so an output may change only at edges of either phase, and at no edge of the old
+  // phase once it has changed at one of the new phase. The adapter misses or repeats flits
+  // around the pulse, so there every flit that the block puts on the port is noted as it
+  // appears rather than as the adapter samples it.
+  function automatic void window_flit_change(int n);
+    int position;
+    position = (n - follow_pulse) & 1;
+    if (position != 0 && position != follow_flit_old)
+      fail($sformatf("flit outputs changed after edge %0d of a pulse that moved the phase, on neither the old nor the new phase",
+                     n - follow_pulse));
+    else if (position == 0 && follow_flit_old != 0)
+      follow_flit_moved = 1;
+    else if (position != 0 && follow_flit_moved)
+      fail($sformatf("flit outputs changed after edge %0d of a pulse on the old phase, after a change on the new phase",
+                     n - follow_pulse));
+  endfunction
+
+  function automatic void window_sb_change(int n);
+    int position;
+    position = (n - follow_pulse) & 3;
+    if (position != 0 && position != follow_sb_old)
+      fail($sformatf("sideband outputs changed after edge %0d of a pulse that moved the phase, on neither the old nor the new phase",
+                     n - follow_pulse));
+    else if (position == 0 && follow_sb_old != 0)
+      follow_sb_moved = 1;
+    else if (position != 0 && follow_sb_moved)
+      fail($sformatf("sideband outputs changed after edge %0d of a pulse on the old phase, after a change on the new phase",
+                     n - follow_pulse));
   endfunction
 
   // RING STOP
@@ -920,6 +1191,37 @@ module viseu_ioa_tb;
       keep_down_offer(offer_log_edge.size() - 1);
   endfunction
 
+  // A flit that the block put on the port after edge flit_change_edge.
+  function automatic void wire_seen(bit [511:0] flit);
+    int high;
+    wire_seen_edge = flit_change_edge;
+    high = score.wire_high[flit[322:321]];
+    score.wire_flit(flit, flit_change_edge);
+    if (flit[320] && score.wire_high[flit[322:321]] > high) begin
+      new_flit_channels.push_back(int'(flit[322:321]));
+      if (new_flit_channels.size() > 64)
+        void'(new_flit_channels.pop_front());
+    end
+    if (flit[320] && peer.state == LINK_UP && block_up
+        && score.wire_high[flit[322:321]] >= peer.acks_sent[flit[322:321]] + WINDOW)
+      fail($sformatf("block sent channel %0d sequence %0d with 64 flits unacknowledged", flit[322:321], flit[330:324]));
+    if (flit[320]) begin
+      wire_log_edge.push_back(flit_change_edge);
+      wire_log_channel.push_back(int'(flit[322:321]));
+      wire_log_seq.push_back(int'(flit[330:324]));
+      if (wire_log_edge.size() > 400) begin
+        void'(wire_log_edge.pop_front());
+        void'(wire_log_channel.pop_front());
+        void'(wire_log_seq.pop_front());
+      end
+    end else begin
+      block_ack_only_seen++;
+      block_ack_only_edges.push_back(flit_change_edge);
+      if (block_ack_only_edges.size() > 100)
+        void'(block_ack_only_edges.pop_front());
+    end
+  endfunction
+
   function automatic void offer_flit(int n);
     bit [511:0] flit;
     bit lost;
@@ -933,35 +1235,10 @@ module viseu_ioa_tb;
     if (flit[320] && retired_epoch >= 0 && block_epochs > retired_epoch && flit[319:256] == retired_header)
       fail($sformatf("block offers again, on a later link, the beat of the flit offered as its link left up (header %h)",
                      flit[319:256]));
-    if (flit_change_edge > wire_seen_edge) begin
-      int high;
-      wire_seen_edge = flit_change_edge;
-      high = score.wire_high[flit[322:321]];
-      score.wire_flit(flit, flit_change_edge);
-      if (flit[320] && score.wire_high[flit[322:321]] > high) begin
-        new_flit_channels.push_back(int'(flit[322:321]));
-        if (new_flit_channels.size() > 64)
-          void'(new_flit_channels.pop_front());
-      end
-      if (flit[320] && peer.state == LINK_UP && block_up
-          && score.wire_high[flit[322:321]] >= peer.acks_sent[flit[322:321]] + WINDOW)
-        fail($sformatf("block sent channel %0d sequence %0d with 64 flits unacknowledged", flit[322:321], flit[330:324]));
-      if (flit[320]) begin
-        wire_log_edge.push_back(flit_change_edge);
-        wire_log_channel.push_back(int'(flit[322:321]));
-        wire_log_seq.push_back(int'(flit[330:324]));
-        if (wire_log_edge.size() > 400) begin
-          void'(wire_log_edge.pop_front());
-          void'(wire_log_channel.pop_front());
-          void'(wire_log_seq.pop_front());
-        end
-      end else begin
-        block_ack_only_seen++;
-        block_ack_only_edges.push_back(flit_change_edge);
-        if (block_ack_only_edges.size() > 100)
-          void'(block_ack_only_edges.pop_front());
-      end
-    end
+    if (flit_change_edge > wire_seen_edge)
+      wire_seen(flit);
+    if (follow_pulse >= 0 && n + 1 - follow_pulse < 8)
+      follow_taken++;
     if (flit_tx_ready !== 1'b1)
       return;
 
@@ -1013,6 +1290,7 @@ module viseu_ioa_tb;
     bit valid;
     bit lost;
     bit damaged;
+    bit bad_request;
     if (adapter_model && peer_in_reset(n)) begin
       flit_rx_valid = 1'b0;
       flit_rx_data = random_flit();
@@ -1022,13 +1300,20 @@ module viseu_ioa_tb;
 
     // The adapter neither sends nor takes a flit from the edge of a coming div_align pulse
     // until its new phase holds, because the block's flit edges in between are not known.
-    if (align_shift_edge >= 0 && n + 2 >= align_shift_edge) begin
+    if (align_shift_edge >= 0 && n + 2 >= align_shift_edge && !align_follow) begin
       flit_rx_valid = 1'b0;
       flit_tx_ready = 1'b0;
       return;
     end
+    if (forced_edge == n + 2) begin
+      drive_forced_flit(n);
+      return;
+    end
     peer.far_drain(n);
+    bad_request = peer.bad_ack_request || peer.bad_credit_request > 0;
     valid = peer.flit_cycle(flit, ack_only);
+    if (bad_request && !(peer.bad_ack_request || peer.bad_credit_request > 0))
+      bad_count_edge = n + 2;
     damaged = 0;
     if (valid && ack_only && peer_drop_ack_only > 0) begin
       peer_drop_ack_only--;
@@ -1071,6 +1356,8 @@ module viseu_ioa_tb;
     filler = random_flit();
     flit_rx_valid = valid;
     flit_rx_data = valid ? flit : filler;
+    if (valid && follow_pulse >= 0 && n + 2 - follow_pulse < 8)
+      follow_driven++;
     flit_tx_ready = adapter_ready();
     if (down_ready_forced && block_leaving_at(n + 2))
       flit_tx_ready = down_ready_value;
@@ -1086,7 +1373,51 @@ module viseu_ioa_tb;
     end else if (valid) begin
       mirror_flits.push_back(flit);
       mirror_due.push_back(n + 6 - (n + 2 - align_edge) % 4);
+      if (drop_log_armed && flit[320]) begin
+        drop_log_edges.push_back(n + 2);
+        drop_log_headers.push_back(flit[319:256]);
+      end
     end
+  endfunction
+
+  function automatic string count_kind(bit credit);
+    if (credit)
+      return "credit";
+    return "ack";
+  endfunction
+
+  // The peer's own counts, built as the flit leaves, except the one replaced: forced_ahead
+  // flits beyond the last flit of forced_channel that the block has put on the port.
+  function automatic void drive_forced_flit(int n);
+    bit [27:0] acks;
+    bit [27:0] credits;
+    bit [511:0] flit;
+    bit [6:0] count;
+    for (int c = 0; c < 4; c++) begin
+      acks[7*c +: 7] = 7'(peer.expected[c]);
+      credits[7*c +: 7] = 7'(peer.delivered[c]);
+    end
+    count = 7'(score.wire_high[forced_channel] + 1 + forced_ahead);
+    if (forced_credit)
+      credits[7*forced_channel +: 7] = count;
+    else
+      acks[7*forced_channel +: 7] = count;
+    flit = counts_flit(acks, 4'h0, credits);
+    if (forced_message != null) begin
+      flit[255:0] = forced_message.data[0];
+      flit[319:256] = forced_message.header[0];
+      flit[320] = 1'b1;
+      flit[322:321] = 2'(forced_message.channel);
+      flit[323] = 1'b1;
+      flit[330:324] = 7'(forced_sequence);
+    end
+    flit_rx_valid = 1'b1;
+    flit_rx_data = seal(flit);
+    flit_tx_ready = adapter_ready();
+    forced_edge = -1;
+    forced_sampled = n + 2;
+    note($sformatf("peer flit for edge %0d with the %s count of channel %0d at %0d", n + 2,
+                   count_kind(forced_credit), forced_channel, count));
   endfunction
 
   // Flits sampled by the block, each once the state it is checked against is known.
@@ -1150,6 +1481,7 @@ module viseu_ioa_tb;
     if (sideband_inject && !word[32] && (!inject_when_down || (!block_up && block_sent_ack))) begin
       sideband_inject = 0;
       word = {1'b1, sideband_inject_word};
+      inject_sampled_edge = n + 4;
     end
     sb_rx_valid = word[32];
     if (word[32])
@@ -1161,6 +1493,26 @@ module viseu_ioa_tb;
       peer_word_edges[word[31:28]] = n + 4;
       block_word_sampled(word[31:0], n + 4);
     end
+  endfunction
+
+  function automatic string word_text(bit [31:0] word);
+    if (word[31:28] >= LINK_REQ && word[31:28] <= LINK_REQ_ACK)
+      return $sformatf("%s with depth %0d", word_name(word), word[7:0]);
+    return word_name(word);
+  endfunction
+
+  // From the div_align edge the block can sample the early word at any edge up to edge 4, all of
+  // which it must ignore. The block model does not see it. first_word follows for edge 8.
+  function automatic void drive_early_word(int n);
+    first_words_armed = 0;
+    sb_rx_valid = 1'b1;
+    sb_rx_data = early_word;
+    early_word_edge = n + 4;
+    sideband_inject_word = first_word;
+    sideband_inject = 1;
+    inject_when_down = 0;
+    note($sformatf("peer sends %s for edges %0d to %0d, then %s for edge %0d",
+                   word_text(early_word), n + 1, n + 4, word_text(first_word), n + 8));
   endfunction
 
   // TRAFFIC
@@ -1420,6 +1772,10 @@ module viseu_ioa_tb;
              peer.flits_received, peer.ack_only_received, peer.crc_errors, peer.gaps, peer.duplicates, peer.naks_received);
     $display("summary: peer sent %0d flits (%0d ack-only) and %0d naks, made %0d replays, %0d of them on timeout",
              peer.flits_sent, peer.ack_only_sent, peer.naks_sent, peer.replays, peer.timeouts);
+    if (resets_started > 1)
+      $display("summary: %0d core resets checked edge by edge: %0d with flit edges at 1 and 3, %0d at 2 and 4 (%0d and %0d with a flit on the port before the fall), %0d with a sideband word on the port before the fall",
+               reset_windows[1] + reset_windows[2], reset_windows[1], reset_windows[2], reset_windows_offered[1], reset_windows_offered[2],
+               reset_windows_word[1] + reset_windows_word[2] + reset_windows_word[3] + reset_windows_word[4]);
     $display("TRACE flit_tx_valid changes %0d digest %08h", trace_changes, trace_digest);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -1607,6 +1963,117 @@ module viseu_ioa_tb;
     settle(600);
   endtask
 
+  // The edge after which the block first puts a beat of m on flit_tx_data.
+  task automatic wait_shown(Message m, int limit, output int shown);
+    int start;
+    shown = -1;
+    start = edge_number;
+    while (shown < 0 && edge_number - start < limit) begin
+      @(tick_done);
+      if (flit_tx_valid === 1'b1 && flit_tx_data[320] && flit_tx_data[319:256] == m.header[0])
+        shown = flit_change_edge;
+    end
+  endtask
+
+  // SAME-CYCLE COUNT
+  // A one-beat message of channel c is timed by the ring edge at which it enters, so that the
+  // block stores its flit (and shows it on flit_tx_data) at a known flit edge. A first message
+  // gives the latency. The peer flit with a count covering the second one is sampled at the
+  // flit edge before the store, so that the store falls in its check cycle, or with in_window
+  // at the store's own edge, one flit cycle earlier, where the count is inside the window.
+  task automatic same_cycle_count(int c, bit credit, bit in_window, bit [39:0] line);
+    Message timing;
+    Message counted;
+    Message snoop;
+    Message dropped;
+    int latency;
+    int shown;
+    int entered;
+    int store;
+    int sampled;
+    int errors;
+    int epochs;
+    int offered_epoch;
+    string what;
+    if (in_window)
+      what = $sformatf("a %s count of channel %0d covering the flit stored at the edge that samples it", count_kind(credit), c);
+    else
+      what = $sformatf("a %s count of channel %0d covering the flit stored in its check cycle", count_kind(credit), c);
+    settle(1500);
+    apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 0);
+    apb_write(ADDRESS_SEQUENCE_ERROR_COUNT, 0);
+    cycles(40);
+    timing = send_tx(c, 1, line + 40'h100);
+    wait_shown(timing, 60, shown);
+    if (shown < 0) begin
+      fail($sformatf("bench: %s: the timing flit was not sent", what));
+      return;
+    end
+    latency = shown - timing.ring_edge[0];
+    cycles(40);
+
+    // Same flit phase as the first message, and the store two flit edges before a sideband
+    // edge, so that link_up falls as late as the restart allows.
+    entered = edge_number + 4;
+    while ((entered - timing.ring_edge[0]) % 2 != 0 || (entered + latency + 2 - align_edge) % 4 != 0)
+      entered++;
+    while (edge_number < entered - 2)
+      @(tick_done);
+    counted = send_tx(c, 1, line);
+    store = entered + latency;
+    forced_channel = c;
+    forced_credit = credit;
+    forced_ahead = 1;
+    sampled = in_window ? store : store - 2;
+    forced_edge = sampled;
+    forced_sampled = -1;
+    dropped = null;
+    if (!in_window) begin
+      dropped = score.create(RESPONSE, 1, line + 40'h200);
+      forced_message = dropped;
+      forced_sequence = peer.next_seq[RESPONSE];
+    end
+    if (credit) begin
+      cycles(2);
+      snoop = send_tx(SNOOP, 1, line);
+    end
+    errors = peer.link_errors_seen;
+    epochs = block_epochs;
+    offered_epoch = -1;
+    wait_shown(counted, 40, shown);
+    if (counted.ring_edge[0] != entered || shown != store || forced_sampled != sampled)
+      fail($sformatf("bench: %s: the flit entered at edge %0d and was stored at edge %0d, planned %0d and %0d, peer flit at edge %0d",
+                     what, counted.ring_edge[0], shown, entered, store, forced_sampled));
+    forced_message = null;
+
+    if (in_window) begin
+      cycles(100);
+      if (peer.link_errors_seen != errors || block_epochs != epochs || !block_up)
+        fail($sformatf("block restarted the link for %s", what));
+      expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 0, what);
+      return;
+    end
+
+    while (block_epochs == epochs && edge_number - store < 600) begin
+      @(tick_done);
+      if (credit && offered_epoch < 0 && flit_tx_valid === 1'b1 && flit_tx_data[320] && flit_tx_data[319:256] == snoop.header[0])
+        offered_epoch = block_epochs;
+    end
+    if (peer.link_errors_seen != errors + 1 || peer.last_error_code != 1)
+      fail($sformatf("%s: expected one LINK_ERROR with code 1, saw %0d, last code %0d",
+                     what, peer.link_errors_seen - errors, peer.last_error_code));
+    if (offered_epoch >= 0)
+      fail($sformatf("%s: the snoop held behind the counted writeback was offered before the restart, so the count was taken", what));
+    wait_epoch(epochs, 1000);
+    settle(1500);
+    if (dropped.near_first >= 0)
+      fail($sformatf("%s: the beat of the flit with that count reached ring_out", what));
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 1, what);
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, 0, what);
+    if (credit && snoop.far_first <= counted.far_last)
+      fail($sformatf("%s: the snoop reached the far ring before its writeback", what));
+  endtask
+
   // LINK ERRORS
   task automatic test_errors();
     bit [31:0] value;
@@ -1729,6 +2196,16 @@ module viseu_ioa_tb;
       fail("the block never repeated the credits of its lost ack-only flits, so the response channel stalled");
     if (block_drop_ack_only != 0)
       note("fewer block ack-only flits than expected were dropped");
+
+    // counts that cover exactly the flit that the block stores in the check cycle are out of
+    // window; one flit cycle earlier they are not
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 255);
+    peer.idle_interval = 1000;
+    same_cycle_count(REQUEST, 0, 1, 40'h00_6000_0010);
+    same_cycle_count(REQUEST, 0, 0, 40'h00_6000_0020);
+    same_cycle_count(WRITEBACK, 1, 0, 40'h00_6000_0030);
+    peer.idle_interval = 12;
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 32);
   endtask
 
   task automatic expect_no_flits(int count, string what);
@@ -1750,6 +2227,7 @@ module viseu_ioa_tb;
     int words_before;
     int epochs;
     int answer;
+    int phase_before;
     power_on(5, 0);
     apb_write(ADDRESS_REPLAY_TIMEOUT, 32'h0AB);
     apb_write(ADDRESS_IDLE_ACK_INTERVAL, 32'h1A);
@@ -1846,11 +2324,49 @@ module viseu_ioa_tb;
     traffic(0, 0);
     settle(2000);
 
+    // RESETS AT EITHER FLIT PHASE
+    // Every reset after the first is checked edge by edge as it happens. These meet each flit
+    // phase twice in mid-traffic with a flit on the port, then the block's LINK_ACK in the
+    // exchange, launched at reset edge 1, 2, 3 and 4 in turn.
+    traffic(1, 1);
+    for (int i = 0; i < 4; i++) begin
+      cycles(60 + 7 * i);
+      phase_before = reset_windows_offered[1 + i % 2];
+      reset_on_offer = 1;
+      reset_flit_phase = 1 + i % 2;
+      request_reset(24, 0, 4 + i);
+      wait_reset_done();
+      if (reset_windows_offered[1 + i % 2] == phase_before)
+        fail($sformatf("bench: the reset with flit edges at %0d and %0d met no flit on the port", 1 + i % 2, 3 + i % 2));
+      wait_up(800);
+    end
+    request_reset(24, 0, 4);
+    for (int k = 1; k <= 4; k++) begin
+      answer = peer_word_edges[LINK_REQ_ACK];
+      while (peer_word_edges[LINK_REQ_ACK] == answer || block_reset)
+        @(tick_done);
+      answer = peer_word_edges[LINK_REQ_ACK] + 4;
+      words_before = reset_windows_word[k];
+      reset_start_edge = answer - (k - 1);
+      request_reset(24, 0, 4 + k);
+      while (!(block_reset && reset_low_edges >= 5))
+        @(tick_done);
+      if (reset_window_first != answer - (k - 1))
+        fail($sformatf("bench: the reset meant to start %0d edges before the block's LINK_ACK was not checked", k - 1));
+      else if (reset_windows_word[k] != words_before + (k <= 2 ? 1 : 0))
+        fail($sformatf("bench: a LINK_ACK due at reset edge %0d was shown on the port before the fall %0d times",
+                       k, reset_windows_word[k] - words_before));
+      wait_reset_done();
+    end
+    wait_up(800);
+    cycles(100);
+    traffic(0, 0);
+    settle(2000);
+
     // BOTH DIES RESET
-    // The peer's LINK_REQ is sampled at edge 12 after div_align. The interface fixes the
-    // sideband phase only from edge 8, and the block's sideband domain can leave reset as late
-    // as that edge, so edge 12 ends the first sideband cycle in which the block must take a
-    // word. div_align comes 4 to 7 edges after the reset, to meet every phase of the divider.
+    // The peer's LINK_REQ is sampled at edge 12 after div_align, one sideband cycle after the
+    // first word that the block takes, which test=div_align sends for edge 8. div_align comes
+    // 4 to 7 edges after the reset, to meet every phase of the divider.
     for (int delay = 4; delay <= 7; delay++) begin
       words_before = block_words.size();
       epochs = block_epochs;
@@ -2013,6 +2529,10 @@ module viseu_ioa_tb;
     int gaps;
     int duplicates;
     int crc_errors;
+    int distance;
+    bit depth_first;
+    int errors;
+    int crossed;
     power_on(4, 0);
     for (int delay = 4; delay <= 10; delay++) begin
       traffic(1, 1);
@@ -2082,6 +2602,74 @@ module viseu_ioa_tb;
       traffic(0, 0);
       settle(1500);
     end
+
+    // FIRST SIDEBAND WORD AFTER A CORE RESET
+    // The block takes no word before edge 8 of the first pulse after a core reset and takes the
+    // one sampled at edge 8, whatever the distance from the reset. A link word with a depth
+    // other than 64 brings LINK_ERROR code 2 and a protocol error, a word of type 9 only the
+    // protocol error. Each reset has one of them at edge 4 and the other at edge 8, so exactly
+    // one protocol error is counted, and LINK_ERROR follows only from a bad depth at edge 8.
+    for (int i = 0; i < 5; i++) begin
+      distance = i < 4 ? 4 + i : 20;
+      depth_first = i % 2 == 1 || distance == 20;
+      traffic(1, 1);
+      cycles(60);
+      errors = peer.link_errors_seen;
+      early_word = depth_first ? sideband_word(4'd9, 8'd64) : sideband_word(LINK_REQ, 8'd32);
+      first_word = depth_first ? sideband_word(LINK_ACK, 8'd16) : sideband_word(4'd9, 8'd64);
+      first_words_armed = 1;
+      request_reset(24, 0, distance);
+      wait_reset_done();
+      wait_up(800);
+      traffic(0, 0);
+      if (early_word_edge != align_edge + 4 || inject_sampled_edge != align_edge + 8)
+        fail($sformatf("bench: the first words after the reset were sampled at edges %0d and %0d of div_align, not 4 and 8",
+                       early_word_edge - align_edge, inject_sampled_edge - align_edge));
+      else if (depth_first && (peer.link_errors_seen != errors + 1 || peer.last_error_code != 2))
+        fail($sformatf("div_align %0d after the reset: %0d LINK_ERROR (last code %0d) for %s sampled at edge 8, expected one with code 2",
+                       distance, peer.link_errors_seen - errors, peer.last_error_code, word_text(first_word)));
+      else if (!depth_first && peer.link_errors_seen != errors)
+        fail($sformatf("div_align %0d after the reset: block sent LINK_ERROR for %s sampled at edge 4",
+                       distance, word_text(early_word)));
+      expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 1,
+                  $sformatf("div_align %0d after the reset, %s at edge 4 and %s at edge 8", distance, word_text(early_word), word_text(first_word)));
+      apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 0);
+      settle(1500);
+    end
+
+    // PULSES THAT MOVE THE PHASE IN MID-TRAFFIC
+    // The adapter moves its own dividers on the pulse's edge and keeps sending and taking flits
+    // through edges 1 to 7. Flits can be missed or taken twice there, and the replay recovers
+    // them, so every message still arrives once and in order. The block keeps its link.
+    epochs = block_epochs;
+    words_before = block_words.size();
+    errors = peer.link_errors_seen;
+    gaps = peer.gaps;
+    duplicates = peer.duplicates;
+    crossed = 0;
+    for (int shift = 1; shift <= 3; shift++) begin
+      traffic(1, 1);
+      cycles(60);
+      align_follow = 1;
+      follow_taken = 0;
+      follow_driven = 0;
+      align_shift_edge = next_aligned_edge(edge_number + 8) + shift;
+      while (align_shift_edge >= 0 || follow_pulse >= 0)
+        @(tick_done);
+      align_follow = 0;
+      if (follow_taken == 0 || follow_driven == 0)
+        fail($sformatf("bench: %0d block flits taken and %0d peer flits sent in the window of a pulse that moved the phase by %0d",
+                       follow_taken, follow_driven, shift));
+      crossed += follow_taken + follow_driven;
+      cycles(120);
+      traffic(0, 0);
+      settle(2000);
+    end
+    if (block_epochs != epochs || block_words.size() != words_before || peer.link_errors_seen != errors)
+      fail("block left the link or sent a sideband word across div_align pulses that moved the phase in mid-traffic");
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 0, "div_align pulses that moved the phase in mid-traffic");
+    $display("summary: pulses that moved the phase in mid-traffic: %0d flits crossed in the windows, the peer saw %0d gaps and %0d duplicates",
+             crossed, peer.gaps - gaps, peer.duplicates - duplicates);
   endtask
 
   // HAZARD TABLE
@@ -2296,8 +2884,60 @@ module viseu_ioa_tb;
     end
   endfunction
 
+  // The edge of the first logged peer flit whose beat never reached ring_out, -1 if all did. No
+  // beat of a later one may have arrived.
+  function automatic int first_drop(string what);
+    int first;
+    first = -1;
+    foreach (drop_log_edges[i]) begin
+      Message m;
+      m = score.lookup(drop_log_headers[i]);
+      if (m == null)
+        continue;
+      if (m.near_first < 0 && first < 0)
+        first = drop_log_edges[i];
+      else if (m.near_first >= 0 && first >= 0)
+        fail($sformatf("%s: the peer flit sampled at edge %0d was used after the one at edge %0d was dropped",
+                       what, drop_log_edges[i], first));
+    end
+    return first;
+  endfunction
+
+  function automatic bit port_offered(int e);
+    foreach (port_log_edges[i])
+      if (port_log_edges[i] == e)
+        return port_log_valid[i];
+    return 0;
+  endfunction
+
+  function automatic bit drop_logged(int e);
+    foreach (drop_log_edges[i])
+      if (drop_log_edges[i] == e)
+        return 1;
+    return 0;
+  endfunction
+
+  // A stream of one-beat peer messages in every channel, logged once the peer has sent a few.
+  task automatic start_drop_log(int per_channel);
+    int sent;
+    sent = peer.flits_sent;
+    for (int c = 0; c < 4; c++)
+      repeat (per_channel) void'(send_rx(c, 1));
+    while (peer.flits_sent < sent + 6)
+      @(tick_done);
+    drop_log_edges.delete();
+    drop_log_headers.delete();
+    port_log_edges.delete();
+    port_log_valid.delete();
+    bad_count_edge = -1;
+    drop_log_armed = 1;
+  endtask
+
   // LINK RESETS
   task automatic test_link_reset();
+    int drop;
+    int fall;
+    int high;
     Message held [4];
     Message waiting [$];
     Message writeback_sent;
@@ -2732,6 +3372,79 @@ module viseu_ioa_tb;
     expect_read(ADDRESS_REPLAY_COUNT, 0, "a flit sampled with the LINK_ACK that completes the exchange");
     $display("summary: %0d beats waiting, peer LINK_ACK and first flit sampled at edge %0d, block up at edge %0d, %0d naks",
              beats, first_flit_edge, block_up_edge, (peer.naks_received - naks_received) + (peer.naks_sent - naks_sent));
+
+    // DROPS FOR THE BLOCK'S OWN CAUSES
+    // The receive side judges a flit at the end of its check cycle against link control's next
+    // state. For a count out of window that state goes down at the second flit edge after the
+    // flit that carries it, so the next flit is used and every flit from the one after is
+    // dropped, while link_up falls at the following sideband edge.
+    apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 0);
+    errors_before = peer.link_errors_seen;
+    epochs = block_epochs;
+    start_drop_log(8);
+    peer.bad_ack_request = 1;
+    while (block_up)
+      @(tick_done);
+    cycles(16);
+    drop_log_armed = 0;
+    wait_epoch(epochs, 1500);
+    settle(2000);
+    drop = first_drop("a count out of window");
+    if (bad_count_edge < 0 || !drop_logged(bad_count_edge + 2) || !drop_logged(bad_count_edge + 4))
+      fail("bench: the peer sent no beat in the two flit cycles after its count out of window");
+    else if (drop != bad_count_edge + 4)
+      fail($sformatf("a count out of window sampled at edge %0d: the receive side dropped from the flit sampled at edge %0d, expected %0d",
+                     bad_count_edge, drop, bad_count_edge + 4));
+    else if (block_down_edge <= drop || block_down_edge - drop > 4)
+      fail($sformatf("a count out of window: drops from edge %0d, link_up fell at edge %0d", drop, block_down_edge));
+    else
+      $display("summary: count out of window sampled at edge %0d, drops from edge %0d, link_up fell at edge %0d",
+               bad_count_edge, drop, block_down_edge);
+    if (peer.link_errors_seen != errors_before + 1 || peer.last_error_code != 1)
+      fail($sformatf("expected one LINK_ERROR with code 1, saw %0d, last code %0d",
+                     peer.link_errors_seen - errors_before, peer.last_error_code));
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 1, "a count out of window in a stream of flits");
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, 0, "a count out of window in a stream of flits");
+    apb_write(ADDRESS_PROTOCOL_ERROR_COUNT, 0);
+
+    // For link_enable the next state goes down at the edge at which the register's new value
+    // takes effect, so the drops start at most one sideband cycle before link_up falls and no
+    // later than the flit edge before it. link_up falls where flit_tx_valid stays low, which
+    // needs a flit on the port in every flit cycle before.
+    epochs = block_epochs;
+    traffic(1, 0);
+    cycles(100);
+    start_drop_log(16);
+    apb_write(ADDRESS_CONTROL, 0);
+    cycles(24);
+    drop_log_armed = 0;
+    traffic(0, 0);
+    fall = -1;
+    high = -1;
+    foreach (port_log_edges[i])
+      if (port_log_valid[i])
+        high = port_log_edges[i];
+    for (int e = high + 1; fall < 0 && high >= 0; e++)
+      if ((e - align_edge) % 4 == 0)
+        fall = e;
+    flits_forbidden = 1;
+    cycles(100);
+    flits_forbidden = 0;
+    apb_write(ADDRESS_CONTROL, 1);
+    wait_epoch(epochs, 1500);
+    settle(2500);
+    drop = first_drop("link_enable cleared");
+    if (fall < 0 || !port_offered(fall - 4) || !port_offered(fall - 2))
+      fail($sformatf("bench: no flit on the port in the flit cycles before link_up fell with link_enable cleared (last at edge %0d)", high));
+    else if (!drop_logged(fall - 6) || !drop_logged(fall - 4) || !drop_logged(fall - 2) || !drop_logged(fall))
+      fail("bench: the peer sent no beat in every flit cycle before link_up fell with link_enable cleared");
+    else if (drop != fall - 4 && drop != fall - 2)
+      fail($sformatf("link_enable cleared: the receive side dropped from the flit sampled at edge %0d, link_up fell at edge %0d",
+                     drop, fall));
+    else
+      $display("summary: link_enable cleared, drops from edge %0d, link_up fell at edge %0d", drop, fall);
+    expect_read(ADDRESS_PROTOCOL_ERROR_COUNT, 0, "link_enable cleared in a stream of flits");
+    expect_read(ADDRESS_SEQUENCE_ERROR_COUNT, 0, "link_enable cleared in a stream of flits");
   endtask
 
   // REGISTERS
