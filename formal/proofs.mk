@@ -1,7 +1,8 @@
 # PROOFS
-# The surviving control mutant, the reset value of u_flit_packer.taken_phase, is proved to
-# change no output of the transmit slice while core_rst_n is high, and the RTL to offer
-# no flit from the fifth core_clk edge of a core reset on (scripts/taken_phase_proof.py).
+# The control mutant that the bench cannot catch, the reset value of
+# u_flit_packer.taken_phase, is proved to change no output of the transmit slice while
+# core_rst_n is high, and the RTL to offer no flit after the fourth core_clk edge of a core
+# reset and never to take the packer register's beat in one (scripts/taken_phase_proof.py).
 # The test makes the packer keep taken_phase, a fault that the bench catches, and the proof
 # must find that difference.
 PROOF_DIR := build/proofs

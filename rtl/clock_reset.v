@@ -8,8 +8,8 @@ module clock_reset (
   output wire clk_flit,
   output wire clk_sb,
   output wire core_reset,
-  output reg  flit_reset,
-  output reg  sb_reset,
+  output wire flit_reset,
+  output wire sb_reset,
   output wire flit_edge_next,
   output wire sb_edge_next,
   output wire sb_edge
@@ -22,6 +22,8 @@ module clock_reset (
   reg [1:0] stall_count;
   reg       align_capture;                  // leaf register on clk_core
   reg       aligned;
+  reg       flit_hold;                      // flit domain waits for div_align
+  reg       sb_hold;                        // sideband domain waits for div_align
 
   wire       stalled;
   reg  [1:0] phase_next;
@@ -111,20 +113,29 @@ module clock_reset (
   assign sb_edge = sb_enable | scan_mode;
 
   // DIVIDED DOMAIN RESETS
+  // The synchronizer's output resets both domains at their first edge after
+  // it rises, the same edge at which the packer register is reset. Only the
+  // hold until div_align is registered in each domain.
   always @(posedge clk_flit) begin
     if (core_reset) begin
-      flit_reset <= 1'b1;
+      flit_hold <= 1'b1;
     end else begin
-      flit_reset <= ~aligned;
+      flit_hold <= ~aligned;
     end
   end
 
+  // The sideband hold also ends on the captured pulse itself, so that the
+  // domain is out of reset by edge 8 after div_align, even when its last
+  // edge before the long period comes right after the pulse.
   always @(posedge clk_sb) begin
     if (core_reset) begin
-      sb_reset <= 1'b1;
+      sb_hold <= 1'b1;
     end else begin
-      sb_reset <= ~aligned;
+      sb_hold <= ~(aligned | align_capture);
     end
   end
+
+  assign flit_reset = core_reset | flit_hold;
+  assign sb_reset   = core_reset | sb_hold;
 
 endmodule

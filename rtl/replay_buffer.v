@@ -15,6 +15,7 @@ module replay_buffer (
 
   // PEER COUNTS
   input  wire         peer_update,
+  input  wire         peer_refused,
   input  wire [27:0]  peer_ack,
   input  wire [3:0]   peer_nak,
   input  wire [27:0]  peer_credit,
@@ -53,13 +54,8 @@ module replay_buffer (
   wire         replay_begin;
   reg  [3:0]   unacked;
   reg  [3:0]   expired;
-  reg  [3:0]   ack_in_window;
   reg  [3:0]   ack_advance;
-  reg  [3:0]   credit_in_window;
-  reg  [6:0]   ack_step;
-  reg  [6:0]   ack_window;
-  reg  [6:0]   credit_step;
-  reg  [6:0]   credit_window;
+  wire         counts_taken;
   wire         count_error;
   wire [255:0] read_low  [0:3];
   wire [255:0] read_high [0:3];
@@ -171,23 +167,20 @@ module replay_buffer (
   end
 
   // PEER COUNTS
-  // A count is taken when it lies between the accepted count and the flits
-  // stored for the channel. Any other count is ignored and flagged.
+  // The receive side has judged the counts against the window that ended
+  // at the flits stored before they arrived. A refused flit's counts are
+  // all ignored and flagged. The window here already holds the flit stored
+  // in that cycle, so it must not judge them again.
   always @* begin
     for (channel = 0; channel < 4; channel = channel + 1) begin
-      unacked[channel]          = ack_count[7*channel +: 7] != write_sequence[7*channel +: 7];
-      expired[channel]          = timer[12*channel +: 12] == cfg_replay_timeout;
-      ack_step                  = peer_ack[7*channel +: 7] - ack_count[7*channel +: 7];
-      ack_window                = write_sequence[7*channel +: 7] - ack_count[7*channel +: 7];
-      credit_step               = peer_credit[7*channel +: 7] - credit_count[7*channel +: 7];
-      credit_window             = write_sequence[7*channel +: 7] - credit_count[7*channel +: 7];
-      ack_in_window[channel]    = ack_step <= ack_window;
-      ack_advance[channel]      = peer_update & ack_in_window[channel] & (ack_step != 7'd0);
-      credit_in_window[channel] = credit_step <= credit_window;
+      unacked[channel]     = ack_count[7*channel +: 7] != write_sequence[7*channel +: 7];
+      expired[channel]     = timer[12*channel +: 12] == cfg_replay_timeout;
+      ack_advance[channel] = counts_taken & (peer_ack[7*channel +: 7] != ack_count[7*channel +: 7]);
     end
   end
 
-  assign count_error = peer_update & ~(&ack_in_window & &credit_in_window);
+  assign counts_taken = peer_update & ~peer_refused;
+  assign count_error  = peer_update & peer_refused;
 
   always @(posedge clk_flit) begin
     if (flit_reset | link_clear) begin
@@ -202,7 +195,7 @@ module replay_buffer (
         if (ack_advance[channel]) begin
           ack_count[7*channel +: 7] <= peer_ack[7*channel +: 7];
         end
-        if (peer_update & credit_in_window[channel]) begin
+        if (counts_taken) begin
           credit_count[7*channel +: 7] <= peer_credit[7*channel +: 7];
         end
       end
@@ -222,7 +215,7 @@ module replay_buffer (
         if (ack_advance[channel]) begin
           ack_count_next[7*channel +: 7] = peer_ack[7*channel +: 7];
         end
-        if (peer_update & credit_in_window[channel]) begin
+        if (counts_taken) begin
           credit_count_next[7*channel +: 7] = peer_credit[7*channel +: 7];
         end
       end

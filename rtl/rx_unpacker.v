@@ -23,6 +23,7 @@ module rx_unpacker (
   output reg  [3:0]   rx_nak_request,
   output reg          rx_ack_only_request,
   output reg          peer_update,
+  output reg          peer_refused,          // counts out of window, not taken
   output reg  [27:0]  peer_ack,
   output reg  [3:0]   peer_nak,
   output reg  [27:0]  peer_credit,
@@ -133,13 +134,12 @@ module rx_unpacker (
   assign distance         = flit_sequence - channel_expected;
 
   // WINDOW CHECK
-  // The replay buffer takes the counts of this flit one flit cycle later and
-  // flags them if they lie outside its window. The same test is made here
-  // against the counts it will then hold, so that a flit whose counts will
-  // be flagged is dropped whole and is not taken as a sequence error. The
-  // window ends at the flits stored before this cycle, because the store of
-  // this cycle is decided too late. A count that reaches exactly the flit
-  // stored in this cycle is then dropped here but not flagged there.
+  // The counts of this flit are judged here against the counts that the
+  // replay buffer will hold when it takes them, one flit cycle later, and the
+  // result goes with them. The window ends at the flits stored before this
+  // cycle, because the store of this cycle waits for flit_tx_ready. A count
+  // that covers the flit stored in this cycle is therefore out of window,
+  // both here and where it is refused.
   always @* begin
     window_ok = 1'b1;
     for (index = 0; index < 4; index = index + 1) begin
@@ -188,12 +188,14 @@ module rx_unpacker (
   // PEER COUNTS
   always @(posedge clk_flit) begin
     if (flit_reset | link_clear) begin
-      peer_update <= 1'b0;
-      peer_ack    <= 28'd0;
-      peer_nak    <= 4'd0;
-      peer_credit <= 28'd0;
+      peer_update  <= 1'b0;
+      peer_refused <= 1'b0;
+      peer_ack     <= 28'd0;
+      peer_nak     <= 4'd0;
+      peer_credit  <= 28'd0;
     end else begin
-      peer_update <= flit_used;
+      peer_update  <= flit_used;
+      peer_refused <= flit_used & ~window_ok;
       if (flit_used) begin
         peer_ack    <= input_flit[358:331];
         peer_nak    <= input_flit[362:359];

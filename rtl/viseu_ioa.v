@@ -82,6 +82,7 @@ module viseu_ioa #(
   wire         rx_ack_only_request;
   wire [27:0]  rx_credit_count;
   wire         peer_update;
+  wire         peer_refused;
   wire [27:0]  peer_ack;
   wire [3:0]   peer_nak;
   wire [27:0]  peer_credit;
@@ -280,6 +281,7 @@ module viseu_ioa #(
     .replay_valid       (replay_valid),
     .replay_flit        (replay_flit),
     .peer_update        (peer_update),
+    .peer_refused       (peer_refused),
     .peer_ack           (peer_ack),
     .peer_nak           (peer_nak),
     .peer_credit        (peer_credit),
@@ -311,6 +313,7 @@ module viseu_ioa #(
     .rx_nak_request     (rx_nak_request),
     .rx_ack_only_request(rx_ack_only_request),
     .peer_update        (peer_update),
+    .peer_refused       (peer_refused),
     .peer_ack           (peer_ack),
     .peer_nak           (peer_nak),
     .peer_credit        (peer_credit),

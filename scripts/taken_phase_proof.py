@@ -10,12 +10,13 @@ same model:
 
   reach   copy 0 sends a flit after its second core reset: must be reachable, so that the
           free inputs are seen to reach traffic across a reset;
-  late    copy 0, the RTL, offers a flit from the fifth core_clk edge that samples
-          core_rst_n low on: must be unreachable, which bounds the cycles in which the
+  late    copy 0, the RTL, offers a flit after the fourth core_clk edge that samples
+          core_rst_n low: must be unreachable, which bounds the cycles in which the
           two copies' flit_tx_valid can differ during a reset;
   anew    copy 0, the RTL, takes the packer register's beat for the flit port while its
-          core domain is in reset: recorded;
-  window  flit_tx_valid differs while core_rst_n is low: recorded;
+          core domain is in reset: must be unreachable;
+  window  flit_tx_valid differs while core_rst_n is low: recorded, and with proof
+          unreachable the mutant is equivalent at the ports;
   proof   an output differs while core_rst_n is high: must be unreachable.
 
 The model keeps one bit of the beat's header and data and of a replayed flit free and
@@ -23,7 +24,8 @@ ties the others to zero (NARROW_DATA in the miter), which takes the proof from a
 minutes to under one. --full-data keeps every bit free. --time-limit bounds each
 question's dprove run (600 s unless given).
 
-The run passes when reach finds its trace and late and proof are decided unreachable.
+The run passes when reach finds its trace and late, anew and proof are decided
+unreachable.
 Anything else fails: a difference, an undecided proof, a time-out, a missing tool or an
 output that is not understood.
 """
@@ -46,8 +48,8 @@ MUTATION = ("taken_phase <= 1'b0;", "taken_phase <= 1'b1;")
 RESET_START = [
     "w:u_clock_reset.u_core_reset_sync.first_stage",
     "w:u_clock_reset.u_core_reset_sync.second_stage",
-    "w:u_clock_reset.flit_reset",
-    "w:u_clock_reset.sb_reset",
+    "w:u_clock_reset.flit_hold",
+    "w:u_clock_reset.sb_hold",
     "w:u_clock_reset.flit_enable",
     "w:u_clock_reset.sb_enable",
     "w:g_copy?0?.u_link_ctrl.link_clear",
@@ -55,8 +57,8 @@ RESET_START = [
 ]
 MUTANT_START = "w:g_copy?1?.g_mutant.u_flit_packer.taken_phase"
 TIME_LIMIT_S = 600
-# flit_tx_valid is low from this core_clk edge that samples core_rst_n low on.
-LATE_EDGES = 5
+# flit_tx_valid is low once core_rst_n has been sampled low at this many core_clk edges.
+LATE_EDGES = 4
 
 
 def fail(message):
@@ -146,6 +148,9 @@ def decide(question, aiger, out, limit):
         fail(f"the {question} model does not have one output ({log})")
     if re.search(r"^Networks are equivalent\.", text, re.M):
         return "unreachable", None, stats
+    # A question whose output is zero by construction ends before any frame is searched.
+    if re.search(r"^UNSATISFIABLE\b", text, re.M) and not re.search(r"NOT EQUIVALENT|asserted", text):
+        return "unreachable", None, stats
     found = re.search(r"^Output 0 of miter \S+ was asserted in frame (\d+)\.", text, re.M)
     if re.search(r"^Networks are NOT EQUIVALENT\.", text, re.M) and found:
         return "reachable", int(found.group(1)), stats
@@ -179,8 +184,13 @@ def main():
     if results["late"][0] != "unreachable":
         fail(f"flit_tx_valid is high after core_rst_n was sampled low at {LATE_EDGES} edges, "
              f"in step {results['late'][1]}")
+    if results["anew"][0] != "unreachable":
+        fail(f"the packer register's beat is taken for the port in a core reset, in step {results['anew'][1]}")
     if results["proof"][0] != "unreachable":
         fail(f"an output differs while core_rst_n is high, in step {results['proof'][1]}")
+    if results["window"][0] == "unreachable":
+        print("taken-phase proof: the mutant is equivalent: no output of the slice differs, "
+              "and flit_tx_valid is the same in every core reset")
     print("taken-phase proof: PASS: no output of the slice differs while core_rst_n is high")
 
 

@@ -83,11 +83,11 @@ reason = "read data and error held by the core domain while the acknowledge is h
 [frozen]
 start = "$releases/1.0/build/flow/final/viseu_ioa.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 keeps the outline, ports and pins of releases 1.0 and 1.1, so that the top takes it in place of 1.1; its placement is new"
+reason = "release 2.1 keeps the outline, ports and pins of releases 1.0, 1.1 and 2.0, so that the top takes it in place of 2.0; its placement is new"
 
 # POWER
-# The workload power derived before the first layout, 76.5 mW, plus 2 mW (plan, Power of
-# release 2.0). Release 1.1 drew 96.5 mW.
+# Release 2.0's goal, which release 2.1 keeps with its spare cells: the workload power
+# derived before 2.0's first layout, 76.5 mW, plus 2 mW (plan, Power of release 2.0).
 [[goal]]
 figure = "power_mw"
 max = 78.4
@@ -138,6 +138,23 @@ name = "eco1_valid_every_flit_edge"
 patch = "tests/cases/eco1_valid_every_flit_edge.patch"
 fails = "bench"
 
+# Each of these brings back release 2.0's form of one change of release 2.1, and the bench
+# case written for the change must catch it.
+[[fault]]
+name = "divided_reset_registered"
+patch = "tests/cases/divided_reset_registered.patch"
+fails = "bench"
+
+[[fault]]
+name = "sideband_hold_until_aligned"
+patch = "tests/cases/sideband_hold_until_aligned.patch"
+fails = "bench"
+
+[[fault]]
+name = "q2_count_judged_own_window"
+patch = "tests/cases/q2_count_judged_own_window.patch"
+fails = "bench"
+
 # Only the port register check sees 1.0's AND come back on the port.
 [[fault]]
 name = "eco1_valid_from_and"
@@ -147,7 +164,7 @@ says = "FAIL flit_tx_valid"
 needs = ["$releases/1.0/build/flow/final/viseu_ioa.def", "$flow/final/viseu_ioa.def"]
 
 # HAND-OFF VIEWS
-# handoff/ holds release 2.0's views, equal to the ones that make views has just built.
+# handoff/ holds release 2.1's views, equal to the ones that make views has just built.
 [[rebuilt]]
 committed = "handoff/viseu_ioa.lef"
 built = "$flow/views/viseu_ioa.lef"
