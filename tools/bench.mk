@@ -8,6 +8,7 @@ BENCH_DESIGN   := $(sort $(wildcard rtl/*.v)) models/fakeram7_64x256.v
 BENCH_CELLS    := tb/cells/ICGx2_ASAP7_75t_R.v
 BENCH_SOURCES  := tb/ioa_bench_pkg.sv tb/ioa_peer_pkg.sv tb/ioa_ring_pkg.sv tb/viseu_ioa_tb.sv
 BENCH_JOBS     := $(shell nproc)
+BENCH_THREADS  := 4
 
 VERILATOR      ?= verilator
 POPPY          ?= poppy
@@ -60,7 +61,7 @@ bench-four-state: $(BENCH_CELLS) $(BENCH_DESIGN) $(BENCH_SOURCES)
 	  log=$(BENCH_DIR)/poppy/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  timeout $(BENCH_TIMEOUT) $(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) \
-	    $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) $$run +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	  seconds=$$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$start }"); \
 	  $(bench_judge); \
 	done < $(BENCH_RUNS); \
@@ -72,7 +73,7 @@ reset-x: $(BENCH_CELLS) $(BENCH_DESIGN) tb/reset_x_tb.sv
 	@failed=0; name=reset_x; log=$(BENCH_DIR)/reset_x/reset_x.log; \
 	start=$$(date +%s.%N); \
 	timeout $(BENCH_TIMEOUT) $(POPPY) sim -f $(BENCH_DIR)/reset_x/files.f --top reset_x_tb --seed $(BENCH_SEED) \
-	  +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  --threads $(BENCH_THREADS) --build-threads $(BENCH_THREADS) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
 	seconds=$$(awk "BEGIN { printf \"%.2f\", $$(date +%s.%N) - $$start }"); \
 	$(bench_judge); \
 	exit $$failed
