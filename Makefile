@@ -534,6 +534,28 @@ test-port-check: release-1.0 scripts/port_registers.tcl tests/cases/port_second_
 		|| { echo "port register check missed the second inverter"; exit 1; }
 	echo "port register check failed the 1.0 layout and the second inverter on flit_tx_valid as expected"
 
+# SPARE CELLS
+# The spare cells of the final layout by kind and place, with the largest distance from the
+# logic to a cluster of each kind. The report fails on a layout without spare cells.
+.PHONY: spare-report test-spare-report
+SPARE_TESTS := $(BUILD)/tests/spare_report
+
+spare-report: $(BUILD)/final/$(DESIGN).def scripts/spare_report.py
+	mkdir -p $(BUILD)/reports
+	python3 scripts/spare_report.py $< > $(BUILD)/reports/spare_report.txt || { cat $(BUILD)/reports/spare_report.txt; exit 1; }
+	sed -n '1,/^$$/p;/^kind/,/^$$/p;/^PASS/p' $(BUILD)/reports/spare_report.txt
+
+# The report must fail a copy of the final layout without its spare cells, for that reason.
+test-spare-report: $(BUILD)/final/$(DESIGN).def scripts/spare_report.py tests/cases/spare_cells_removed.py
+	mkdir -p $(SPARE_TESTS)
+	python3 tests/cases/spare_cells_removed.py $< $(SPARE_TESTS)/no_spares.def
+	if python3 scripts/spare_report.py $(SPARE_TESTS)/no_spares.def > $(SPARE_TESTS)/no_spares.txt; then \
+		cat $(SPARE_TESTS)/no_spares.txt; echo "spare report passed a layout without spare cells"; exit 1; fi
+	cat $(SPARE_TESTS)/no_spares.txt
+	grep -q '^FAIL .*: no spare cells' $(SPARE_TESTS)/no_spares.txt \
+		|| { echo "spare report failed the layout without spare cells for another reason"; exit 1; }
+	echo "spare report failed the layout without spare cells as expected"
+
 # RECORDS
 # A small picture of a stage's DEF for runs/ and the README: make run-picture STAGE=placed OUT=runs/name.png
 .PHONY: run-picture

@@ -737,6 +737,101 @@ longer move. The ECO stage repairs setup or hold only where an end misses its ma
 With every end inside it, the stage changes nothing and the routed layout goes on as it
 is.
 
+Spare cells
+-----------
+
+From release 2.1 the layout carries spare cells, so that a later change to the function can
+be made in the metal layers. They stand in clusters on a square grid over the standard-cell
+area, and every cluster holds the same mix.
+
+We took the mix from the cells that ECO 1 and hold repair used. ECO 1 added 366 cells
+(Bounds of ECO 1). Apart from the window unit's comparators (113 adder cells and the 119
+inverters that set their polarity) its units held about one inverter for each register (13
+of each in the sideband unit), and XOR2 and XNOR2, two-input gates and AND-OR gates in
+about equal numbers (36, 37 and 32). Hold repair on release 2.0 added only buffers, 5,263
+in the tree and route stages and 275 in the ECO stage, about three quarters of them
+``BUFx2``. The library has no multiplexer, so a 2:1 select is an ``AO22`` with an inverter
+for the select.
+
+We size the spares for a mixed change of 20 gates in these proportions: 6 inverters (the
+selects' own among them), 4 two-input gates, 5 AND-OR gates of which 2 are selects, 3 XOR2,
+a buffer and a register. Each cluster holds the following, and the change draws on three
+clusters at most, for its inverters and its XOR2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a cluster
+     - A 20-gate change needs
+     - Clusters needed
+   * - ``INVx1``
+     - 2
+     - 6
+     - 3
+   * - ``NAND2x1``
+     - 1
+     - 2
+     - 2
+   * - ``NOR2x1``
+     - 1
+     - 2
+     - 2
+   * - ``AOI21x1``
+     - 1
+     - 2
+     - 2
+   * - ``OAI21x1``
+     - 1
+     - 1
+     - 1
+   * - ``XOR2x1``
+     - 1
+     - 3
+     - 3
+   * - ``AO22x1`` (2:1 select)
+     - 1
+     - 2
+     - 2
+   * - ``BUFx2``
+     - 1
+     - 1
+     - 1
+   * - ``SDFHx1``
+     - 1
+     - 1
+     - 1
+   * - ``TIELOx1``, for the inputs
+     - 1
+     -
+     -
+
+Every logic cell must therefore have three clusters within 40 um.
+
+The narrowest part of the cell area is the 20 um west strip, which holds one column of
+clusters. A cell at the strip's far edge, 15 um off the column and midway between two
+clusters, has its third cluster at sqrt(15^2 + (1.5 p)^2) for a pitch p, which is 40 um at
+p = 24.7 um. We take 20 um. The columns are set so that the transmit channel's centre
+line, where its memory gates stand, lies midway between two of them (the receive channel's
+lies 2.7 um off midway), because the tree builder takes fixed cells as obstacles and must
+have room beside each memory gate. The top and bottom rows of the grid lie in the bands
+along the north and south edges, beside the port buffers. This gives two columns in each
+channel, three in the logic region and one in the west strip, and clusters over the macro
+columns in the edge bands only. The grid holds 104 clusters,
+1,144 cells, or 2.7% of the 41,891 synthesized cells. At 1% (about 38 clusters, a pitch
+near 30 um) the strip would have its third cluster some 47 um away, and a mixed change
+would find only about three spares of each kind within 40 um. The spare report (``make
+spare-report``) gives 17.5 um from any placed logic cell to the nearest cluster and 39.8 um
+to the third nearest.
+
+Each flop is clocked by the branch (``core_clk``, ``flit_clk`` or ``sb_clk``) that clocks
+most registers within half a pitch of its cluster, or else by the branch of the nearest
+register, so that a change never moves a clock pin. Of the 104 flops, 72 are on the core
+branch, 25 on the flit branch and 7 on the sideband branch. Each flop's D, SI and SE are
+tied low, and the flops are on no scan chain (the chain report lists them off the chains).
+Every cell of a cluster is named ``spare_COLUMN_ROW_KIND_N`` (``spare_12_9_nand2_0``), so
+that the frozen check of a later ECO can list them.
+
 Functional ECOs
 ---------------
 

@@ -4,6 +4,7 @@ source flow/corners.tcl
 load_corner_stage placed 0
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # ROOT
@@ -185,11 +186,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # BRANCH BALANCE
-# With the shared net held, the builder balances each branch on its own. The shorter
-# branches and the memory trees get buffers behind their head until their mean arrival at
-# SS is within half a buffer (14 ps) of the core branch's, or until one more would carry
-# their latest sink past the core branch's. The heads are dont_touch, so each buffer goes
-# in ahead of the head's loads.
+# With the shared net held, the builder balances each branch on its own. Each branch gets
+# pad buffers behind its head, which is dont_touch, so each pad goes in ahead of the head's
+# loads.
 set branches [dict create flit [register_clock_pins flit_clk] sb [register_clock_pins sb_clk] ungated $ungated]
 set core_pins {}
 foreach pin [register_clock_pins core_clk] {
@@ -200,33 +199,128 @@ foreach pin [register_clock_pins core_clk] {
 dict set branches core $core_pins
 set core_mean [mean_arrival $core_pins slow]
 set core_latest [tcl::mathfunc::max {*}[clock_arrivals $core_pins slow]]
-set heads [dict create flit u_clock_reset.u_flit_gate.u_icg sb u_clock_reset.u_sb_gate.u_icg ungated $ungated_buffer]
+set heads [dict create ungated $ungated_buffer]
 dict for {gate tap} $taps {
     set branch [string map {u_clock_reset.u_ "" _gate.u_icg ""}  $gate]_macros
     dict set heads $branch $tap
     dict set branches $branch [lmap {macro root} $macro_roots {expr {$root eq $gate ? [get_pins $macro/clk] : [continue]}}]
 }
+
+proc pad_location {head} {
+    global dbu row_height
+    lassign [[[ord::get_db_block] findInst $head] getLocation] x y
+    list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2 * $row_height}]
+}
+
+proc insert_pad {head cell} {
+    set head_net [get_nets -of_objects [get_pins -of_objects [get_cells $head] -filter "direction == output"]]
+    set loads [get_pins -of_objects $head_net -filter "direction == input"]
+    get_name [insert_buffer -buffer_cell $cell -load_pins $loads -location [pad_location $head] \
+        -buffer_name clock_pad -net_name clock_pad]
+}
+
+# The core clock's own parts, the registers ahead of the gates and the memory trees, get
+# pads until their mean arrival at SS is within half a buffer (14 ps) of the core branch's,
+# or until one more would carry their latest sink past the core branch's.
 dict for {branch head} $heads {
     set pins [dict get $branches $branch]
-    lassign [[$block findInst $head] getLocation] x y
-    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2 * $row_height}]]
     set count 0
     while {[set gap [expr {$core_mean - [mean_arrival $pins slow]}]] > 14.0 && $count < 16} {
-        # A pad buffer goes in only while the branch's latest sink stays one buffer under
-        # the core branch's latest, so padding never sets the insertion delay.
         if {[tcl::mathfunc::max {*}[clock_arrivals $pins slow]] + 30.0 > $core_latest} {
             break
         }
-        set head_net [get_nets -of_objects [get_pins -of_objects [get_cells $head] -filter "direction == output"]]
-        set loads [get_pins -of_objects $head_net -filter "direction == input"]
-        set head [get_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
-            -buffer_name clock_pad -net_name clock_pad]]
+        set head [insert_pad $head BUFx4_ASAP7_75t_L]
         set_dont_touch $head
         incr count
         estimate_parasitics -placement
     }
     puts [format "Branch balance: %s gets %d buffers and ends %.1f ps from the core branch" $branch $count $gap]
 }
+
+# The divided branches are balanced as the latency file judges them, by the larger of the
+# gaps between their earliest and latest arrival at SS and those of core_clk, memories
+# included. The gaps are read on global routes, because the placement estimate put the
+# sideband branch, whose long wires the router lays on M6 and M7, 8 to 13 ps later against
+# core_clk than the routed layout did. A pad stays only if it narrows the larger gap, and
+# each pad is then given the size that narrows it most.
+proc divided_gaps {clock pins core_span} {
+    lassign [clock_span $clock $pins slow] early late
+    list [expr {$early - [lindex $core_span 0]}] [expr {$late - [lindex $core_span 1]}]
+}
+
+proc larger_gap {gaps} {
+    tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]
+}
+
+# Leaves the pad at the size with the narrowest larger gap, if that is narrower than gaps,
+# and returns the gaps that it leaves.
+proc size_pad {pad clock pins core_span gaps} {
+    global pad_cells
+    set inst [[ord::get_db_block] findInst $pad]
+    set best_cell [[$inst getMaster] getName]
+    foreach cell $pad_cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -global_routing
+        set trial [divided_gaps $clock $pins $core_span]
+        if {[larger_gap $trial] < [larger_gap $gaps]} {
+            set gaps $trial
+            set best_cell $cell
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best_cell]
+    estimate_parasitics -global_routing
+    return $gaps
+}
+
+proc remove_pad {pad} {
+    set inst [[ord::get_db_block] findInst $pad]
+    set head_net [[$inst findITerm A] getNet]
+    set pad_net [[$inst findITerm Y] getNet]
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $head_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $pad_net
+}
+
+set pad_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_pins [get_pins -of_objects [get_cells -filter "ref_name == $macro_name" *] -filter "direction == input && is_clock"]
+global_route
+estimate_parasitics -global_routing
+set core_span [clock_span core_clk [concat $core_pins $ungated $memory_pins] slow]
+foreach branch {flit sb} clock {flit_clk sb_clk} head {u_clock_reset.u_flit_gate.u_icg u_clock_reset.u_sb_gate.u_icg} {
+    set pins [dict get $branches $branch]
+    set gaps [divided_gaps $clock $pins $core_span]
+    set pads {}
+    while {[llength $pads] < 4} {
+        global_route -start_incremental
+        set pad [insert_pad $head [lindex $pad_cells 0]]
+        global_route -end_incremental
+        set trial [size_pad $pad $clock $pins $core_span $gaps]
+        if {$trial eq $gaps} {
+            global_route -start_incremental
+            remove_pad $pad
+            global_route -end_incremental
+            estimate_parasitics -global_routing
+            break
+        }
+        lappend pads $pad
+        set head $pad
+        set gaps $trial
+    }
+    foreach pad $pads {
+        set gaps [size_pad $pad $clock $pins $core_span $gaps]
+    }
+    if {[llength $pads]} {
+        set_dont_touch $pads
+    }
+    puts [format "Branch balance: %s gets %d buffers (%s) and ends %.1f ps early and %.1f ps late against core_clk on global routes" \
+        $branch [llength $pads] [join [lmap pad $pads {get_property [get_cells $pad] ref_name}] {, }] {*}$gaps]
+}
+estimate_parasitics -placement
 detailed_placement
 repair_clock_tree -max_skew 40 -no_timing
 estimate_parasitics -placement
@@ -242,6 +336,7 @@ report_corner_slack $build_dir/reports/clock_slack_before_repair.txt
 
 # REPAIR
 hold_port_buffers
+hold_spare_cells 1
 # Setup repair neither rebuilds logic cones nor removes buffers here: both passes ignore
 # the hold on the port buffers, and the slack does not need them.
 repair_timing -setup -skip_remap -skip_buffer_removal

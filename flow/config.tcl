@@ -103,3 +103,12 @@ set filler_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_*
 # PLACEMENT
 set place_density 0.60
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# SPARE CELLS
+# One cluster on each point of a square grid over the standard-cell area.
+# Every input of a cluster is tied low by the cluster's own tie cell.
+set spare_pitch 20.0
+set spare_gates {INVx1 2 NAND2x1 1 NOR2x1 1 AOI21x1 1 OAI21x1 1 XOR2x1 1 AO22x1 1 BUFx2 1}
+set spare_flop SDFHx1
+set spare_tie TIELOx1
+set spare_flavour ASAP7_75t_L

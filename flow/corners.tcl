@@ -90,6 +90,22 @@ proc clock_arrivals {pins corner} {
     return $times
 }
 
+# Earliest early and latest late rising arrival of a clock over the pins at one corner, as
+# the latency file takes them.
+proc clock_span {clock pins corner} {
+    set early {}
+    set late {}
+    set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+)} $clock]
+    foreach pin $pins {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        if {[regexp $pattern $text -> pin_early pin_late]} {
+            lappend early $pin_early
+            lappend late $pin_late
+        }
+    }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
 proc mean_arrival {pins corner} {
     set times [clock_arrivals $pins $corner]
     expr {[tcl::mathop::+ {*}$times] / max(1, [llength $times])}

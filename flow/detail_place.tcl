@@ -8,6 +8,7 @@ file mkdir $build_dir/reports
 # into the logic or turn them into inverters, and after the scan stitch.
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 hold_port_buffers
+hold_spare_cells
 
 # REPAIR
 estimate_parasitics -placement

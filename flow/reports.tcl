@@ -27,10 +27,13 @@ proc report_clock_slack {file} {
 }
 
 # Cells by unit, from the instance names' first level. Synthesis names the top level's own
-# cells (mostly inverters at unit borders) _N_, and the flow's buffers have other names.
+# cells (mostly inverters at unit borders) _N_, and the flow's buffers have other names. The
+# spare cells (spare_*) are counted apart from the logic.
 proc report_unit_cells {file} {
     set counts {}
     set total 0
+    set spares 0
+    set spare_area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE CORE_SPACER}} {
@@ -40,6 +43,11 @@ proc report_unit_cells {file} {
             continue
         }
         set name [$inst getName]
+        if {[string match spare_* $name]} {
+            incr spares
+            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+            continue
+        }
         if {[string first . $name] > 0} {
             set unit [lindex [split $name .] 0]
         } elseif {[regexp {^_\d+_$} $name]} {
@@ -54,7 +62,10 @@ proc report_unit_cells {file} {
     foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
         puts $out [format "%-18s %8d" $unit $count]
     }
-    puts $out [format "%-18s %8d" total $total]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts $out [format "%-18s %8d" logic $total]
+    puts $out [format "%-18s %8d  %.1f um2" spare $spares [expr {$spare_area / $dbu / $dbu}]]
+    puts $out [format "%-18s %8d" total [expr {$total + $spares}]]
     close $out
     puts [exec cat $file]
 }

@@ -13,6 +13,7 @@ report_corner_slack $build_dir/reports/global_route_slack.txt
 # Hold is repaired with 20 ps in hand at global route, because detailed routing took about
 # 10 ps of it back at FF on the first layouts.
 hold_port_buffers
+hold_spare_cells 1
 # Slew is repaired on the global routes with 20% in hand, because the routed wires of a
 # few long nets came out over the library's 320 ps limit at SS.
 repair_design -slew_margin 20 -cap_margin 10

@@ -85,7 +85,8 @@ proc serpentine {flops band upward} {
 # Chains 0 to 6 take the registers behind core_clk and chain 7 those on apb_clk. Within a
 # group the branches follow each other, largest first, each in its own serpentine sweep, and
 # the sequence is cut into chains of equal length. A DLLx1 lockup, clocked by the branch
-# that it leaves, stands wherever a chain changes branch.
+# that it leaves, stands wherever a chain changes branch. Spare flops (spare_*) keep their
+# tied scan inputs and are listed off the chains.
 proc stitch_scan_chains {report} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -97,11 +98,16 @@ proc stitch_scan_chains {report} {
     # BRANCHES
     set branch_flops {}
     set branch_root {}
+    set spares {}
     foreach inst [$block getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} {
             continue
         }
         set branch [clock_branch [[$inst findITerm CLK] getNet]]
+        if {[string match spare_* [$inst getName]]} {
+            lappend spares [list [$inst getName] $branch]
+            continue
+        }
         dict lappend branch_flops $branch $inst
         if {![dict exists $branch_root $branch]} {
             set gate [$block findInst $branch]
@@ -249,6 +255,13 @@ proc stitch_scan_chains {report} {
     }
 
     # REPORT
+    # A spare flop's row reads off in the chain column, with the length 0.
+    foreach spare [lsort -index 0 $spares] {
+        lassign $spare name branch
+        set label $branch
+        regexp {u_(\w+_gate)\.} $label -> label
+        lappend rows [list off [dict get $branch_root $branch] $label 0 - $name $name -]
+    }
     set out [open $report w]
     set format "%-5s %-8s %-28s %6s %-8s %-50s %-50s %s"
     puts $out [format $format chain clock branches length polarity first last lockups]

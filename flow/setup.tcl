@@ -53,3 +53,21 @@ proc hold_port_buffers {} {
     set_dont_touch $port_buffers
     puts "Port buffers held: [llength $port_buffers]"
 }
+
+# The spare cells and their tie nets are held through every repair, by name. The flops join
+# them only once the tree is built (flops 1), because the stitch cannot reach the scan input
+# of a dont_touch flop and the tree builder cannot take its clock pin.
+proc hold_spare_cells {{flops 0}} {
+    set cells {}
+    foreach cell [get_cells -quiet spare_*] {
+        if {$flops || ![get_property $cell is_sequential]} {
+            lappend cells $cell
+        }
+    }
+    if {![llength $cells]} {
+        error "no spare cells to hold"
+    }
+    set_dont_touch $cells
+    set_dont_touch [get_nets spare_*]
+    puts "Spare cells held: [llength $cells]"
+}

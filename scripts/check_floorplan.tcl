@@ -440,10 +440,11 @@ foreach bterm [$block getBTerms] {
 verdict m7_tracks $faults "$own_count own M7 tracks, $shapes M7 shapes clear of the top's tracks"
 
 # CHAINS
-# Every register is a scan flop on one of the eight chains. Each chain is traced back from
-# scan_out to scan_in, through buffers, inverters and lockup latches, and must match its
-# line in the chain report beside the database. No synchronizer's first stage may feed a
-# lockup or a scan output, where it would drive more than its second stage.
+# Every register is a scan flop on one of the eight chains, but the spare flops that the
+# chain report lists off the chains. Each chain is traced back from scan_out to scan_in,
+# through buffers, inverters and lockup latches, and must match its line in the chain report
+# beside the database. No synchronizer's first stage may feed a lockup or a scan output,
+# where it would drive more than its second stage. A spare flop has D, SI and SE tied.
 set faults {}
 set plain 0
 set scan 0
@@ -465,11 +466,16 @@ if {$plain} {
     lappend faults "no chain report $chain_report"
 } else {
     set reported {}
+    set off_chain {}
     set in [open $chain_report]
     gets $in
     while {[gets $in line] >= 0} {
         set fields [regexp -all -inline {\S+} $line]
-        dict set reported [lindex $fields 0] $fields
+        if {[lindex $fields 0] eq "off"} {
+            lappend off_chain [lindex $fields 5]
+        } else {
+            dict set reported [lindex $fields 0] $fields
+        }
     }
     close $in
     set lengths {}
@@ -535,8 +541,28 @@ if {$plain} {
             lappend faults "chain $chain traces as {$traced}, reported as {$expected} (length, polarity, first, last, lockups)"
         }
     }
-    if {![llength $faults] && [tcl::mathop::+ {*}$lengths] != $scan} {
-        lappend faults "the chains hold [tcl::mathop::+ {*}$lengths] of $scan scan flops"
+    foreach name $off_chain {
+        set inst [$block findInst $name]
+        if {![string match spare_* $name] || $inst eq "NULL" || ![string match SDF* [[$inst getMaster] getName]]} {
+            lappend faults "$name is listed off the chains but is no spare flop"
+            continue
+        }
+        foreach pin {D SI SE} {
+            set net [[$inst findITerm $pin] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                lappend faults "spare flop $name: $pin is not tied"
+            }
+        }
+    }
+    foreach inst $cells {
+        if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]] &&
+                [$inst getName] ni $off_chain} {
+            lappend faults "spare flop [$inst getName] is not in the chain report"
+        }
+    }
+    if {![llength $faults] && [tcl::mathop::+ {*}$lengths] + [llength $off_chain] != $scan} {
+        lappend faults "the chains hold [tcl::mathop::+ {*}$lengths] of $scan scan flops, with [llength $off_chain] spare flops off them"
     }
     foreach latch $latches {
         if {$latch ni $lockups} {
@@ -544,7 +570,7 @@ if {$plain} {
         }
     }
 }
-verdict chains $faults "eight chains from scan_in to scan_out, as the chain report gives them"
+verdict chains $faults "eight chains from scan_in to scan_out, as the chain report gives them, [expr {[info exists off_chain] ? [llength $off_chain] : 0}] spare flops off them"
 
 if {$failed} {
     puts "FLOORPLAN CHECK FAIL"

@@ -96,12 +96,18 @@ foreach crossing $crossings {
 judge "skew core/divided crossings" $crossing_worst $skew_limit ps
 
 # SLVT SHARE
-# Fill (spacer and decap cells), taps and macros are no standard cells here.
+# Fill (spacer and decap cells), taps and macros are no standard cells here, and the spare
+# cells are counted apart from the logic.
 set cells 0
 set slvt_cells 0
+set spare_cells 0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_cells
         continue
     }
     incr cells
@@ -125,7 +131,7 @@ puts $out [join $clock_lines \n]
 puts $out "\nCapture minus launch arrival over the register pairs of each crossing, in ps.\n"
 puts $out [format "%-18s %7s %8s %8s %8s  %s" crossing pairs min max worst "worst pair"]
 puts $out [join $crossing_lines \n]
-puts $out [format "\nSLVT cells: %d of %d standard cells (%.1f%%)\n" $slvt_cells $cells $slvt_share]
+puts $out [format "\nSLVT cells: %d of %d logic cells (%.1f%%), %d spare cells apart\n" $slvt_cells $cells $slvt_share $spare_cells]
 puts $out [join $results \n]
 close $out
 file rename -force $::env(CLOCK_OUT).new $::env(CLOCK_OUT)
