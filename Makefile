@@ -4,7 +4,7 @@ include tests/power/power.mk
 include formal/model.mk
 
 # The bench's include brings targets of its own, so the default goal is named. It builds
-# release 2.0. Earlier releases are rebuilt at their own commits (EARLIER RELEASES).
+# release 2.1. Earlier releases are rebuilt at their own commits (EARLIER RELEASES).
 .DEFAULT_GOAL := all
 all: final views scan-sim clock-report latency
 
@@ -440,12 +440,13 @@ ci-early: ci-flow
 	@$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/ci-early)
 
 # SIGN-OFF
-# The whole sign-off of release 2.0, then the project's own checks of its layout. Release 1.0
+# The whole sign-off of release 2.1, then the project's own checks of its layout. Release 1.0
 # is rebuilt first, because its final DEF is the start of the frozen check. Each step runs
 # even when one before it failed, and the verdicts are listed at the end.
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
-OWN_CHECKS := release-1.0 test-release-checksum port-check test-port-check test-equiv scan-sim clock-report latency \
-	model-accuracy reset-x-netlist reset-x bench-four-state taken-phase-proof test-taken-phase-proof
+OWN_CHECKS := release-1.0 release-1.1 release-2.0 test-release-checksum port-check test-port-check test-equiv scan-sim \
+	test-scan-sim clock-report test-clock-report latency test-latency model-accuracy test-model-accuracy reset-x-netlist \
+	test-reset-x-netlist reset-x bench-four-state taken-phase-proof test-taken-phase-proof spare-report test-spare-report
 
 # $(call signoff_verdict,RUN,LABEL,LOG,VERDICTS): one sign-off run, whose verdict line must be
 # SIGNOFF PASS, since OPEN and PARTIAL exit 0 too.
@@ -466,7 +467,7 @@ own_checks = for check in $(1); do \
 signoff: all
 	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; rm -f $$verdicts; \
 	$(call own_checks,release-1.0,$$verdicts); \
-	$(call signoff_verdict,$(SIGNOFF_RUN),2.0,$(BUILD)/reports/signoff.log,$$verdicts); \
+	$(call signoff_verdict,$(SIGNOFF_RUN),2.1,$(BUILD)/reports/signoff.log,$$verdicts); \
 	$(call own_checks,$(filter-out release-1.0,$(OWN_CHECKS)),$$verdicts); \
 	echo; cat $$verdicts; ! grep -q '^FAIL' $$verdicts
 
