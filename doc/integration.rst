@@ -846,33 +846,28 @@ What was not checked
   request channel, the CRC and the APB registers, and run the snoop and response
   channels with a window of one flit.
 * One control mutant (the reset value of ``u_flit_packer.taken_phase``) survives the
-  bench. It is not equivalent: ``make taken-phase-proof`` finds a trace in which it
-  changes ``flit_tx_valid`` in the first cycles of a core reset, because it inverts
-  which packer phase offers the packer register's beat once more (Reset contract).
-  The bench does not look at the flit port in those cycles, and no specified behaviour
-  tells the two apart there. While ``core_rst_n`` is high the same target proves that
-  no output of the transmit slice (packer, arbiter and link controller, the only
-  readers of the signals that the mutant changes) differs, for every input that keeps
-  the reset contract, from the reset state. From release 1.1 the slice also gives the
-  next link state to the receive check. The target runs on release 2.0's RTL, which
-  carries 1.1's port register and next link state, and release 1.1 was proved by ``make
-  eco1-taken-phase-proof``, which stands at commit f0c510f. The proof keeps one bit of
-  the beat's header and data and of a replayed flit free and ties the others to zero,
-  since every such bit passes the same registers on the same enables and no control
-  decision reads them. ``make taken-phase-proof-full``, outside CI, proved releases 1.0
-  and 1.1 with every bit free (run 014). The rest of the block is covered by reasoning
-  only: the units that read the slice are held in reset in the cycles in which it can
-  differ, and a flit that the replay buffer writes then lies in an entry that is written
-  again before a replay can read it.
-* When ``div_align`` comes four core cycles after ``core_rst_n`` rises, the sideband
-  domain leaves reset only at edge 8 in the numbering of the interface note (Divided
-  clocks at the boundary), and a word sampled at that edge is ignored. Every release
-  does this. The interface note does not say at which edge the block first takes a
-  word, so an adapter should send its first word after a core reset for edge 12 or
-  later, as the bench does.
-* From release 1.1 the receive side drops flits for up to one sideband cycle when link
-  control's next state goes down for the block's own cause (specification, When a word
-  takes effect). No bench case checks that window on its own.
+  bench. From release 2.1 it is equivalent at the outputs of the transmit slice
+  (packer, arbiter and link controller, the only readers of the signals that it
+  changes): ``make taken-phase-proof`` proves that no output of the slice differs, in a
+  core reset or outside one, for every input that keeps the reset contract, from the
+  reset state (run 022). Releases 1.0 to 2.0 let it change ``flit_tx_valid`` in the
+  first edges of a core reset. The proof keeps one bit of the beat's header and data
+  and of a replayed flit free and ties the others to zero, since every such bit passes
+  the same registers on the same enables and no control decision reads them. ``make
+  taken-phase-proof-full``, outside CI, proved releases 1.0 and 1.1 with every bit free
+  (run 014) and was not run on 2.1. The rest of the block is covered by reasoning only:
+  the units that read the slice are held in reset in the cycles in which it could
+  differ, and a flit that the replay buffer writes then lies in an entry that is
+  written again before a replay can read it.
+* That a refused count is not taken is checked by reasoning only. A count taken
+  together with the protocol error would change nothing at the ports before the link
+  restart clears the replay buffers and the hazard entries, so the bench cannot tell
+  it apart, and a copy of the RTL that does so passes the bench. The bench does catch
+  release 2.0's check, which takes the count and flags nothing.
+* After a pulse that moves the phase, the bench's adapter keeps sending and taking
+  flits at its own new edges (interface note, Divided clocks at the boundary). Other
+  adapter timings in that window, and a sideband word lost there, are not covered by a
+  case.
 * ``HAZARD_ENTRIES`` is 40, which placed 50,666 cells in release 1.0 (51,124 in release
   2.0) against the plan's 50,000, where about 37 entries would have been nearest. The
   setting was not changed after RTL freeze, and the locked limits plan 100,000 cells.

@@ -372,6 +372,18 @@ clock-to-q is about 37 ps, so with 80 ps of late capture and 10 ps hold uncertai
 crossing bit needs some 50 ps of added minimum delay, about three small buffers, on more
 than a thousand bits.
 
+The divided branches are balanced against ``core_clk`` as the latency file judges them:
+by the larger of the gaps between their earliest and between their latest arrivals at SS,
+memory pins included, read on global routes. Release 2.0 stopped padding a branch once its
+latest sink came within 30 ps of the core branch's, and read mean arrivals on the
+placement estimate, which put the sideband branch 8 to 13 ps later against ``core_clk``
+than the routed layout did, because the router lays its long wires on M6 and M7 with
+double spacing. Its sideband branch stopped one pad short and ended 46.7 ps from
+``core_clk`` in the latency file. From release 2.1 a pad stays only if it narrows the
+larger gap, and each pad is sized from ``BUFx2`` to ``BUFx12`` to narrow it most. We aim
+for 25 ps, as in releases 1.0 and 1.1. A later ``sb_clk`` takes hold margin from the
+core-to-sideband paths, which the hold repair of the clock and ECO stages covers.
+
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
 
