@@ -52,6 +52,66 @@ proc hold_port_buffers {} {
     }
     set_dont_touch $port_buffers
     puts "Port buffers held: [llength $port_buffers]"
+    hold_valid_port
+}
+
+# flit_tx_valid may pass one inverter, the one after its scan flop's QN (interface note). The
+# timing-driven placement after the stitch can put an inverter pair on the register's QN net
+# to separate its scan load. The pair is then left to the scan load alone, and the port's
+# path takes the QN net again. The nets from the register to the port are held from then on,
+# so that no repair puts an inverter on them.
+proc hold_valid_port {} {
+    set block [ord::get_db_block]
+    while 1 {
+        set path {}
+        set net [$block findNet [get_name [get_nets -of_objects [get_ports flit_tx_valid]]]]
+        while 1 {
+            set driver NULL
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq "NULL"} {
+                error "flit_tx_valid: no driver on [$net getName]"
+            }
+            set inst [$driver getInst]
+            set master [[$inst getMaster] getName]
+            if {![string match INV* $master] && ![string match BUF* $master]} {
+                break
+            }
+            set path [linsert $path 0 $inst]
+            set net [[$inst findITerm A] getNet]
+        }
+        set register $inst
+        lassign $path first second third
+        if {$third eq "" || ![string match INV* [[$first getMaster] getName]] || ![string match INV* [[$second getMaster] getName]]} {
+            break
+        }
+        set pair "[$first getName] and [$second getName]"
+        set register_net [[$first findITerm A] getNet]
+        set pair_net [[$second findITerm Y] getNet]
+        set input [$third findITerm A]
+        $input disconnect
+        $input connect $register_net
+        if {[llength [$pair_net getITerms]] == 1} {
+            odb::dbInst_destroy $second
+            odb::dbNet_destroy $pair_net
+        }
+        puts "flit_tx_valid: inverter pair $pair left to the other loads"
+    }
+    set nets {}
+    set net [get_nets -of_objects [get_ports flit_tx_valid]]
+    while 1 {
+        lappend nets $net
+        set cell [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+        if {![string match INV* [get_property $cell ref_name]] && ![string match BUF* [get_property $cell ref_name]]} {
+            break
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    set_dont_touch $nets
+    puts "flit_tx_valid held: [get_name $cell] ([get_property $cell ref_name]) through [expr {[llength $nets] - 1}] cells"
 }
 
 # The spare cells and their tie nets are held through every repair, by name. The flops join
