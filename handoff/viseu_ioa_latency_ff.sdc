@@ -4,34 +4,34 @@
 # CORE_CLK
 set_clock_latency -source -early 0.0 [get_clocks core_clk]
 set_clock_latency -source -late 0.0 [get_clocks core_clk]
-set_clock_latency -min 150.8 [get_clocks core_clk]
-set_clock_latency -max 216.4 [get_clocks core_clk]
-# skew 39.1 ps over 8688 sinks, arrivals taken midway between early and late
+set_clock_latency -min 156.0 [get_clocks core_clk]
+set_clock_latency -max 216.3 [get_clocks core_clk]
+# skew 33.8 ps over 8760 sinks, arrivals taken midway between early and late
 
 # FLIT_CLK
-set_clock_latency -source -early 66.1 [get_clocks flit_clk]
-set_clock_latency -source -late 77.4 [get_clocks flit_clk]
-set_clock_latency -min 94.9 [get_clocks flit_clk]
-set_clock_latency -max 131.9 [get_clocks flit_clk]
-# skew 21.6 ps over 1570 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 66.3 [get_clocks flit_clk]
+set_clock_latency -source -late 77.6 [get_clocks flit_clk]
+set_clock_latency -min 95.6 [get_clocks flit_clk]
+set_clock_latency -max 126.6 [get_clocks flit_clk]
+# skew 15.6 ps over 1596 sinks, arrivals taken midway between early and late
 
 # SB_CLK
-set_clock_latency -source -early 63.1 [get_clocks sb_clk]
-set_clock_latency -source -late 73.4 [get_clocks sb_clk]
-set_clock_latency -min 91.0 [get_clocks sb_clk]
-set_clock_latency -max 117.2 [get_clocks sb_clk]
-# skew 13.3 ps over 51 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 63.7 [get_clocks sb_clk]
+set_clock_latency -source -late 74.1 [get_clocks sb_clk]
+set_clock_latency -min 99.0 [get_clocks sb_clk]
+set_clock_latency -max 134.4 [get_clocks sb_clk]
+# skew 20.8 ps over 58 sinks, arrivals taken midway between early and late
 
 # APB_CLK
 set_clock_latency -source -early 0.0 [get_clocks apb_clk]
 set_clock_latency -source -late 0.0 [get_clocks apb_clk]
-set_clock_latency -min 32.6 [get_clocks apb_clk]
-set_clock_latency -max 41.6 [get_clocks apb_clk]
-# skew 3.9 ps over 68 sinks, arrivals taken midway between early and late
+set_clock_latency -min 34.5 [get_clocks apb_clk]
+set_clock_latency -max 44.0 [get_clocks apb_clk]
+# skew 4.3 ps over 68 sinks, arrivals taken midway between early and late
 
 # DIVIDED CLOCKS AGAINST CORE_CLK
 # Insertion from the core_clk pin to the sinks, in ps.
 # clock        early     mean     late  early gap   mean gap   late gap  within 80 ps
-# core_clk     150.8    191.1    216.4        0.0        0.0        0.0  yes
-# flit_clk     161.0    190.0    209.4       10.2       -1.0       -7.0  yes
-# sb_clk       154.1    170.3    190.7        3.3      -20.7      -25.7  yes
+# core_clk     156.0    185.6    216.3        0.0        0.0        0.0  yes
+# flit_clk     161.9    184.3    204.2        5.8       -1.2      -12.1  yes
+# sb_clk       162.8    183.7    208.4        6.7       -1.9       -7.9  yes
