@@ -7,8 +7,8 @@ against the floorplan, timing across boundaries and corners, the clock and power
 and the design's own hazards. That gave R1 to R10. A second review added C1 to C6, and
 the review of the plan for ECO 1 (release 1.1) added E1 to E5. Release 1.1 as first
 built gave F1 and F2, from its constraints and its sign-off, and the review of the
-revised plan for release 1.1 added E6 to E9. The review of release 2.0 added P1 to P4,
-in a section of their own at the end. The fixes below are the ones that the
+revised plan for release 1.1 added E6 to E9. The reviews of releases 2.0 and 2.1 added
+P1 to P4 and Q1 to Q10, in sections of their own at the end. The fixes below are the ones that the
 specification and the plan now carry. The status column gives the result of each test
 or run at the commit that the README names, and the protocol models' results are in
 the models note.
@@ -407,3 +407,127 @@ release 1.1's function and layout into the new release. That gave P1 to P4.
        Sign-off's frozen check.
      - both releases match their checksums (run 018), checksum test and frozen pass
        (run 020)
+
+Release 2.1
+-----------
+
+Release 2.1 closes the functional weaknesses that releases 1.1 and 2.0 listed and adds
+spare cells (plan, Spare cells). The review of its plan worked through the reset and
+alignment edges, the count check, the spare cells' place in the flow and the sideband
+branch balance. That gave Q1 to Q10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - Q1
+     - A spare flop with its clock tied stops the scan stitch at a tie-driven clock net,
+       and the timing checks report unclocked registers. With ``dont_touch`` on a tree
+       leaf the stitch's scan-in connection (ODB-0369) or the tree builder (ODB-0370)
+       stops. Off the chains the chain count fails, and global_connect skips
+       ``dont_touch`` cells, so their supplies float.
+     - serious
+     - Spare flops are clocked from a leaf of their region's branch, with D, SI and SE
+       tied, and stay out of the stitch and the chain count by name (``spare_*``).
+       The spares go in as fixed cells after global placement, global_connect runs
+       before any ``dont_touch``, the gates are ``dont_touch`` and kept out of repair,
+       and the flops get ``dont_touch`` only after the tree.
+     - The flow's placed-stage checks and chain count, sign-off's grid, constrained
+       and structure checks on the routed layout, ``make spare-report``.
+     - flow checks and chain count pass in CI, grid, constrained and structure pass, spare report passes (run 024)
+   * - Q2
+     - With the receive window taken to include the flit W stored in the same cycle, a
+       count of W+1 is in window, so the replay buffer takes an ack for W while W still
+       sits in the flit output register. If W is then lost on the link it is never
+       resent. That form also puts ``flit_tx_ready`` ahead of the window compare.
+     - serious
+     - The receive check keeps its window, which ends at the flits stored before that
+       cycle, and its result is registered with the counts. The replay buffer refuses
+       and flags the count on that result and never judges it against its own later
+       window (specification, Sequence numbers, acks and replay).
+     - Bench case with such a count: protocol error counted, no ack taken, link
+       restarted. Planted fault ``tests/cases/q2_count_judged_own_window.patch``
+       (2.0's check).
+     - bench passes and catches the fault (run 024)
+   * - Q3
+     - Once the packer and the flit domain are reset at the same edge, the
+       ``taken_phase`` mutant can no longer change ``flit_tx_valid``, so no bench check
+       on the reset edges can catch it.
+     - minor
+     - The proof runs on 2.1's RTL with its late bound cut to four edges, and the
+       record says what it shows.
+     - ``make taken-phase-proof`` on release 2.1's RTL.
+     - equivalent (run 022)
+   * - Q4
+     - An integration rule that the adapter takes no beat while ``core_rst_n`` is low is
+       a level that a synchronized adapter cannot follow at the falling edge, and
+       resetting the adapter with the block is the rule that left the window open.
+     - minor
+     - The rule is given in edges: no flit or sideband word from the third
+       ``core_clk`` edge that samples ``core_rst_n`` low (integration notes, Reset
+       contract), from the edge-by-edge table in the specification (Reset).
+     - Bench check of ``flit_tx_valid`` at every edge of a core reset. Planted fault
+       ``tests/cases/divided_reset_registered.patch`` (2.0's reset a divided edge
+       later).
+     - bench passes and catches the fault (run 024)
+   * - Q5
+     - A check of ``flit_tx_valid`` at every edge of a core reset fails on the power-on
+       reset of the netlist runs, which start from random and all-ones states.
+     - minor
+     - The check covers every core reset after the first.
+     - The bench on the RTL and on both netlists.
+     - bench passes on RTL and both netlists (run 024)
+   * - Q6
+     - A ``div_align`` pulse that moves the phase means that the block and the adapter
+       found different phases, so the adapter cannot know the block's edges between
+       edge 0 and edge 8. A note that promised exact edges there could not be kept, and
+       the case with transfers in the window was missing.
+     - minor
+     - The interface note defines no transfer in the window, gives what the ports do
+       there and how a lost flit is recovered (Divided clocks at the boundary).
+     - Bench case: a phase-moving pulse in mid-traffic, every message delivered once
+       and in order.
+     - bench passes (run 024)
+   * - Q7
+     - Once ``link_up`` falls every flit is dropped, so a bound of one sideband cycle on
+       the own-cause drops can only bound their lead before ``link_up`` falls.
+     - minor
+     - The specification gives where the drops start for each cause, at most one
+       sideband cycle before ``link_up`` falls (When a word takes effect).
+     - Bench case for each cause alone.
+     - bench passes (run 024)
+   * - Q8
+     - The kit has no 2:1 mux, about 1% of the logic cells gives about three spares of
+       each kind within 40 um, which is thin for a mixed change of 20 gates, and spare
+       flops on core leaves alone cannot serve a fix in another domain without rewiring
+       a clock pin.
+     - minor
+     - AO22 with an inverter stands for a mux, the count and pitch are derived from
+       the mix (plan, Spare cells), and spare flops are spread over the branches.
+     - ``make spare-report``: kinds, places and the largest distance to a cluster of
+       each kind.
+     - 17.5 um to the nearest cluster, 39.8 um to the third, every kind (run 024)
+   * - Q9
+     - 2.0's sideband balance stopped once the branch's latest sink came within 30 ps of
+       the core branch's, and the estimate at the tree missed the routed gap by at least
+       17 ps. A later ``sb_clk`` takes about 25 ps of hold margin from core-to-sideband
+       paths.
+     - minor
+     - A new stop rule, the gap read after routing, and hold repair over those paths
+       (plan, Clock tree).
+     - The latency file at SS and FF. Sign-off's hold at FF.
+     - sb_clk 14.5 ps at SS (the largest gap 18.0 ps, flit_clk); hold met at FF (run 024)
+   * - Q10
+     - The planted-fault patches and the recorded figures refer to 2.0's files and
+       layout, so the faults and record checks would fail on 2.1.
+     - minor
+     - The patches are rebased onto 2.1's units, and the figures are recorded again for
+       the new layout.
+     - Sign-off's faults and record checks.
+     - faults 12 of 12 pass; figures recorded (run 024)

@@ -827,10 +827,11 @@ What was not checked
 * Equivalence of the netlists with the RTL was proved only with ``scan_en`` and
   ``scan_mode`` at 0, without the scan outputs. In sign-off's RTL check, compare points
   of the CRC cones rest on 20,000 random cycles rather than a proof, as the check's own
-  note says: 446 of 36242 points in release 2.0 (run 020). In run 017 the note
+  note says: 447 of 36245 points in release 2.1 (run 024) and 446 of 36242 in release
+  2.0 (run 020). In run 017 the note
   gave 446 of 36234 points for release 1.1 ("not a full proof: 446 of 36234 compare
   points rest on 20000 random cycles") and 446 of 36192 for release 1.0. Sign-off's
-  equivalence check proves release 2.0's layout against its own synthesized netlist,
+  equivalence check proves release 2.1's layout against its own synthesized netlist,
   and ``make equiv`` proves the placed netlist equal to the RTL. Release 1.1's reference
   netlist was 1.0's with the ECO's units joined in, which ``make eco1-equiv`` proved
   equal to the patched RTL. That target stands at commit f0c510f.

@@ -230,3 +230,24 @@ fix.
      - 0
      - 57,252
      - 305.0 x 203.3 um
+   * - `022 <022-release-2.0-rebuild-and-proofs.rst>`_
+     - 1576137 and 257bd29
+     - make release-2.0 (DEF equal to its checksum), taken-phase proof and test-equiv on
+       2.1's RTL
+     - as run 021
+     - 0
+     - as run 021
+     - 0
+     - 0
+     - 57,252
+     - 305.0 x 203.3 um
+   * - `023 <023-release-2.1-first-layouts.rst>`_
+     - f3b740b
+     - sign-off of release 2.1, failed on the port register check
+     - +98.5 (signoff)
+     - 0
+     - +15.1 (signoff, FF)
+     - 0
+     - 0
+     - 57,701 and 1,144 spare
+     - 305.0 x 203.3 um
