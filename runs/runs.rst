@@ -251,3 +251,13 @@ fix.
      - 0
      - 57,701 and 1,144 spare
      - 305.0 x 203.3 um
+   * - `024 <024-release-2.1-signoff.rst>`_
+     - cef968c
+     - clean make signoff of release 2.1 with the figures recorded, PASS
+     - +113.7 (signoff)
+     - 0
+     - +16.7 (signoff, FF)
+     - 0
+     - 0
+     - 57,699 and 1,144 spare
+     - 305.0 x 203.3 um
