@@ -261,3 +261,13 @@ fix.
      - 0
      - 57,699 and 1,144 spare
      - 305.0 x 203.3 um
+   * - `025 <025-release-2.1-record.rst>`_
+     - f44f711
+     - clean make signoff of release 2.1 on its recorded figures, PASS
+     - +113.7 (signoff)
+     - 0
+     - +16.7 (signoff, FF)
+     - 0
+     - 0
+     - 57,699 and 1,144 spare
+     - 305.0 x 203.3 um
