@@ -89,3 +89,9 @@ equivalence = set -e; rm -rf $(2); mkdir -p $(2)/in; dir=$$(readlink -e $(2)); \
 # $(call equivalence_failed,DIR): the verdict line of a proof that did not pass. It fails when
 # the proof passed or left no verdict.
 equivalence_failed = grep -h 'Verdict' $(1)/eqcheck.log | grep -v 'Verdict: EQUIVALENT'
+
+# $(call path_classes,DB,CORNER,OUT): worst slack and failing endpoints of each path class of
+# a stage's database at one corner, with the tree terms on a routed one, into OUT.
+path_classes = mkdir -p $(BUILD)/logs $(dir $(3)); CLASS_TERMS=$(CLASS_TERMS) CLASS_DB=$(1) CLASS_CORNER=$(2) CLASS_OUT=$(3) \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(BUILD)/logs/$(notdir $(basename $(3))).log \
+	scripts/path_classes.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/logs/$(notdir $(basename $(3))).log; exit 1; }
