@@ -4,7 +4,7 @@ include tests/power/power.mk
 include formal/model.mk
 
 # The bench's include brings targets of its own, so the default goal is named. It builds
-# release 2.1. Earlier releases are rebuilt at their own commits (EARLIER RELEASES).
+# release 3.0. Earlier releases are rebuilt at their own commits (EARLIER RELEASES).
 .DEFAULT_GOAL := all
 all: final views scan-sim clock-report latency
 
@@ -440,11 +440,11 @@ ci-early: ci-flow
 	@$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/ci-early)
 
 # SIGN-OFF
-# The whole sign-off of release 2.1, then the project's own checks of its layout. Release 1.0
+# The whole sign-off of release 3.0, then the project's own checks of its layout. Release 1.0
 # is rebuilt first, because its final DEF is the start of the frozen check. Each step runs
 # even when one before it failed, and the verdicts are listed at the end.
 SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
-OWN_CHECKS := release-1.0 release-1.1 release-2.0 test-release-checksum port-check test-port-check test-equiv scan-sim \
+OWN_CHECKS := release-1.0 release-1.1 release-2.0 release-2.1 test-release-checksum port-check test-port-check test-equiv scan-sim \
 	test-scan-sim clock-report test-clock-report latency test-latency model-accuracy test-model-accuracy reset-x-netlist \
 	test-reset-x-netlist reset-x bench-four-state taken-phase-proof test-taken-phase-proof spare-report test-spare-report
 
@@ -467,7 +467,7 @@ own_checks = for check in $(1); do \
 signoff: all
 	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; rm -f $$verdicts; \
 	$(call own_checks,release-1.0,$$verdicts); \
-	$(call signoff_verdict,$(SIGNOFF_RUN),2.1,$(BUILD)/reports/signoff.log,$$verdicts); \
+	$(call signoff_verdict,$(SIGNOFF_RUN),3.0,$(BUILD)/reports/signoff.log,$$verdicts); \
 	$(call own_checks,$(filter-out release-1.0,$(OWN_CHECKS)),$$verdicts); \
 	echo; cat $$verdicts; ! grep -q '^FAIL' $$verdicts
 
@@ -479,9 +479,10 @@ RELEASES := build/releases
 RELEASE_COMMIT_1.0 := b7fb4f5f1ebcd14bd5923fd43857e50d9956504c
 RELEASE_COMMIT_1.1 := f0c510f42da68f1e5abee333918f013b1d175a2a
 RELEASE_COMMIT_2.0 := 1576137621f3d511dc4a4c271eb83fde7ff5e6ee
-.PHONY: release-1.0 release-1.1 release-2.0 test-release-checksum
+RELEASE_COMMIT_2.1 := f44f7110ac2e5fe7d5f5b47fadb68722276c8eed
+.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 test-release-checksum
 
-release-1.0 release-1.1 release-2.0: release-%:
+release-1.0 release-1.1 release-2.0 release-2.1: release-%:
 	git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || { echo "commit $(RELEASE_COMMIT_$*) of release $* is not in this clone's history"; exit 1; }
 	test -d $(RELEASES)/$* || git worktree add --detach $(RELEASES)/$* $(RELEASE_COMMIT_$*)
 	test "$$(git -C $(RELEASES)/$* rev-parse HEAD)" = $(RELEASE_COMMIT_$*) || { echo "$(RELEASES)/$* is not at $(RELEASE_COMMIT_$*)"; exit 1; }
@@ -556,6 +557,21 @@ test-spare-report: $(BUILD)/final/$(DESIGN).def scripts/spare_report.py tests/ca
 	grep -q '^FAIL .*: no spare cells' $(SPARE_TESTS)/no_spares.txt \
 		|| { echo "spare report failed the layout without spare cells for another reason"; exit 1; }
 	echo "spare report failed the layout without spare cells as expected"
+
+# PATH CLASSES
+# Each path class's worst slack and failing endpoints on a stage's database, with what the
+# tree adds to the crossings and gated enables on a routed one: make path-classes STAGE=route.
+# CLASS_TERMS=1 adds the placement stages' model of those terms to a placed one.
+.PHONY: path-classes
+CLASS_STAGE ?= $(or $(STAGE),route)
+CLASS_CORNER ?= ss
+CLASS_TERMS ?= 0
+CLASS_REPORT = $(BUILD)/reports/path_classes_$(CLASS_STAGE)_$(CLASS_CORNER)$(if $(filter 1,$(CLASS_TERMS)),_terms).txt
+
+path-classes: scripts/path_classes.tcl flow/config.tcl flow/corners.tcl $(CONSTRAINTS)
+	test -s $(BUILD)/$(CLASS_STAGE).odb || { echo "no database $(BUILD)/$(CLASS_STAGE).odb"; exit 1; }
+	$(call path_classes,$(BUILD)/$(CLASS_STAGE).odb,$(CLASS_CORNER),$(CLASS_REPORT))
+	cat $(CLASS_REPORT)
 
 # RECORDS
 # A small picture of a stage's DEF for runs/ and the README: make run-picture STAGE=placed OUT=runs/name.png

@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 1.25,
-      "target_ns": 1.25
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "apb_clk",

@@ -16,15 +16,15 @@ set views_dir $build_dir/views
 # Clocks, port groups and budgets as in constraints/func.sdc and common.sdc.
 set interfaces {
     ring {
-        clock core_clk period 1250 uncertainty 38 input 560 output 560
+        clock core_clk period 1000 uncertainty 30 input 448 output 448
         inputs ring_* outputs ring_*
     }
     flit {
-        clock flit_clk period 2500 uncertainty 75 input 1250 output 1100
+        clock flit_clk period 2000 uncertainty 60 input 1000 output 880
         inputs flit_* outputs flit_*
     }
     sideband {
-        clock sb_clk period 5000 uncertainty 150 input 2250 output 2250
+        clock sb_clk period 4000 uncertainty 120 input 1800 output 1800
         inputs sb_* outputs sb_*
     }
     apb {
@@ -265,9 +265,9 @@ link_design ${design}_wrapper
 # The model gives the arcs of the divided clocks from the block's clock pin, so they run on the
 # core_clk port beside core_clk. A virtual clock stands for the registers outside each
 # interface, at the arrival of the block's reference register for that clock.
-create_clock -name core_clk -period 1250 [get_ports core_clk]
-create_clock -name flit_clk -period 2500 -waveform {0 625} -add [get_ports core_clk]
-create_clock -name sb_clk -period 5000 -waveform {0 625} -add [get_ports core_clk]
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name flit_clk -period 2000 -waveform {0 500} -add [get_ports core_clk]
+create_clock -name sb_clk -period 4000 -waveform {0 500} -add [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_propagated_clock [get_clocks {core_clk flit_clk sb_clk apb_clk}]
 

@@ -13,23 +13,25 @@ top_supply_layer = "M9"
 macro_mw.fakeram7_64x256 = 3.0
 
 # CLOCKS
+# The 1 GHz speed grade: core 1 GHz, flit 500 MHz, sideband 250 MHz, APB 100 MHz; scan
+# shift at 100 MHz. Setup uncertainty is 3% of each period, hold uncertainty 10 ps.
 [[timing.clock]]
 name = "core_clk"
 modes = ["func"]
-period_ns = 1.25
-uncertainty_ns = [0.010, 0.038]
+period_ns = 1.0
+uncertainty_ns = [0.010, 0.030]
 
 [[timing.clock]]
 name = "flit_clk"
 modes = ["func"]
-period_ns = 2.5
-uncertainty_ns = [0.010, 0.075]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.060]
 
 [[timing.clock]]
 name = "sb_clk"
 modes = ["func"]
-period_ns = 5.0
-uncertainty_ns = [0.010, 0.150]
+period_ns = 4.0
+uncertainty_ns = [0.010, 0.120]
 
 [[timing.clock]]
 name = "apb_clk"
@@ -44,27 +46,28 @@ period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
 
 # PORTS, FUNCTIONAL MODE
+# Each budget keeps the share of its period that it has at 800 MHz; APB is unchanged.
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.0, 0.56]
-output_ns = [0.0, 0.56]
+input_ns = [0.0, 0.448]
+output_ns = [0.0, 0.448]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "flit_*"
 modes = ["func"]
-input_ns = [0.0, 1.25]
-output_ns = [0.0, 1.10]
+input_ns = [0.0, 1.00]
+output_ns = [0.0, 0.88]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "sb_*"
 modes = ["func"]
-input_ns = [0.0, 2.25]
-output_ns = [0.0, 2.25]
+input_ns = [0.0, 1.80]
+output_ns = [0.0, 1.80]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
@@ -79,8 +82,8 @@ load_ff = 10
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.56]
-output_ns = [0.0, 0.56]
+input_ns = [0.0, 0.448]
+output_ns = [0.0, 0.448]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
