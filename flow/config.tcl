@@ -35,6 +35,16 @@ set rc_script $platform_dir/setRC.tcl
 # CONSTRAINTS
 set sdc_file constraints/func.sdc
 
+# TREE TERMS BEFORE THE TREE
+# Placed timing runs on ideal clocks, so the placement stages add, as setup uncertainty on
+# top of each capture clock's own, what the tree will take from the crossings and the gated
+# memory enables. The figures were measured on the routed timing trial (plan, Placement
+# model of the clock tree). The clocks' own setup uncertainty is the constraints'.
+set setup_uncertainty {core_clk 30 flit_clk 60 sb_clk 120}
+set tree_gate_lead 93
+set tree_crossing_ocv 26
+set tree_crossing_skew 21
+
 # FLOORPLAN
 # The outline has been fixed since RTL freeze. The plan derives it from the synthesized
 # cells and the macros at the starting utilization, on a 3:2 core that is raised to the

@@ -175,6 +175,46 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 source flow/scan.tcl
 swap_scan_flops
 
+# RESET SYNCHRONIZER
+# Both stages stand side by side four rows above the row of the root gates, at the centre
+# of the logic region, so that the reset tree starts where its loads are centred. The
+# placer would otherwise leave them 120 um apart, between the west pin and the flit domain.
+set reset_stages {u_clock_reset.u_core_reset_sync.first_stage u_clock_reset.u_core_reset_sync.second_stage}
+set reset_row [expr {int($core_height / 2 / $row_height) + 4}]
+set reset_y [expr {$core_y0 + $reset_row * $row_height}]
+set reset_x [expr {round(($logic_west + $logic_east) / 2 / $site_width) * $site_width}]
+
+# The row's taps are already placed: the pair starts east of any that it would cover.
+set taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isPlaced] && ![[$inst getMaster] isBlock] && [$box yMin] == round($reset_y * $dbu)} {
+        lappend taken [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+}
+set pair_width 0.0
+foreach stage $reset_stages {
+    set cell [get_cells -filter "is_sequential" $stage*]
+    if {[llength $cell] != 1} {
+        error "Floorplan: [llength $cell] registers match $stage"
+    }
+    set pair_width [expr {$pair_width + double([[[$block findInst [get_name $cell]] getMaster] getWidth]) / $dbu}]
+}
+foreach span [lsort -real -index 0 $taken] {
+    lassign $span west east
+    if {$west < $reset_x + $pair_width && $east > $reset_x} {
+        set reset_x [expr {ceil($east / $site_width) * $site_width}]
+    }
+}
+
+foreach stage $reset_stages {
+    set inst [$block findInst [get_name [get_cells -filter "is_sequential" $stage*]]]
+    $inst setOrient [expr {$reset_row % 2 ? "MX" : "R0"}]
+    $inst setLocation [expr {round($reset_x * $dbu)}] [expr {round($reset_y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set reset_x [expr {$reset_x + double([[$inst getMaster] getWidth]) / $dbu}]
+}
+
 source flow/power_grid.tcl
 
 save_stage floorplan

@@ -15,6 +15,58 @@ proc read_constraints {} {
     read_sdc $sdc_file
     source $rc_script
     set_dont_use $dont_use
+    if {![info exists ::paths_grouped]} {
+        group_paths
+        set ::paths_grouped 1
+    }
+    # The constraints are read again once the tree is built, and a second read leaves the
+    # model's uncertainty in place, so it is removed then.
+    set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    if {!$tree_built && ![info exists ::tree_terms_modelled]} {
+        model_tree_terms
+        set ::tree_terms_modelled 1
+    } elseif {$tree_built && [info exists ::tree_terms_modelled]} {
+        remove_tree_terms
+        unset ::tree_terms_modelled
+    }
+}
+
+# The crossings among the synchronous clocks and the gated memory enables are reported and
+# judged apart from the paths within one clock.
+proc memory_gate_pins {pin} {
+    get_pins [list u_replay_buffer.g_channel*.u_clock_gate.u_icg/$pin u_rx_buffer.g_channel*.u_clock_gate.u_icg/$pin]
+}
+
+set crossing_pairs {core_clk flit_clk flit_clk core_clk core_clk sb_clk sb_clk core_clk flit_clk sb_clk sb_clk flit_clk}
+
+proc group_paths {} {
+    global crossing_pairs
+    foreach {from to} $crossing_pairs {
+        group_path -name ${from}_to_$to -from [get_clocks $from] -to [get_clocks $to]
+    }
+    group_path -name memory_enables -to [memory_gate_pins ENA]
+}
+
+# Before the tree: the gate and tap lead at each memory gate's clock pin, and clock-path OCV
+# with adverse skew on every crossing, each on top of the capture clock's own uncertainty.
+proc model_tree_terms {} {
+    global crossing_pairs setup_uncertainty tree_gate_lead tree_crossing_ocv tree_crossing_skew
+    foreach {from to} $crossing_pairs {
+        set_clock_uncertainty -setup [expr {[dict get $setup_uncertainty $to] + $tree_crossing_ocv + $tree_crossing_skew}] \
+            -from [get_clocks $from] -to [get_clocks $to]
+    }
+    foreach pin [memory_gate_pins CLK] {
+        set clock [expr {[string match u_rx_buffer.* [get_full_name $pin]] ? "core_clk" : "flit_clk"}]
+        set_clock_uncertainty -setup [expr {[dict get $setup_uncertainty $clock] + $tree_gate_lead}] $pin
+    }
+}
+
+proc remove_tree_terms {} {
+    global crossing_pairs
+    foreach {from to} $crossing_pairs {
+        unset_clock_uncertainty -setup -from [get_clocks $from] -to [get_clocks $to]
+    }
+    unset_clock_uncertainty -setup [memory_gate_pins CLK]
 }
 
 proc set_layers {} {
