@@ -337,6 +337,7 @@ report_corner_slack $build_dir/reports/clock_slack_before_repair.txt
 # REPAIR
 hold_port_buffers
 hold_spare_cells 1
+cap_slvt
 # Setup repair neither rebuilds logic cones nor removes buffers here: both passes ignore
 # the hold on the port buffers, and the slack does not need them.
 repair_timing -setup -skip_remap -skip_buffer_removal

@@ -110,6 +110,11 @@ set m7_own {0 1}
 set filler_masters {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_*
     DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# THRESHOLD VOLTAGE
+# Share of the logic cells that repair may leave in SLVT. The power goal would allow far
+# more (plan, Threshold voltage), so the specification's 25% is the cap.
+set slvt_cap 0.25
+
 # PLACEMENT
 set place_density 0.60
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]

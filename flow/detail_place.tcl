@@ -50,6 +50,7 @@ puts "Memory write data: $isolated nets with other loads get a buffer for their 
 # Setup is repaired here against the tree terms that the constraints model before the tree.
 estimate_parasitics -placement
 repair_design
+cap_slvt
 repair_timing -setup -skip_remap -skip_buffer_removal
 
 # DETAILED PLACEMENT

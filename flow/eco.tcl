@@ -120,6 +120,7 @@ global_route -start_incremental
 hold_port_buffers
 hold_spare_cells 1
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+cap_slvt
 if {[dict get $worst_before max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_remap -skip_buffer_removal -skip_cell_moves
 }

@@ -17,6 +17,7 @@ hold_spare_cells 1
 # Slew is repaired on the global routes with 20% in hand, because the routed wires of a
 # few long nets came out over the library's 320 ps limit at SS.
 repair_design -slew_margin 20 -cap_margin 10
+cap_slvt
 # Setup repair neither rebuilds logic cones nor removes buffers here: both passes ignore
 # the hold on the port buffers, and the slack does not need them.
 repair_timing -setup -skip_remap -skip_buffer_removal

@@ -166,6 +166,29 @@ proc hold_valid_port {} {
     puts "flit_tx_valid held: [get_name $cell] ([get_property $cell ref_name]) through [expr {[llength $nets] - 1}] cells"
 }
 
+# Once the SLVT share of the logic cells reaches the cap, repair may use no more SLVT cells.
+proc cap_slvt {} {
+    global slvt_cap
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        incr cells
+        if {[string match *_SL [$master getName]]} {
+            incr slvt
+        }
+    }
+    set share [expr {double($slvt) / max(1, $cells)}]
+    puts [format "SLVT share: %d of %d logic cells (%.1f%%), cap %.0f%%" $slvt $cells [expr {100 * $share}] [expr {100 * $slvt_cap}]]
+    if {$share >= $slvt_cap} {
+        set_dont_use [get_lib_cells */*_SL]
+        puts "SLVT cells barred from repair"
+    }
+}
+
 # The spare cells and their tie nets are held through every repair, by name. The flops join
 # them only once the tree is built (flops 1), because the stitch cannot reach the scan input
 # of a dont_touch flop and the tree builder cannot take its clock pin.
