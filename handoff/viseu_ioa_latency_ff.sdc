@@ -4,34 +4,34 @@
 # CORE_CLK
 set_clock_latency -source -early 0.0 [get_clocks core_clk]
 set_clock_latency -source -late 0.0 [get_clocks core_clk]
-set_clock_latency -min 156.0 [get_clocks core_clk]
-set_clock_latency -max 216.3 [get_clocks core_clk]
-# skew 33.8 ps over 8760 sinks, arrivals taken midway between early and late
+set_clock_latency -min 163.9 [get_clocks core_clk]
+set_clock_latency -max 222.0 [get_clocks core_clk]
+# skew 29.6 ps over 8758 sinks, arrivals taken midway between early and late
 
 # FLIT_CLK
-set_clock_latency -source -early 66.3 [get_clocks flit_clk]
-set_clock_latency -source -late 77.6 [get_clocks flit_clk]
-set_clock_latency -min 95.6 [get_clocks flit_clk]
-set_clock_latency -max 126.6 [get_clocks flit_clk]
-# skew 15.6 ps over 1596 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 65.3 [get_clocks flit_clk]
+set_clock_latency -source -late 76.6 [get_clocks flit_clk]
+set_clock_latency -min 102.2 [get_clocks flit_clk]
+set_clock_latency -max 135.4 [get_clocks flit_clk]
+# skew 18.2 ps over 1601 sinks, arrivals taken midway between early and late
 
 # SB_CLK
-set_clock_latency -source -early 63.7 [get_clocks sb_clk]
-set_clock_latency -source -late 74.1 [get_clocks sb_clk]
-set_clock_latency -min 99.0 [get_clocks sb_clk]
-set_clock_latency -max 134.4 [get_clocks sb_clk]
-# skew 20.8 ps over 58 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 62.7 [get_clocks sb_clk]
+set_clock_latency -source -late 72.9 [get_clocks sb_clk]
+set_clock_latency -min 101.5 [get_clocks sb_clk]
+set_clock_latency -max 129.4 [get_clocks sb_clk]
+# skew 13.8 ps over 55 sinks, arrivals taken midway between early and late
 
 # APB_CLK
 set_clock_latency -source -early 0.0 [get_clocks apb_clk]
 set_clock_latency -source -late 0.0 [get_clocks apb_clk]
-set_clock_latency -min 34.5 [get_clocks apb_clk]
-set_clock_latency -max 44.0 [get_clocks apb_clk]
-# skew 4.3 ps over 68 sinks, arrivals taken midway between early and late
+set_clock_latency -min 36.5 [get_clocks apb_clk]
+set_clock_latency -max 49.2 [get_clocks apb_clk]
+# skew 7.1 ps over 68 sinks, arrivals taken midway between early and late
 
 # DIVIDED CLOCKS AGAINST CORE_CLK
 # Insertion from the core_clk pin to the sinks, in ps.
 # clock        early     mean     late  early gap   mean gap   late gap  within 80 ps
-# core_clk     156.0    185.6    216.3        0.0        0.0        0.0  yes
-# flit_clk     161.9    184.3    204.2        5.8       -1.2      -12.1  yes
-# sb_clk       162.8    183.7    208.4        6.7       -1.9       -7.9  yes
+# core_clk     163.9    190.8    222.0        0.0        0.0        0.0  yes
+# flit_clk     167.5    191.4    212.0        3.6        0.6      -10.0  yes
+# sb_clk       164.2    185.9    202.3        0.3       -4.9      -19.7  yes

@@ -4,34 +4,34 @@
 # CORE_CLK
 set_clock_latency -source -early 0.0 [get_clocks core_clk]
 set_clock_latency -source -late 0.0 [get_clocks core_clk]
-set_clock_latency -min 260.8 [get_clocks core_clk]
-set_clock_latency -max 344.5 [get_clocks core_clk]
-# skew 38.2 ps over 8760 sinks, arrivals taken midway between early and late
+set_clock_latency -min 271.2 [get_clocks core_clk]
+set_clock_latency -max 349.3 [get_clocks core_clk]
+# skew 32.4 ps over 8758 sinks, arrivals taken midway between early and late
 
 # FLIT_CLK
-set_clock_latency -source -early 104.9 [get_clocks flit_clk]
-set_clock_latency -source -late 122.8 [get_clocks flit_clk]
-set_clock_latency -min 159.5 [get_clocks flit_clk]
-set_clock_latency -max 203.7 [get_clocks flit_clk]
-# skew 16.9 ps over 1596 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 103.6 [get_clocks flit_clk]
+set_clock_latency -source -late 121.5 [get_clocks flit_clk]
+set_clock_latency -min 171.0 [get_clocks flit_clk]
+set_clock_latency -max 232.5 [get_clocks flit_clk]
+# skew 35.6 ps over 1601 sinks, arrivals taken midway between early and late
 
 # SB_CLK
-set_clock_latency -source -early 100.1 [get_clocks sb_clk]
-set_clock_latency -source -late 115.8 [get_clocks sb_clk]
-set_clock_latency -min 163.8 [get_clocks sb_clk]
-set_clock_latency -max 214.2 [get_clocks sb_clk]
-# skew 26.1 ps over 58 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 98.6 [get_clocks sb_clk]
+set_clock_latency -source -late 114.2 [get_clocks sb_clk]
+set_clock_latency -min 180.8 [get_clocks sb_clk]
+set_clock_latency -max 226.5 [get_clocks sb_clk]
+# skew 19.5 ps over 55 sinks, arrivals taken midway between early and late
 
 # APB_CLK
 set_clock_latency -source -early 0.0 [get_clocks apb_clk]
 set_clock_latency -source -late 0.0 [get_clocks apb_clk]
-set_clock_latency -min 59.7 [get_clocks apb_clk]
-set_clock_latency -max 71.6 [get_clocks apb_clk]
-# skew 2.8 ps over 68 sinks, arrivals taken midway between early and late
+set_clock_latency -min 63.2 [get_clocks apb_clk]
+set_clock_latency -max 79.1 [get_clocks apb_clk]
+# skew 6.2 ps over 68 sinks, arrivals taken midway between early and late
 
 # DIVIDED CLOCKS AGAINST CORE_CLK
 # Insertion from the core_clk pin to the sinks, in ps.
 # clock        early     mean     late  early gap   mean gap   late gap  within 80 ps
-# core_clk     260.8    304.2    344.5        0.0        0.0        0.0  yes
-# flit_clk     264.4    296.1    326.5        3.6       -8.1      -18.0  yes
-# sb_clk       263.9    295.2    330.0        3.0       -9.0      -14.5  yes
+# core_clk     271.2    310.2    349.3        0.0        0.0        0.0  yes
+# flit_clk     274.6    313.2    354.0        3.4        3.0        4.7  yes
+# sb_clk       279.4    312.4    340.7        8.2        2.2       -8.6  yes

@@ -83,14 +83,14 @@ reason = "read data and error held by the core domain while the acknowledge is h
 [frozen]
 start = "$releases/1.0/build/flow/final/viseu_ioa.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.1 keeps the outline, ports and pins of releases 1.0, 1.1 and 2.0, so that the top takes it in place of 2.0; its placement is new"
+reason = "release 3.0, the 1 GHz grade, keeps the outline, ports and pins of releases 1.0 to 2.1, so that the top takes it in their place; its placement is new"
 
 # POWER
-# Release 2.0's goal, which release 2.1 keeps with its spare cells: the workload power
-# derived before 2.0's first layout, 76.5 mW, plus 2 mW (plan, Power of release 2.0).
+# The workload power at 1 GHz derived from the first 1 GHz layout, 83.6 mW, plus 2 mW
+# (plan, Power of release 3.0).
 [[goal]]
 figure = "power_mw"
-max = 78.4
+max = 85.6
 
 # PLANTED FAULTS
 # Each of the first six brings back the fault of a serious review finding in the RTL (design
@@ -164,7 +164,7 @@ says = "FAIL flit_tx_valid"
 needs = ["$releases/1.0/build/flow/final/viseu_ioa.def", "$flow/final/viseu_ioa.def"]
 
 # HAND-OFF VIEWS
-# handoff/ holds release 2.1's views, equal to the ones that make views has just built.
+# handoff/ holds release 3.0's views, equal to the ones that make views has just built.
 [[rebuilt]]
 committed = "handoff/viseu_ioa.lef"
 built = "$flow/views/viseu_ioa.lef"
