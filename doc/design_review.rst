@@ -7,11 +7,11 @@ against the floorplan, timing across boundaries and corners, the clock and power
 and the design's own hazards. That gave R1 to R10. A second review added C1 to C6, and
 the review of the plan for ECO 1 (release 1.1) added E1 to E5. Release 1.1 as first
 built gave F1 and F2, from its constraints and its sign-off, and the review of the
-revised plan for release 1.1 added E6 to E9. The reviews of releases 2.0 and 2.1 added
-P1 to P4 and Q1 to Q10, in sections of their own at the end. The fixes below are the ones that the
-specification and the plan now carry. The status column gives the result of each test
-or run at the commit that the README names, and the protocol models' results are in
-the models note.
+revised plan for release 1.1 added E6 to E9. The reviews of releases 2.0, 2.1 and 3.0
+added P1 to P4, Q1 to Q10 and S1 to S5, in sections of their own at the end. The fixes
+below are the ones that the specification and the plan now carry. The status column
+gives the result of each test or run at the commit that the README names, and the
+protocol models' results are in the models note.
 
 .. list-table::
    :header-rows: 1
@@ -531,3 +531,76 @@ branch balance. That gave Q1 to Q10.
        the new layout.
      - Sign-off's faults and record checks.
      - faults 12 of 12 pass; figures recorded (run 024)
+
+Release 3.0
+-----------
+
+Release 3.0 is the 1 GHz grade of release 2.1 (plan, The 1 GHz grade). The review of its
+plan read the limits, release 2.1's RTL, constraints, flow and run records, and worked
+through ordinary operation, limits, errors, mode changes and the budgets. It found the
+limits' periods, uncertainties, port budgets and modes right, and gave S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 17 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - Copies of the reset synchronizer's last stage break sign-off's crossing rule (a
+       first stage feeds only the next flop), can leave the packer and the flit domain
+       out of reset an edge apart, and do not shorten the path: copies at the loads move
+       the 200 um wire into the settling cycle, copies at the first stage leave it where
+       it was.
+     - serious
+     - One two-flop chain with both stages side by side at the centre of the logic
+       region, its output into the tree that placement repair builds, and no change of
+       the reset window (plan, Fixes by class).
+     - Sign-off's crossings check. The reset class in the timing trial's table. The
+       locked bench's reset window cases.
+     - crossings pass; reset class +196.2 ps in the trial; bench passes (run 027)
+   * - S2
+     - A claim that release 3.0 can stand in for 2.1 at 800 MHz fails: its leakage and
+       added cells do not fall with the clock, so it would draw about 80.5 to 81.4 mW
+       there against 2.1's 78.4 mW goal, and its 30 ps setup uncertainty is not the
+       38 ps of 800 MHz.
+     - serious
+     - Release 3.0 is signed off at 1 GHz only, and release 2.1 stays the 800 MHz
+       release.
+     - The README and the integration notes, which make no 800 MHz claim for 3.0.
+     - no such claim stands (README, integration notes)
+   * - S3
+     - A placement gate of -50 ps on ideal clocks misses the gate and tap lead on gated
+       enables (about 95 ps), clock-path OCV on crossings (about 39 ps) and adverse skew
+       at crossing registers (up to 80 ps), so a crossing at -50 ps placed can reach
+       -170 ps routed, which the ECO stage cannot close on 512-bit buses.
+     - serious
+     - The placement stages model the three terms, measured on the trial's routed
+       layout, as setup uncertainty on their paths (plan, Placement model of the clock
+       tree). Timing is closed at the tree and route stages.
+     - The trial's class table placed and routed. The slack of each stage in the run
+       records.
+     - placed +45.0 ps with the terms, routed +60.1 ps, ECO stage took no setup repair
+       (run 027)
+   * - S4
+     - A goal fixed at 88.0 mW before the expected figure is derived can allow several
+       mW more than the design needs.
+     - minor
+     - The goal is the figure derived from the first 1 GHz layout plus 2 mW, 85.6 mW
+       (plan, Power of release 3.0).
+     - Sign-off's goals check on ``power_mw``.
+     - 84.07 mW against the 85.6 mW goal, goals pass (run 027)
+   * - S5
+     - The 289 ps enable margin was release 1.1's slack less an estimated 95 ps, and the
+       218 ps read time the typical-only model's (240 ps with the derate), both stated as
+       if measured.
+     - minor
+     - Both measured on the trial's routed layout, and read path figures marked as
+       estimates.
+     - The timing trial's record.
+     - enable margin +185.6 ps, lead 90.5 to 92.8 ps, read time 239.8 ps, an estimate
+       (run 026)

@@ -5,7 +5,16 @@ viseu-ioa is delivered as a hardened block that sits between one ring stop and o
 die-to-die link adapter, so each die carries two of them. Its ports, budgets and
 boundary timing are given in the interface note, and its behaviour in the
 specification. These notes give what the chip must provide around the block and what
-it receives with it. Figures name the run that gave them. Release 2.0 (run 020) is a
+it receives with it. Figures name the run that gave them.
+
+Release 3.0 is the 1 GHz speed grade of release 2.1, with the same function, outline,
+ports and pins on a new layout, and it is signed off at 1 GHz only. Release 2.1 (run 025,
+commit f44f711) stays the 800 MHz grade. These notes make no claim for release 3.0 at
+800 MHz: its leakage and added cells do not fall with the clock, so it would draw more
+than release 2.1's power goal there. The clocks and budgets below are the 1 GHz grade's,
+and the specification (Speed grades) gives both.
+
+Release 2.0 (run 020) is a
 new netlist and layout with release 1.1's function, in the outline and with the ports
 and pins of release 1.0. Release 1.1 (run 017) was an ECO on the layout of release 1.0
 (run 009, commit 449a29f). Where the note compares releases, it names the run of each.
@@ -135,15 +144,15 @@ Two clocks enter the block, and two more are made inside it.
      - Ports timed on it
    * - ``core_clk``
      - port, from the uncore PLL
-     - 800 MHz
+     - 1 GHz
      - ``ring_*``, ``core_rst_n``, ``div_align``, scan chains 0 to 6
    * - ``flit_clk``
      - inside, ``core_clk`` / 2
-     - 400 MHz
+     - 500 MHz
      - ``flit_*``
    * - ``sb_clk``
      - inside, ``core_clk`` / 4
-     - 200 MHz
+     - 250 MHz
      - ``sb_*``
    * - ``apb_clk``
      - port, asynchronous to ``core_clk``
@@ -151,7 +160,7 @@ Two clocks enter the block, and two more are made inside it.
      - ``apb_*``, scan chain 7
 
 * ``flit_clk`` and ``sb_clk`` leave the root through clock gates matched with the core
-  gate, and each is high for one core half period (625 ps). They are not ports. The
+  gate, and each is high for one core half period (500 ps). They are not ports. The
   top declares them on the block's ``core_clk`` pin to time the flit and sideband ports
   (Latency file), and the adapter makes its own from ``div_align``.
 * Both clocks that enter must run while their resets are asserted, because all
@@ -169,7 +178,7 @@ Divider alignment
 
 The top sends one ``div_align`` pulse, one core cycle long, after each core reset,
 to the block and to the adapter on the same ``core_clk`` edge. It is timed like a ring
-input (560 ps).
+input (448 ps).
 
 * The flit and sideband domains stay in reset until that pulse has been applied, so
   the link cannot come up without it.
@@ -238,7 +247,7 @@ like the Liberty views.
   ``sb_clk`` runs from the ``core_clk`` pin to the output of the clock's root gate, and
   their network latency from there to their registers.
 
-Release 2.0 (run 020):
+Release 3.0 (run 027):
 
 .. list-table::
    :header-rows: 1
@@ -252,50 +261,50 @@ Release 2.0 (run 020):
    * - ``core_clk``
      - SS
      - 0.0 / 0.0
-     - 252.4 / 346.6
-     - 49.6
-     - 8,688
+     - 271.2 / 349.3
+     - 32.4
+     - 8,758
    * - ``flit_clk``
      - SS
-     - 105.0 / 123.0
-     - 160.8 / 217.3
-     - 29.8
-     - 1,570
+     - 103.6 / 121.5
+     - 171.0 / 232.5
+     - 35.6
+     - 1,601
    * - ``sb_clk``
      - SS
-     - 99.1 / 114.8
-     - 149.3 / 185.1
-     - 14.5
-     - 51
+     - 98.6 / 114.2
+     - 180.8 / 226.5
+     - 19.5
+     - 55
    * - ``apb_clk``
      - SS
      - 0.0 / 0.0
-     - 54.7 / 67.0
-     - 3.8
+     - 63.2 / 79.1
+     - 6.2
      - 68
    * - ``core_clk``
      - FF
      - 0.0 / 0.0
-     - 150.8 / 216.4
-     - 39.1
-     - 8,688
+     - 163.9 / 222.0
+     - 29.6
+     - 8,758
    * - ``flit_clk``
      - FF
-     - 66.1 / 77.4
-     - 94.9 / 131.9
-     - 21.6
-     - 1,570
+     - 65.3 / 76.6
+     - 102.2 / 135.4
+     - 18.2
+     - 1,601
    * - ``sb_clk``
      - FF
-     - 63.1 / 73.4
-     - 91.0 / 117.2
-     - 13.3
-     - 51
+     - 62.7 / 72.9
+     - 101.5 / 129.4
+     - 13.8
+     - 55
    * - ``apb_clk``
      - FF
      - 0.0 / 0.0
-     - 32.6 / 41.6
-     - 3.9
+     - 36.5 / 49.2
+     - 7.1
      - 68
 
 In release 1.1 the 13 sideband input registers took ``sb_clk`` one buffer ahead of link
@@ -305,9 +314,9 @@ control's leaf, so that they met hold against the port budget, which widened the
 
 The block is handed off only when ``flit_clk`` and ``sb_clk`` stand within 80 ps of
 ``core_clk`` at their earliest, mean and latest insertion from the ``core_clk`` pin, at
-both corners. ``make latency`` keeps no file that misses this. Release 2.0 meets it with
-46.7 ps at most, against 21.6 ps in release 1.1 (run 017) and 20.3 ps in release 1.0
-(run 009):
+both corners. ``make latency`` keeps no file that misses this. Release 3.0 meets it with
+19.7 ps at most (run 027), release 2.1 with 18.0 ps (run 025), release 2.0 with 46.7 ps,
+release 1.1 with 21.6 ps (run 017) and release 1.0 with 20.3 ps (run 009):
 
 .. list-table::
    :header-rows: 1
@@ -318,43 +327,43 @@ both corners. ``make latency`` keeps no file that misses this. Release 2.0 meets
      - Difference from ``core_clk``, early / mean / late (ps)
    * - ``core_clk``
      - SS
-     - 252.4 / 312.7 / 346.6
+     - 271.2 / 310.2 / 349.3
      -
    * - ``flit_clk``
      - SS
-     - 265.7 / 309.5 / 340.3
-     - +13.3 / -3.2 / -6.3
+     - 274.6 / 313.2 / 354.0
+     - +3.4 / +3.0 / +4.7
    * - ``sb_clk``
      - SS
-     - 248.4 / 272.1 / 299.9
-     - -4.1 / -40.6 / -46.7
+     - 279.4 / 312.4 / 340.7
+     - +8.2 / +2.2 / -8.6
    * - ``core_clk``
      - FF
-     - 150.8 / 191.1 / 216.4
+     - 163.9 / 190.8 / 222.0
      -
    * - ``flit_clk``
      - FF
-     - 161.0 / 190.0 / 209.4
-     - +10.2 / -1.0 / -7.0
+     - 167.5 / 191.4 / 212.0
+     - +3.6 / +0.6 / -10.0
    * - ``sb_clk``
      - FF
-     - 154.1 / 170.3 / 190.7
-     - +3.3 / -20.7 / -25.7
+     - 164.2 / 185.9 / 202.3
+     - +0.3 / -4.9 / -19.7
 
 The Liberty views already hold the block's insertion. Every arc from ``core_clk`` and
 ``apb_clk`` counts from the block's pin and includes the tree behind it, and both pins
 carry it again as clock-tree arcs (``min_clock_tree_path`` and ``max_clock_tree_path``).
 These run to the earliest and latest register behind the pin, the divided clocks'
 registers included, and are the file's figures for those registers without the
-derates. For ``core_clk`` at SS with no input slew they are 261.5 and 330.1 ps, where
-the earliest register is on ``sb_clk`` (248.4 ps in the file) and the latest on
-``core_clk`` (346.6 ps). The top uses the file and the model as follows:
+derates. In release 2.0's SS view, with no input slew, they were 261.5 and 330.1 ps for
+``core_clk``, where the earliest register was on ``sb_clk`` (248.4 ps in its file) and the
+latest on ``core_clk`` (346.6 ps). The top uses the file and the model as follows:
 
 * When the top builds its clock tree, the block's ``core_clk`` and ``apb_clk`` pins are
   sinks with an insertion delay of their own. The top balances the block's registers,
   not its pins, against its own registers, so its tree reaches the ``core_clk`` pin
-  earlier than its own registers by the block's mean insertion (312.7 ps at SS,
-  191.1 ps at FF). This is also the midpoint of the arrival at the reference register
+  earlier than its own registers by the block's mean insertion (310.2 ps at SS,
+  190.8 ps at FF in release 3.0). This is also the midpoint of the arrival at the reference register
   of the ring budgets (Timing model accuracy). The ``apb_clk`` pin is reached earlier
   by 60.9 ps at SS and 37.1 ps at FF, midway between the file's early and late. A
   tree builder that reads the Liberty's clock-tree arcs takes the insertion from there,
@@ -390,7 +399,7 @@ Reset contract
 
 ``core_rst_n`` resets the core, flit and sideband domains through a two-flop
 synchronizer, so it may be asynchronous to ``core_clk``. It is budgeted like a ring
-input (560 ps). Around the block the chip must keep the following:
+input (448 ps). Around the block the chip must keep the following:
 
 * The same ``core_rst_n`` also resets the ring stop's port logic for this block and
   the adapter's flit and sideband port.
@@ -442,8 +451,8 @@ the adapter takes the block's last word, T + 1, is still low at T + 2L + 8, one 
 before its last low edge. Each answer reaches the port while ``core_rst_n`` is low, and
 the port drops it. In release 1.0 the peer launched its answer at the edge that sampled
 the word, which gave a round trip of 2L + 4 and a reset of at least 2L + 5. The bench's
-adapter has L = 8, a round trip of 24 core cycles (30 ns), and ``test=link_rules``
-resets each side for 25 core cycles (31.25 ns) at that point.
+adapter has L = 8, a round trip of 24 core cycles, and ``test=link_rules``
+resets each side for 25 core cycles (25 ns at 1 GHz) at that point.
 
 Both agents of one link must answer alike. Releases 1.1 and 2.0 may be paired, but
 neither with release 1.0. A 1.1 or 2.0 agent answers one sideband cycle later than a
@@ -501,7 +510,8 @@ in the interface note, section APB registers.
   is not read, and a master that keeps to the protocol needs nothing more.
 * ``apb_pready`` is low in the first access cycle, unless the core domain is in reset.
   The request and its acknowledge each pass a two-flop synchronizer, and the response
-  waits two more ``apb_clk`` cycles, which at 800 and 100 MHz gives five wait states.
+  waits two more ``apb_clk`` cycles, which gave five wait states at 800 and 100 MHz
+  (release 2.1).
   The master must wait for ``apb_pready`` rather than count cycles.
 * ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are registered and valid for the
   one cycle in which ``apb_pready`` is high. ``apb_prdata`` is zero at other times and
@@ -544,8 +554,9 @@ y = 2.151 um to y = 205.479 um. Each net has 14 straps at a pitch of 21.6 um, VS
 x = 6.36 um and VDD from x = 17.16 um (left edges), so the nets alternate every
 10.8 um. The top connects its grid to every strap.
 
-The workload run drew 76.1 mW at the typical corner in release 2.0 (run 020),
-56.0 mW of it in the macros by their typical-only model. Releases 1.1 and 1.0 drew
+The workload run at 1 GHz drew 84.1 mW at the typical corner in release 3.0 (run 027),
+57.5 mW of it in the macros by their typical-only model. At 800 MHz release 2.1 drew
+76.8 mW (run 025) and release 2.0 76.1 mW (run 020). Releases 1.1 and 1.0 drew
 96.5 mW (runs 017 and 009), 76.2 mW of it in the macros, whose clocks ran at every edge
 there (the plan, Power of release 2.0). The IR analysis takes each macro as 3 mW, 48 mW
 for the sixteen, as the specification assumes. The macro share of power and drop is
@@ -594,7 +605,7 @@ ports on the west edge. The two modes are:
    * - ``func``
      - 0
      - 0
-     - 800 MHz
+     - 1 GHz
      - 100 MHz
    * - ``shift``
      - 1
@@ -651,8 +662,9 @@ The chains of release 2.0 are these:
 * The shift constraints (handoff/viseu_ioa_shift.sdc) give both clocks 10 ns, with
   300 ps setup and 10 ps hold uncertainty, and every port 5.0 ns in and 5.0 ns out.
   Chain 7 and the APB ports count against ``apb_clk``, all others against
-  ``core_clk``. Sign-off of release 2.0 shows +322 ps of setup slack at SS and
-  +15.4 ps of hold slack at FF in this mode (run 020). Release 1.1 had +454 ps of
+  ``core_clk``. Sign-off of release 3.0 shows +332 ps of setup slack at SS and
+  +16.0 ps of hold slack at FF in this mode (run 027), and release 2.0 showed +322 ps
+  and +15.4 ps (run 020). Release 1.1 had +454 ps of
   setup and +13.7 ps of hold (run 017), and release 1.0 +16.6 ps of hold (run 009).
 * Every register of release 2.0 is on a chain. Release 1.0's chains held 1,469 flops
   each on chains 0 to 2 and 1,468 on chains 3 to 6. Release 1.1 left its new registers
@@ -738,7 +750,7 @@ views are committed in handoff/, and the rest stay in the build.
      - ``make views``
      - no
 
-handoff/ holds the views of release 2.0. ``make views`` writes them from its final
+handoff/ holds the views of release 3.0. ``make views`` writes them from its final
 layout, and ``make handoff`` copies the seven text views into handoff/. Sign-off's
 rebuilt check compares each committed file with the one just built and fails on any
 difference, so a release proves the committed views to be its own. The views of earlier

@@ -10,7 +10,8 @@ Ports
 -----
 
 All ports are sampled or driven at the rising edge of the clock named in the table.
-Budgets count from the mean clock arrival at the block's registers.
+Budgets count from the mean clock arrival at the block's registers. They are the 1 GHz
+grade's (release 3.0). The 800 MHz grade's are in the specification (Speed grades).
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ Budgets count from the mean clock arrival at the block's registers.
      - 1
      -
      -
-     - 800 MHz core clock
+     - 1 GHz core clock
    * - ``apb_clk``
      - in
      - 1
@@ -37,7 +38,7 @@ Budgets count from the mean clock arrival at the block's registers.
      - in
      - 1
      - core_clk
-     - 560 ps
+     - 448 ps
      - Core reset, active low, for the core, flit and sideband domains
    * - ``apb_rst_n``
      - in
@@ -49,7 +50,7 @@ Budgets count from the mean clock arrival at the block's registers.
      - in
      - 1
      - core_clk
-     - 560 ps
+     - 448 ps
      - One-cycle pulse that sets the phase of the divided clocks
    * - ``scan_en``, ``scan_mode``
      - in
@@ -67,55 +68,55 @@ Budgets count from the mean clock arrival at the block's registers.
      - in
      - 1
      - core_clk
-     - 560 ps
+     - 448 ps
      - A beat is on ``ring_in_*`` this cycle
    * - ``ring_in_vc``
      - in
      - 2
      - core_clk
-     - 560 ps
+     - 448 ps
      - Virtual channel of the beat
    * - ``ring_in_last``
      - in
      - 1
      - core_clk
-     - 560 ps
+     - 448 ps
      - Last beat of its message
    * - ``ring_in_hdr``, ``ring_in_data``
      - in
      - 64, 256
      - core_clk
-     - 560 ps
+     - 448 ps
      - Beat header and data
    * - ``ring_in_credit``
      - out
      - 4
      - core_clk
-     - 560 ps
+     - 448 ps
      - One-cycle pulse per channel, one beat credit to the ring stop
    * - ``ring_out_valid``, ``ring_out_vc``, ``ring_out_last``
      - out
      - 1, 2, 1
      - core_clk
-     - 560 ps
+     - 448 ps
      - Egress beat, as for ingress
    * - ``ring_out_hdr``, ``ring_out_data``
      - out
      - 64, 256
      - core_clk
-     - 560 ps
+     - 448 ps
      - Egress beat header and data
    * - ``ring_out_credit``
      - in
      - 4
      - core_clk
-     - 560 ps
+     - 448 ps
      - One-cycle pulse per channel, one beat credit from the ring stop
    * - ``flit_tx_valid``, ``flit_tx_data``
      - out
      - 1, 512
      - flit_clk
-     - 1.10 ns
+     - 0.88 ns
      - Transmit flit. From release 1.1 each bit leaves a flit_clk register through
        buffers and the inverter of the register's output only. ``flit_tx_valid``
        passed buffers alone in release 1.1, and from release 2.0 it also passes the
@@ -124,25 +125,25 @@ Budgets count from the mean clock arrival at the block's registers.
      - in
      - 1
      - flit_clk
-     - 1.25 ns
+     - 1.00 ns
      - The adapter takes the flit at this flit edge
    * - ``flit_rx_valid``, ``flit_rx_data``
      - in
      - 1, 512
      - flit_clk
-     - 1.25 ns
+     - 1.00 ns
      - Receive flit, always taken
    * - ``sb_tx_valid``, ``sb_tx_data``
      - out
      - 1, 32
      - sb_clk
-     - 2.25 ns
+     - 1.80 ns
      - Sideband word to the adapter
    * - ``sb_rx_valid``, ``sb_rx_data``
      - in
      - 1, 32
      - sb_clk
-     - 2.25 ns
+     - 1.80 ns
      - Sideband word from the adapter
    * - ``apb_*``
      - in, out

@@ -2,9 +2,10 @@ viseu-ioa plan
 ==============
 
 viseu-ioa is the coherence ordering agent between one ring stop of the split-ring
-processor and one die-to-die link adapter. It is built in ASAP7 for an 800 MHz core
-clock at the SS corner (0.63 V, 100 C) and is signed off flat as one level,
-``viseu_ioa``. Its behaviour is given in the specification, and its ports, flit format
+processor and one die-to-die link adapter. It is built in ASAP7 and signed off flat as
+one level, ``viseu_ioa``, at the SS corner (0.63 V, 100 C). Release 3.0 is the 1 GHz
+grade, and release 2.1 the 800 MHz grade (The 1 GHz grade). The derivations below were
+made for 800 MHz unless they say otherwise. Its behaviour is given in the specification, and its ports, flit format
 and registers in the interface note.
 
 Design
@@ -79,26 +80,28 @@ Clocks and modes
      - Setup uncertainty
    * - ``core_clk``
      - port, uncore PLL
-     - 800 MHz
-     - 1.25 ns
-     - 38 ps
+     - 1 GHz
+     - 1.0 ns
+     - 30 ps
    * - ``flit_clk``
      - generated, core/2
-     - 400 MHz
-     - 2.5 ns
-     - 75 ps
+     - 500 MHz
+     - 2.0 ns
+     - 60 ps
    * - ``sb_clk``
      - generated, core/4
-     - 200 MHz
-     - 5.0 ns
-     - 150 ps
+     - 250 MHz
+     - 4.0 ns
+     - 120 ps
    * - ``apb_clk``
      - port, asynchronous
      - 100 MHz
      - 10 ns
      - 300 ps
 
-The setup uncertainty is 3% of each period. Hold uncertainty is 10 ps on all clocks.
+These are release 3.0's. The setup uncertainty is 3% of each period, and hold
+uncertainty is 10 ps on all clocks. Release 2.1 runs at 800, 400, 200 and 100 MHz with 38,
+75, 150 and 300 ps (specification, Speed grades).
 
 ``core_clk`` enters at the middle of the west edge and runs as a trunk to a single
 root at the centre of the logic region. There, three integrated clock gates of the same
@@ -111,7 +114,7 @@ pair also has a clock gate of its own in its channel (Clock trees, Memory clock 
 
 * ``flit_clk`` and ``sb_clk`` are generated clocks on the gate outputs, with
   ``-edges {1 2 5}`` and ``-edges {1 2 9}`` of ``core_clk``. Their high phase is one
-  core half period (625 ps). No path uses the falling edge.
+  core half period (500 ps). No path uses the falling edge.
 * Paths among ``core_clk``, ``flit_clk`` and ``sb_clk`` are timed as synchronous, with
   no exception between them. The timer takes the closest pair of edges, so every
   core-to-flit and flit-to-core path is one core period. The core logic launches and
@@ -558,8 +561,8 @@ Timing budgets
 
 Setup and hold must be met in both modes at SS with 5% OCV, and hold also at FF. The
 port budgets are given with the ports in the interface note. The table shows what they
-leave inside the block at SS, with a scan flop's clock-to-q of 80 ps and setup of
-30 ps (``SDFHx1``, LVT) and before OCV.
+leave inside the block at SS at 1 GHz, with a scan flop's clock-to-q of 80 ps and setup
+of 30 ps (``SDFHx1``, LVT) and before OCV.
 
 .. list-table::
    :header-rows: 1
@@ -570,20 +573,20 @@ leave inside the block at SS, with a scan flop's clock-to-q of 80 ps and setup o
      - Left for the input path
      - Left for the output path
    * - Ring
-     - 1.25 ns
-     - 560 / 560 ps
-     - 622 ps
-     - 572 ps
+     - 1.0 ns
+     - 448 / 448 ps
+     - 492 ps
+     - 442 ps
    * - Flit
-     - 2.5 ns
-     - 1.25 / 1.10 ns
-     - 1,145 ps
-     - 1,245 ps
+     - 2.0 ns
+     - 1.00 / 0.88 ns
+     - 910 ps
+     - 980 ps
    * - Sideband
-     - 5.0 ns
-     - 2.25 / 2.25 ns
-     - 2,570 ps
-     - 2,520 ps
+     - 4.0 ns
+     - 1.80 / 1.80 ns
+     - 2,050 ps
+     - 2,000 ps
    * - APB
      - 10 ns
      - 5.0 / 5.0 ns
@@ -606,9 +609,9 @@ It has one core period:
    * - Item
      - ps
    * - Core period
-     - 1,250
+     - 1,000
    * - Setup uncertainty of the capturing ``flit_clk``
-     - -75
+     - -60
    * - Clock-to-q
      - -80
    * - Setup
@@ -616,16 +619,18 @@ It has one core period:
    * - OCV on the clock branches, 5% of 350 + 420 ps
      - -39
    * - Left, before the data derate
-     - 1,026
-   * - Left for logic and wire, after the 5% data derate (1,026 / 1.05)
-     - 977
+     - 791
+   * - Left for logic and wire, after the 5% data derate (791 / 1.05)
+     - 753
 
 The clock OCV term is taken before pessimism removal on the shared trunk, so it is
-slightly high. If the capturing clock arrives up to 80 ps before the launching one,
-about 900 ps remain. That must hold the 512-bit replay mux, the count fields, a CRC
+slightly high. The timing trial measured 25 ps for it after pessimism removal, and at
+most 20 ps of adverse skew at crossing registers (The 1 GHz grade). If the capturing
+clock arrived the full 80 ps that the target allows before the launching one, about
+675 ps would remain. That must hold the 512-bit replay mux, the count fields, a CRC
 tree of about nine levels of two-input XOR over 496 bits, and the wire across the
 transmit east column into the channel. Flit-to-core crossings are captured with
-``core_clk``'s 38 ps uncertainty and keep about 1,010 ps.
+``core_clk``'s 30 ps uncertainty and keep about 780 ps.
 
 Other one-cycle paths, worked the same way:
 
@@ -635,17 +640,18 @@ Other one-cycle paths, worked the same way:
    * - Path
      - Left for logic and wire
    * - Hazard search with the grant (core to core)
-     - about 1,015 ps
+     - about 785 ps
    * - Packer register to replay macro write (core to flit)
-     - about 950 ps (estimate)
+     - about 720 ps (estimate)
    * - Flit check stage to receive macro write (flit to core)
-     - about 990 ps (estimate)
+     - about 760 ps (estimate)
    * - Receive macro read to the egress stage (core to core)
-     - about 860 ps (estimate)
+     - about 630 ps (estimate)
 
 The macro rows are estimates because ``fakeram7_64x256`` has only a typical model
 (0.7 V, 25 C), with 218 ps read and 50 ps setup. Sign-off derates an instance that has
-only a typical view by 10%, which gives 240 ps and 55 ps. The true SS figures may be
+only a typical view by 10%, which gives 240 ps and 55 ps, and the timing trial read
+239.8 ps from a receive macro's clock pin to its data. The true SS figures may be
 larger.
 
 Memory clock gate enables
@@ -685,12 +691,26 @@ No enable is therefore registered a cycle ahead. A replay pair could not take a
 registered enable anyway, because its enable holds ``flit_tx_ready``, which arrives
 1.25 ns into the flit cycle (design review P2).
 
+At 1 GHz the margin was measured rather than estimated. On the timing trial's routed
+layout (run 026, SS, extracted, tree in) the worst enable at a gate had +185.6 ps, at a
+receive gate, and the gate and tap led their macros by 90.5 to 92.8 ps. No receive enable
+is short, so none is registered a cycle ahead at 1 GHz either. The replay pairs keep their
+exact enable, with ``flit_tx_ready`` arriving 1.00 ns into the flit cycle.
+
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
 
 LVT is the default and is unrestricted. SLVT may be used on at most 25% of the cells,
-about 12,500 of 50,000. It is spent first on the hazard search with the grant and on
+about 15,000 of 60,000. It is spent first on the hazard search with the grant and on
 the CRC at the core-to-flit crossing.
+
+The flow caps the SLVT share from the power goal. An SLVT cell leaks about ten times its
+LVT twin at TT, the corner of the power figure (a ``BUFx2`` 13.6 against 1.3 nW, a
+``NAND2x1`` 10.1 against 1.0 nW), so a swap adds roughly 10 to 20 nW. The 2 mW between
+release 3.0's expected workload power and its goal (Power of release 3.0) would allow
+some 100,000 swaps, more than the block has cells, so the power goal does not bind and
+the cap is the specification's 25%. Each repair stage counts the share first and bars
+SLVT cells from repair once it reaches the cap. The timing trial's layout had 7.7%.
 
 Repair margins
 ~~~~~~~~~~~~~~
@@ -748,6 +768,160 @@ and capacitance keep half of the route stage's slew margin, since extracted wire
 longer move. The ECO stage repairs setup or hold only where an end misses its margin.
 With every end inside it, the stage changes nothing and the routed layout goes on as it
 is.
+
+The 1 GHz grade
+---------------
+
+Release 3.0 is release 2.1's RTL, outline, pins, memory gates and spare cells closed at
+1 GHz (specification, Speed grades). A core-period path loses 250 ps against 800 MHz and
+gains 8 ps of uncertainty, so a path with slack s at 800 MHz has about s - 242 ps. Flit
+paths lose 485 ps and sideband paths 970 ps.
+
+Timing trial
+~~~~~~~~~~~~
+
+We built release 2.1's RTL and flow at the 1 GHz constraints through routing (run 026 in
+runs/) and timed each path class at SS with ``make path-classes``. Only the core-to-flit
+class missed, by 8.6 ps on two CRC bits, and only once the tree was in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Placed, ideal clocks (ps)
+     - Routed, extracted (ps)
+   * - Reset distribution
+     - +156.5
+     - +196.2
+   * - Hazard search and grant
+     - +127.7
+     - +118.1
+   * - Core to flit
+     - +25.3
+     - -8.6 (2 endpoints)
+   * - Flit to core
+     - +72.0
+     - +102.5
+   * - Core and sideband, both ways
+     - +111.3
+     - +171.5
+   * - Gated memory enables, at the gate
+     - +235.8
+     - +185.6
+   * - Memory read data (estimate)
+     - +320.8
+     - +357.1
+   * - Ring ports
+     - +139.6
+     - +87.5
+   * - Flit ports
+     - +227.6
+     - +294.7
+   * - Sideband ports
+     - +1,813.2
+     - +1,818.2
+   * - APB crossings
+     - +137.4
+     - +297.3
+   * - Scan shift
+     - +137.4
+     - +297.3
+
+The trial's routed layout gave the terms that the tree adds and ideal clocks miss:
+
+* gate and tap lead at the memory gates, 90.5 to 92.8 ps;
+* clock-path OCV on the worst crossing paths, 24.2 to 25.3 ps (the slack with the clock
+  paths' derates set to 1, less the derated slack);
+* adverse skew at crossing registers, launch less capture arrival, at most 20.2 ps over
+  1,216 crossing endpoints within 300 ps of failing, memory gates left out;
+* smallest enable margin, +185.6 ps at a receive gate, with the lead in;
+* macro read time 239.8 ps, the typical-only model with the 10% derate, so an estimate.
+
+The two CRC bits missed because of hold pads. Each replay macro's write data pin needs
+50 ps of hold, and its net also feeds the CRC, so the hold repair padded the shared net
+ahead of the CRC tree by about 110 ps. After the ECO stage the trial met at +19.4 ps, but
+the stage is meant to take only the last few picoseconds.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Only the core-to-flit class needed a fix. Its cause is the hold pads, not the CRC's
+depth, so the RTL stays as it is: the placement stage puts the macro pins of every write
+data net that also feeds logic behind a buffer of their own, and the pads go in behind it.
+The other classes met with at least 87 ps after routing, so we kept them as they are:
+
+* The reset synchronizer's two stages, which the placer had left 120 um apart, stand side
+  by side at the centre of the logic region. The output drives the tree that placement
+  repair builds for its fanout, and the reset met with +196 ps in the trial, so the cones
+  are left as synthesized.
+* The hazard search stays one core cycle and unchanged, with +118 ps.
+* No enable is short, so no receive enable is registered a cycle ahead, and the replay
+  pairs keep their exact enable.
+* The crossing registers stay where the placer puts them, the flit output register at the
+  south end of the transmit channel among them. The other crossings met with at least
+  +102.5 ps in the trial, and core to flit with +60.1 ps once its pads moved (run 027).
+  The flow gives no register useful skew, so the skew at crossing registers is what the
+  branch balance leaves (20.2 ps in the trial).
+* The ring port registers met with +87.5 ps where the placer put them, so they are not
+  fixed to the north edge.
+* No cell is swapped to SLVT by the flow beyond what repair chooses.
+
+Placement model of the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Placed timing uses ideal clocks. The placement stages therefore add the trial's terms as
+setup uncertainty on top of each capture clock's own, and remove them once the tree is
+built:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Term
+     - Added (ps)
+   * - Enables at the eight memory gates' clock pins
+     - gate and tap lead, largest of the trial
+     - 93
+   * - Crossings among ``core_clk``, ``flit_clk`` and ``sb_clk``, both ways
+     - clock-path OCV, largest of the trial, rounded up
+     - 26
+   * - The same crossings
+     - adverse skew at crossing registers, largest of the trial, rounded up
+     - 21
+
+We take the measured skew rather than the 80 ps that the target allows, because the flow
+balances the branches to well under it, and a crossing's skew at the routed layout is
+what the record of each run checks. With these terms and with scan flops, clock gates,
+OCV and uncertainty in, placed timing at SS must have a worst slack of at least -50 ps.
+The placement stage repairs setup against them.
+
+Power of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 drew 76.78 mW on the workload run at 800 MHz (run 024): 48 mW of fixed macro
+power (3 mW a macro), 2.09 mW of leakage and 26.69 mW of internal and switching power.
+Only the last scales with the clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - Internal and switching power of release 2.1, times 1.25
+     - 33.36
+   * - The trial's 1,511 more logic cells (59,210 against 57,699), their dynamic power
+     - 0.09
+   * - Leakage of the trial's layout
+     - 2.16
+   * - Fixed macro power, which does not scale
+     - 48.00
+   * - Expected workload power at 1 GHz
+     - 83.6
+
+The trial's own workload power at 1 GHz was 83.60 mW (sign-off's power check on its
+layout), and the cells' share is what is left of it after the other three rows. The goal
+on ``power_mw`` is 83.6 + 2 = 85.6 mW, under the 88.0 mW ceiling of the grade. Every
+figure rests on the macro's typical-only model and is an estimate.
 
 Spare cells
 -----------

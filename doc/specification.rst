@@ -293,6 +293,49 @@ Clocks and resets
   control's next state, which the flit domain reads, depends on registers alone. No
   path among the three clocks needs a timing exception.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades with the same function, outline and pins.
+Release 2.1 is the 800 MHz grade and release 3.0 the 1 GHz grade. Each release is signed
+off at its own grade only. The setup uncertainty is 3% of each period and the hold
+uncertainty 10 ps, and each port budget keeps the share of its clock's period that it has
+at 800 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz (release 2.1)
+     - 1 GHz (release 3.0)
+   * - Periods of ``core_clk``, ``flit_clk``, ``sb_clk``, ``apb_clk``
+     - 1.25, 2.5, 5.0, 10 ns
+     - 1.0, 2.0, 4.0, 10 ns
+   * - Setup uncertainty
+     - 38, 75, 150, 300 ps
+     - 30, 60, 120, 300 ps
+   * - Ring ports, ``div_align`` and ``core_rst_n``, in and out
+     - 560 ps
+     - 448 ps
+   * - Flit ports, in and out
+     - 1.25 and 1.10 ns
+     - 1.00 and 0.88 ns
+   * - Sideband ports, in and out
+     - 2.25 ns
+     - 1.80 ns
+   * - APB ports, in and out
+     - 5.0 ns
+     - 5.0 ns
+   * - APB crossings, maximum delay without clock latency
+     - 1.25 ns
+     - 1.0 ns
+   * - Scan shift, ``core_clk`` and ``apb_clk``
+     - 100 MHz, 5.0 ns at every port
+     - 100 MHz, 5.0 ns at every port
+
+Cycle counts (latency, throughput, the reset and alignment windows) are the same in both
+grades, so their times scale with the core period.
+
 Reset
 ~~~~~
 

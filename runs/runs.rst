@@ -271,3 +271,23 @@ fix.
      - 0
      - 57,699 and 1,144 spare
      - 305.0 x 203.3 um
+   * - `026 <026-release-3.0-timing-trial.rst>`_
+     - 22a4c9d
+     - timing trial of release 2.1 at 1 GHz, routed, ECO and power
+     - -8.6 (core to flit, routed); +19.4 after the ECO stage
+     - -15.8 (global route)
+     - +18.3 (FF)
+     - 0 (122 over the adjusted capacity, all with free tracks)
+     - 0
+     - 59,210 and 1,144 spare
+     - 305.0 x 203.3 um
+   * - `027 <027-release-3.0-first-closure.rst>`_
+     - 4d77b1a
+     - release 3.0 at 1 GHz, sign-off with the figures recorded, PASS
+     - +71.2 (signoff)
+     - 0
+     - +15.3 (signoff, FF)
+     - 0 (51 over the adjusted capacity, all with free tracks)
+     - 0
+     - 60,176 and 1,144 spare
+     - 305.0 x 203.3 um
