@@ -1124,8 +1124,9 @@ slow-corner model exists:
 
 * the macro read and setup times in the path budgets above,
 * the 3 mW per macro in the IR analysis, and with it the macro share of the drop,
-* the split of release 1.1's workload power and the derived power of release 2.0
-  (Power of release 2.0),
+* the split of release 1.1's workload power and the derived power of releases 2.0 and
+  3.0 (Power of release 2.0, Power of release 3.0),
+* the macro read time that the timing trial measured (The 1 GHz grade),
 * any timing figure reported for a path that starts or ends at a macro pin.
 
 The cell counts, the 0.17 um² average cell and the placement allowance are estimates

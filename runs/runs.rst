@@ -291,3 +291,13 @@ fix.
      - 0
      - 60,176 and 1,144 spare
      - 305.0 x 203.3 um
+   * - `028 <028-release-3.0-signoff.rst>`_
+     - ce30bdd
+     - clean make signoff of release 3.0 on its recorded figures, PASS
+     - +71.2 (signoff)
+     - 0
+     - +15.3 (signoff, FF)
+     - 0 (51 over the adjusted capacity, all with free tracks)
+     - 0
+     - 60,176 and 1,144 spare
+     - 305.0 x 203.3 um
