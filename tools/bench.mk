@@ -1,6 +1,6 @@
 BENCH_TOP      := viseu_ioa_tb
 BENCH_DIR      := build/tb
-BENCH_PERIOD   := 1.0
+BENCH_PERIOD   := $(if $(filter 1250,$(CORE_PERIOD)),1.25,1.0)
 BENCH_SEED     := 1
 BENCH_TIMEOUT  := 120
 BENCH_RUNS     := tb/runs.txt

@@ -54,7 +54,7 @@ scan_shift_sim = scripts/scan_shift_sim --netlist $(1) --report $(2) --work $(3)
 # corner (ss or ff) in a session of its own, writing OUT, after the fault scripts CASES if any.
 # It logs to BUILD/logs under the name of OUT. Exit 2 means that the layout missed a target.
 clock_session = mkdir -p $(BUILD)/logs $(dir $(3)); \
-	CLOCK_CORNER=$(2) CLOCK_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_SPEF_DIR=build/signoff/$(DESIGN)/parasitics \
+	CLOCK_CORNER=$(2) CLOCK_DEF=$(BUILD)/final/$(DESIGN).def CLOCK_SPEF_DIR=build/signoff/$(SIGNOFF_NAME)/parasitics \
 	CLOCK_OUT=$(3) CLOCK_CASES="$(4)" $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit \
 	-log $(BUILD)/logs/$(notdir $(basename $(3))).log scripts/$(1).tcl > /dev/null 2>&1
 
