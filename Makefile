@@ -1,15 +1,36 @@
+# SPEED GRADE
+# make builds the 1 GHz grade (release 3.1) in build/flow, and make GRADE=800 builds the
+# 800 MHz grade (release 2.2) in build/flow-800, from the same RTL, flow and outline. The
+# constraints take the core period from CORE_PERIOD, and each grade has its own sign-off
+# configuration.
+GRADE ?= 1000
+CORE_PERIOD_1000 := 1000
+CORE_PERIOD_800 := 1250
+export CORE_PERIOD := $(CORE_PERIOD_$(GRADE))
+ifeq ($(CORE_PERIOD),)
+$(error GRADE is $(GRADE), not 1000 or 800)
+endif
+SIGNOFF_NAME_1000 := viseu_ioa
+SIGNOFF_NAME_800 := viseu_ioa_800
+SIGNOFF_NAME := $(SIGNOFF_NAME_$(GRADE))
+BUILD_1000 := build/flow
+BUILD_800 := build/flow-800
+HANDOFF_1000 := handoff
+HANDOFF_800 := handoff/800mhz
+
 include tools/tools.mk
 include tools/bench.mk
 include tests/power/power.mk
 include formal/model.mk
 
 # The bench's include brings targets of its own, so the default goal is named. It builds
-# release 3.0. Earlier releases are rebuilt at their own commits (EARLIER RELEASES).
+# the grade that GRADE names. Earlier releases are rebuilt at their own commits (EARLIER
+# RELEASES).
 .DEFAULT_GOAL := all
-all: final views scan-sim clock-report latency
+all: final views scan-sim clock-report latency $(BUILD)/design.json
 
 DESIGN := viseu_ioa
-BUILD ?= build/flow
+BUILD ?= $(BUILD_$(GRADE))
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/config.tcl flow/setup.tcl
@@ -33,10 +54,20 @@ STAMP_SETTINGS = $(LAYOUT_VERSION)
 
 $(STAMPS)/%: FORCE
 	@mkdir -p $(@D)
-	@{ { $(STAMP_SETTINGS); echo threads $(THREADS); } | sed 's/^/# /'; sha256sum $(filter-out FORCE,$^); } > $@.new
+	@{ { $(STAMP_SETTINGS); echo threads $(THREADS); echo core period $(CORE_PERIOD); } | sed 's/^/# /'; \
+		sha256sum $(filter-out FORCE,$^); } > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 FORCE:
+
+# DESIGN DESCRIPTION OF THE GRADE
+# design.json gives the 1 GHz grade's core period. Sign-off of another grade reads a copy
+# with its own period, written into its build folder.
+$(BUILD)/design.json: design.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		[clock.update(period_ns=$(CORE_PERIOD) / 1000, target_ns=$(CORE_PERIOD) / 1000) for clock in design["clocks"] if clock["port"] == "core_clk"]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(DESIGN).v
@@ -306,15 +337,16 @@ $(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc flow/mode_sdc.tcl $(CONSTRAINTS) $(V
 	$(call view_header,$@,#,)
 
 # HAND-OFF FOLDER
-# The text views that chip integration reads are committed in handoff/, and sign-off proves
-# each equal to the one just built. GDS, netlist and parasitics stay in the build.
+# The text views that chip integration reads are committed, the 1 GHz grade's in handoff/
+# and the 800 MHz grade's in handoff/800mhz/, and sign-off proves each equal to the one just
+# built. GDS, netlist and parasitics stay in the build.
 .PHONY: handoff
 HANDOFF_FILES := $(DESIGN).lef $(DESIGN)_func.sdc $(DESIGN)_shift.sdc \
 	$(foreach corner,$(CLOCK_CORNERS),$(DESIGN)_$(corner).lib $(DESIGN)_latency_$(corner).sdc)
 
 handoff: $(addprefix $(VIEWS)/,$(HANDOFF_FILES))
-	mkdir -p handoff
-	cp $^ handoff/
+	mkdir -p $(HANDOFF_$(GRADE))
+	cp $^ $(HANDOFF_$(GRADE))/
 
 # EQUIVALENCE
 # The netlist of EQUIV_STAGE, synth or a layout stage, against the RTL.
@@ -404,18 +436,18 @@ test-scan-sim: $(BUILD)/placed.v $(BUILD)/reports/scan_chains.txt tests/scan/sca
 	test $$(grep -c "^PASS chain" $(BUILD)/scan_sim_cut/result.txt) -eq 7 || { echo "scan shift simulation failed a chain that is whole"; exit 1; }
 	echo "scan shift simulation failed the cut chain as expected"
 
-early: $(BUILD)/placed.def
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
+early: $(BUILD)/placed.def $(BUILD)/design.json
+	signoff run signoff/$(SIGNOFF_NAME).toml --early $(BUILD)/placed.def -D flow=$(BUILD)
 
 # CONTINUOUS INTEGRATION
 # Each step prints CI PASS or CI FAIL with its name; .ci/run counts them. The list of checks
 # stands in a variable, because a comma written into a $(call) argument would split it.
-.PHONY: ci ci-function ci-flow ci-floorplan-check ci-scan ci-early ci-proofs
+.PHONY: ci ci-function ci-flow ci-floorplan-check ci-scan ci-early ci-proofs ci-grade-800
 SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci_step = if $(2); then echo "CI PASS $(1)"; else echo "CI FAIL $(1)"; exit 1; fi
 
-ci: ci-function ci-flow ci-floorplan-check ci-scan ci-early ci-proofs
+ci: ci-function ci-flow ci-floorplan-check ci-scan ci-early ci-proofs ci-grade-800
 
 # The proof that the surviving mutant changes no output while core_rst_n is high, and its
 # test.
@@ -439,14 +471,23 @@ ci-scan: ci-flow
 ci-early: ci-flow
 	@$(call ci_step,early,signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out build/signoff/ci-early)
 
+# The 800 MHz grade through placement, with the same checks of the flow and its own early
+# sign-off.
+ci-grade-800:
+	@$(call ci_step,flow-800,$(MAKE) --no-print-directory GRADE=800 flow-ci)
+	@$(call ci_step,early-800,$(MAKE) --no-print-directory GRADE=800 $(BUILD_800)/design.json \
+		&& signoff run signoff/$(SIGNOFF_NAME_800).toml --early $(BUILD_800)/placed.def --out build/signoff/ci-early-800)
+
 # SIGN-OFF
-# The whole sign-off of release 3.0, then the project's own checks of its layout. Release 1.0
+# The whole sign-off of both grades, then the project's own checks of each layout. Release 1.0
 # is rebuilt first, because its final DEF is the start of the frozen check. Each step runs
 # even when one before it failed, and the verdicts are listed at the end.
-SIGNOFF_RUN ?= signoff run signoff/$(DESIGN).toml -j 8 -D flow=$(BUILD)
-OWN_CHECKS := release-1.0 release-1.1 release-2.0 release-2.1 test-release-checksum port-check test-port-check test-equiv scan-sim \
-	test-scan-sim clock-report test-clock-report latency test-latency model-accuracy test-model-accuracy reset-x-netlist \
-	test-reset-x-netlist reset-x bench-four-state taken-phase-proof test-taken-phase-proof spare-report test-spare-report
+signoff_run = signoff run signoff/$(SIGNOFF_NAME_$(1)).toml -j 8 -D flow=$(BUILD_$(1))
+OWN_CHECKS := release-1.1 release-2.0 release-2.1 release-3.0 test-release-checksum port-check test-port-check test-equiv \
+	scan-sim test-scan-sim clock-report test-clock-report latency test-latency model-accuracy test-model-accuracy \
+	reset-x-netlist test-reset-x-netlist reset-x bench-four-state taken-phase-proof test-taken-phase-proof spare-report \
+	test-spare-report
+GRADE_CHECKS := port-check scan-sim clock-report latency model-accuracy reset-x-netlist spare-report
 
 # $(call signoff_verdict,RUN,LABEL,LOG,VERDICTS): one sign-off run, whose verdict line must be
 # SIGNOFF PASS, since OPEN and PARTIAL exit 0 too.
@@ -458,17 +499,20 @@ signoff_verdict = { $(1); echo "exit status $$?"; } 2>&1 | tee $(3); \
 		echo "FAIL sign-off $(2): $${verdict:-no verdict line} ($$(tail -n 1 $(3)))" >> $(4); \
 	fi
 
-# $(call own_checks,TARGETS,VERDICTS): each make target, with its verdict.
+# $(call own_checks,TARGETS,VERDICTS,ARGUMENTS): each make target, with its verdict.
 own_checks = for check in $(1); do \
-		if $(MAKE) --no-print-directory $$check; then verdict=PASS; else verdict=FAIL; fi; \
-		echo "$$verdict $$check" >> $(2); \
+		if $(MAKE) --no-print-directory $(3) $$check; then verdict=PASS; else verdict=FAIL; fi; \
+		echo "$$verdict $$check $(3)" >> $(2); \
 	done
 
 signoff: all
+	$(MAKE) --no-print-directory GRADE=800 all
 	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; rm -f $$verdicts; \
-	$(call own_checks,release-1.0,$$verdicts); \
-	$(call signoff_verdict,$(SIGNOFF_RUN),3.0,$(BUILD)/reports/signoff.log,$$verdicts); \
-	$(call own_checks,$(filter-out release-1.0,$(OWN_CHECKS)),$$verdicts); \
+	$(call own_checks,release-1.0,$$verdicts,); \
+	$(call signoff_verdict,$(call signoff_run,1000),3.1 at 1 GHz,$(BUILD)/reports/signoff.log,$$verdicts); \
+	$(call signoff_verdict,$(call signoff_run,800),2.2 at 800 MHz,$(BUILD)/reports/signoff_800.log,$$verdicts); \
+	$(call own_checks,$(OWN_CHECKS),$$verdicts,); \
+	$(call own_checks,$(GRADE_CHECKS),$$verdicts,GRADE=800); \
 	echo; cat $$verdicts; ! grep -q '^FAIL' $$verdicts
 
 # EARLIER RELEASES
@@ -480,14 +524,16 @@ RELEASE_COMMIT_1.0 := b7fb4f5f1ebcd14bd5923fd43857e50d9956504c
 RELEASE_COMMIT_1.1 := f0c510f42da68f1e5abee333918f013b1d175a2a
 RELEASE_COMMIT_2.0 := 1576137621f3d511dc4a4c271eb83fde7ff5e6ee
 RELEASE_COMMIT_2.1 := f44f7110ac2e5fe7d5f5b47fadb68722276c8eed
-.PHONY: release-1.0 release-1.1 release-2.0 release-2.1 test-release-checksum
+RELEASE_COMMIT_3.0 := ce30bdd25d7ba3b9fc5e6a3e3ac4de0afb62fbc3
+EARLIER_RELEASES := 1.0 1.1 2.0 2.1 3.0
+.PHONY: $(addprefix release-,$(EARLIER_RELEASES)) test-release-checksum
 
-release-1.0 release-1.1 release-2.0 release-2.1: release-%:
+$(addprefix release-,$(EARLIER_RELEASES)): release-%:
 	git cat-file -e $(RELEASE_COMMIT_$*)^{commit} 2>/dev/null || { echo "commit $(RELEASE_COMMIT_$*) of release $* is not in this clone's history"; exit 1; }
 	test -d $(RELEASES)/$* || git worktree add --detach $(RELEASES)/$* $(RELEASE_COMMIT_$*)
 	test "$$(git -C $(RELEASES)/$* rev-parse HEAD)" = $(RELEASE_COMMIT_$*) || { echo "$(RELEASES)/$* is not at $(RELEASE_COMMIT_$*)"; exit 1; }
 	test -z "$$(git -C $(RELEASES)/$* status --porcelain --untracked-files=no)" || { echo "$(RELEASES)/$* has changes"; exit 1; }
-	cd $(RELEASES)/$* && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) > make.log 2>&1 || { tail -30 make.log; exit 1; }
+	cd $(RELEASES)/$* && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u CORE_PERIOD -u GRADE $(MAKE) > make.log 2>&1 || { tail -30 make.log; exit 1; }
 	sed 's|  build/|  $(RELEASES)/$*/build/|' runs/release-$*.sha256 | sha256sum --check --strict
 
 # The checksum must fail a copy of 1.0's DEF with one byte changed.

@@ -1,5 +1,7 @@
+source constraints/speed_grade.sdc
+
 # CLOCKS
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # The divided clocks leave the root through their own clock gates, opened every second and
 # every fourth core cycle, so each is a core pulse repeated at the divided period.
@@ -10,11 +12,11 @@ create_generated_clock -name sb_clk -source [get_ports core_clk] -edges {1 2 9} 
 
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
-set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
-set_clock_uncertainty -setup 60 [get_clocks flit_clk]
+set_clock_uncertainty -setup $flit_setup_uncertainty [get_clocks flit_clk]
 set_clock_uncertainty -hold 10 [get_clocks flit_clk]
-set_clock_uncertainty -setup 120 [get_clocks sb_clk]
+set_clock_uncertainty -setup $sb_setup_uncertainty [get_clocks sb_clk]
 set_clock_uncertainty -hold 10 [get_clocks sb_clk]
 set_clock_uncertainty -setup 300 [get_clocks apb_clk]
 set_clock_uncertainty -hold 10 [get_clocks apb_clk]
@@ -35,27 +37,27 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_inputs [get_ports -filter "direction == input" ring_*]
 set ring_outputs [get_ports -filter "direction == output" ring_*]
-set_input_delay {*}$core_outside -max 448 $ring_inputs
+set_input_delay {*}$core_outside -max $ring_budget $ring_inputs
 set_input_delay {*}$core_outside -min 0 $ring_inputs
-set_output_delay {*}$core_outside -max 448 $ring_outputs
+set_output_delay {*}$core_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$core_outside -min 0 $ring_outputs
 
 # FLIT INTERFACE
 set flit_outside [at_mean_arrival flit_clk]
 set flit_inputs [get_ports -filter "direction == input" flit_*]
 set flit_outputs [get_ports -filter "direction == output" flit_*]
-set_input_delay {*}$flit_outside -max 1000 $flit_inputs
+set_input_delay {*}$flit_outside -max $flit_input_budget $flit_inputs
 set_input_delay {*}$flit_outside -min 0 $flit_inputs
-set_output_delay {*}$flit_outside -max 880 $flit_outputs
+set_output_delay {*}$flit_outside -max $flit_output_budget $flit_outputs
 set_output_delay {*}$flit_outside -min 0 $flit_outputs
 
 # SIDEBAND INTERFACE
 set sb_outside [at_mean_arrival sb_clk]
 set sb_inputs [get_ports -filter "direction == input" sb_*]
 set sb_outputs [get_ports -filter "direction == output" sb_*]
-set_input_delay {*}$sb_outside -max 1800 $sb_inputs
+set_input_delay {*}$sb_outside -max $sb_budget $sb_inputs
 set_input_delay {*}$sb_outside -min 0 $sb_inputs
-set_output_delay {*}$sb_outside -max 1800 $sb_outputs
+set_output_delay {*}$sb_outside -max $sb_budget $sb_outputs
 set_output_delay {*}$sb_outside -min 0 $sb_outputs
 
 # APB INTERFACE
@@ -74,9 +76,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 set core_inputs [get_ports {core_rst_n div_align scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3]
     scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max 448 $core_inputs
+set_input_delay {*}$core_outside -max $ring_budget $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
-set_output_delay {*}$core_outside -max 448 $core_outputs
+set_output_delay {*}$core_outside -max $ring_budget $core_outputs
 set_output_delay {*}$core_outside -min 0 $core_outputs
 
 source constraints/apb_crossings.sdc

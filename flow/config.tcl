@@ -40,7 +40,9 @@ set sdc_file constraints/func.sdc
 # top of each capture clock's own, what the tree will take from the crossings and the gated
 # memory enables. The figures were measured on the routed timing trial (plan, Placement
 # model of the clock tree). The clocks' own setup uncertainty is the constraints'.
-set setup_uncertainty {core_clk 30 flit_clk 60 sb_clk 120}
+source constraints/speed_grade.sdc
+set setup_uncertainty [dict create core_clk $core_setup_uncertainty flit_clk $flit_setup_uncertainty \
+    sb_clk $sb_setup_uncertainty]
 set tree_gate_lead 93
 set tree_crossing_ocv 26
 set tree_crossing_skew 21

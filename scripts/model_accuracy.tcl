@@ -13,26 +13,18 @@ set build_dir [file dirname [file dirname $::env(CLOCK_DEF)]]
 set views_dir $build_dir/views
 
 # INTERFACES
-# Clocks, port groups and budgets as in constraints/func.sdc and common.sdc.
-set interfaces {
-    ring {
-        clock core_clk period 1000 uncertainty 30 input 448 output 448
-        inputs ring_* outputs ring_*
-    }
-    flit {
-        clock flit_clk period 2000 uncertainty 60 input 1000 output 880
-        inputs flit_* outputs flit_*
-    }
-    sideband {
-        clock sb_clk period 4000 uncertainty 120 input 1800 output 1800
-        inputs sb_* outputs sb_*
-    }
-    apb {
-        clock apb_clk period 10000 uncertainty 300 input 5000 output 5000
-        inputs {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[7]}
-        outputs {apb_prdata* apb_pready apb_pslverr scan_out[7]}
-    }
-}
+# Clocks, port groups and budgets as in the constraints, at the speed grade that config.tcl
+# reads.
+set interfaces [dict create \
+    ring [dict create clock core_clk period $core_period uncertainty $core_setup_uncertainty \
+        input $ring_budget output $ring_budget inputs ring_* outputs ring_*] \
+    flit [dict create clock flit_clk period [expr {2 * $core_period}] uncertainty $flit_setup_uncertainty \
+        input $flit_input_budget output $flit_output_budget inputs flit_* outputs flit_*] \
+    sideband [dict create clock sb_clk period [expr {4 * $core_period}] uncertainty $sb_setup_uncertainty \
+        input $sb_budget output $sb_budget inputs sb_* outputs sb_*] \
+    apb [dict create clock apb_clk period 10000 uncertainty 300 input 5000 output 5000 \
+        inputs {apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[7]} \
+        outputs {apb_prdata* apb_pready apb_pslverr scan_out[7]}]]
 set hold_uncertainty 10
 set output_load 10
 
@@ -265,9 +257,10 @@ link_design ${design}_wrapper
 # The model gives the arcs of the divided clocks from the block's clock pin, so they run on the
 # core_clk port beside core_clk. A virtual clock stands for the registers outside each
 # interface, at the arrival of the block's reference register for that clock.
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name flit_clk -period 2000 -waveform {0 500} -add [get_ports core_clk]
-create_clock -name sb_clk -period 4000 -waveform {0 500} -add [get_ports core_clk]
+set core_pulse [expr {$core_period / 2}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name flit_clk -period [expr {2 * $core_period}] -waveform [list 0 $core_pulse] -add [get_ports core_clk]
+create_clock -name sb_clk -period [expr {4 * $core_period}] -waveform [list 0 $core_pulse] -add [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_propagated_clock [get_clocks {core_clk flit_clk sb_clk apb_clk}]
 
