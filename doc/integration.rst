@@ -487,6 +487,11 @@ state from link control's next state, so this holds from release 1.1 as in 1.0, 
 There is no other bound, so a flit may be delayed as long as it stays ahead of the next
 word.
 
+The side that goes up on ``LINK_REQ_ACK`` sends flits at once. Where the adapter's flit
+path is faster than its sideband path, the first flits after a link-up can reach the peer
+before the ``LINK_ACK`` that brings it up. The peer drops them, and the gap costs a nak, a
+replay and a sequence error. No data is lost.
+
 After a word that takes the link down, the block's transmit side offers flits for one
 more sideband cycle, until ``link_up`` falls. Every word that the block launches in
 answer leaves at that edge or later, so these flits are presented ahead of it, and the
@@ -532,10 +537,14 @@ An access ends with ``apb_pslverr`` in these cases:
      - ``apb_pslverr``, nothing changes
    * - Any access while the core domain is in reset, and for a few ``apb_clk``
        cycles after ``core_rst_n`` rises
-     - Completes in its first access cycle with ``apb_pslverr`` and read data zero
+     - Completes in its first access cycle with ``apb_pslverr`` and read data zero, or up
+       to two ``apb_clk`` cycles later if it starts while the bridge is still in reset,
+       in the two ``apb_clk`` cycles after ``apb_rst_n`` rises
    * - A core reset during an access
      - ``apb_pslverr``. A write may or may not have taken effect, and never takes
-       effect after the reset ends.
+       effect after the reset ends. An access that the core domain had already
+       performed can still end normally, with its own result, up to three ``apb_clk``
+       cycles after the core domain is reset (interface note, Where requests meet).
 
 ``apb_rst_n`` resets the APB bridge alone. It must be held low for at least four
 ``apb_clk`` cycles, and may be asserted at any time. Traffic and the configuration are

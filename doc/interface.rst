@@ -120,7 +120,8 @@ grade's (release 3.0). The 800 MHz grade's are in the specification (Speed grade
      - Transmit flit. From release 1.1 each bit leaves a flit_clk register through
        buffers and the inverter of the register's output only. ``flit_tx_valid``
        passed buffers alone in release 1.1, and from release 2.0 it also passes the
-       inverter of its scan flop's output.
+       inverter of its scan flop's output. The flit stays on the port until the adapter
+       takes it, unless the link goes down.
    * - ``flit_tx_ready``
      - in
      - 1
@@ -207,7 +208,9 @@ message at a time, while beats of different channels may be interleaved.
 The block holds four staging slots per channel for ingress beats. Each ingress credit
 pulse on ``ring_in_credit[c]`` allows the ring stop to send one beat of channel ``c``.
 Each egress credit pulse on ``ring_out_credit[c]`` allows the block to send one beat of
-channel ``c``. Both sides start with no credits after a core reset.
+channel ``c``. The ring stop may hold at most 255 egress credits outstanding per channel,
+because the block counts no more and drops further pulses. Both sides start with no
+credits after a core reset.
 
 The header is opaque to the block except for the line address, which is
 ``hdr[39:0]`` (physical address bits 45:6). The hazard table compares these 40 bits.
@@ -318,6 +321,10 @@ What the block does with each word it receives, with a depth of 64, while
 state: it is counted, and the block sends ``LINK_ERROR`` with code 2 and goes to
 clearing, or stays there. While ``link_enable`` is clear, the block stays down and
 drops every word; one with another depth is still counted, but no ``LINK_ERROR`` is sent.
+A request that reaches the block while it is still clearing is kept as in the table. It is
+answered with ``LINK_REQ_ACK`` if ``link_enable`` is set before clearing ends, and dropped
+if clearing ends first. While ``link_enable`` is clear the block sends no word, so the
+peer stays up until the block's ``LINK_REQ`` after ``link_enable`` is set.
 
 .. list-table::
    :header-rows: 1
@@ -394,12 +401,12 @@ return zero.
      - ``REPLAY_TIMEOUT``
      - RW
      - 0x0000_0100
-     - bits 11:0 replay timeout in flit cycles (256)
+     - bits 11:0 replay timeout in flit cycles (256), 1 to 4095
    * - 0x010
      - ``IDLE_ACK_INTERVAL``
      - RW
      - 0x0000_0020
-     - bits 7:0 flit cycles without a sent flit before an ack-only flit (32)
+     - bits 7:0 flit cycles without a sent flit before an ack-only flit (32), 1 to 255
    * - 0x020
      - ``CRC_ERROR_COUNT``
      - RC
@@ -424,18 +431,29 @@ return zero.
      - ``HAZARD_HOLD_COUNT``
      - RC
      - 0
-     - bits 15:0 core cycles in which a snoop was held by the hazard table
+     - bits 15:0 core cycles with the link up in which the first beat at the head of the
+       snoop channel matches an earlier writeback's entry, whether or not it could
+       otherwise be sent
    * - 0x034
      - ``PROTOCOL_ERROR_COUNT``
      - RC
      - 0
      - bits 15:0 protocol errors (counts out of window, bad sideband words)
 
-RC registers are counters. They count in the domain where the event occurs, stop at
-0xFFFF, and are cleared by any write. A write to ``ID`` or ``STATUS`` and any access to
-an unused address completes with ``apb_pslverr`` and changes nothing. While the core
-domain is in reset, every access completes in its first access cycle with
-``apb_pslverr`` and read data zero.
+RC registers are counters. Reads leave them unchanged. They count in the domain where the
+event occurs, stop at 0xFFFF, and are cleared by any write. A write to ``ID`` or
+``STATUS`` and any access to an unused address completes with ``apb_pslverr`` and changes
+nothing. While the core domain is in reset, every access completes in its first access
+cycle with ``apb_pslverr`` and read data zero. The bridge stays in reset for two
+``apb_clk`` cycles after ``apb_rst_n`` rises, and an access started in those cycles, one
+during a core reset included, ends up to two ``apb_clk`` cycles later than its first
+access cycle.
+
+Neither timer register may be 0. ``IDLE_ACK_INTERVAL`` 0 sends an ack-only flit in every
+free flit cycle. ``REPLAY_TIMEOUT`` must exceed the ack round trip, from a flit leaving
+``flit_tx_data`` to the peer's flit that carries its ack arriving on ``flit_rx_data``, plus
+the peer's ``IDLE_ACK_INTERVAL``, all in flit cycles. A smaller value, 0 included, replays
+a channel without end.
 
 An APB access takes at least two ``apb_clk`` cycles for the request and acknowledge
 handshake with the core domain, so ``apb_pready`` is low in the first access cycle
@@ -460,7 +478,7 @@ Where requests meet
    * - Messages in different channels, other than the snoop and writeback case
      - The order is free.
    * - Flits of several channels ready in one flit cycle
-     - Replays go first, then new flits by round robin over channels; an ack-only flit goes only when neither is ready.
+     - Replays go first, then new flits by round robin over channels; an ack-only flit goes only when neither is ready. Replays of several channels run one at a time, the lowest-numbered pending channel first.
    * - Egress beats of several channels ready
      - Round robin over channels that hold both a beat and a ring credit.
    * - An APB access and a counter event in one cycle
@@ -468,7 +486,7 @@ Where requests meet
    * - An APB write to a register that the core domain updates
      - Only counters are updated by the core domain; the write clears them.
    * - A core reset during an APB access
-     - The access ends with ``apb_pslverr``, and a write may or may not have taken effect. A write never takes effect after the reset ends.
+     - The access ends with ``apb_pslverr``, and a write may or may not have taken effect. A write never takes effect after the reset ends. The bridge learns of the reset through two synchronizers, so an access that the core domain had already performed can still end normally, with its own result, up to three ``apb_clk`` cycles after the core domain is reset at the third ``core_clk`` edge that samples ``core_rst_n`` low.
    * - An APB reset during an APB access
      - A write that reached the core domain takes effect once; one that did not never does.
    * - A link message and a core reset

@@ -88,12 +88,18 @@ restarted. A peer that keeps the protocol never sends one, because that flit has
 been sent yet. Release 2.0 dropped such a flit without a protocol error.
 
 A nak for channel ``c`` makes the transmitter resend every unacknowledged flit of
-``c``, oldest first, from the replay buffer. A channel whose oldest unacknowledged
-flit has waited ``REPLAY_TIMEOUT`` flit cycles (256 from reset) without any new ack
-is replayed the same way. While the link is up, an ack-only flit is sent whenever no
+``c``, oldest first, from the replay buffer. A nak that arrives while its channel is
+being replayed starts another replay of the channel when the current one ends. A
+channel whose oldest unacknowledged flit has waited ``REPLAY_TIMEOUT`` flit cycles (256
+from reset) without any new ack is replayed the same way. A channel's replay timer
+counts every flit cycle in which the channel has a numbered flit that is not
+acknowledged, ``flit_tx_ready`` low included. It restarts at each new ack and whenever
+a replay of the channel starts. After a stall longer than ``REPLAY_TIMEOUT``, a channel
+can therefore be replayed twice in a row. While the link is up, an ack-only flit is sent whenever no
 flit has been sent for ``IDLE_ACK_INTERVAL`` flit cycles (32 from reset), and when a
 duplicate has been received or a nak is waiting. The idle interval must stay well
-under the replay timeout, so a lost ack is repeated before the timeout fires.
+under the replay timeout, so a lost ack is repeated before the timeout fires. The
+interface note gives the values that each register allows (APB registers).
 
 The replay buffer keeps only the beat, channel, sequence number and last flag. The
 counts and the CRC are made afresh when a flit leaves, so a replayed flit never
@@ -127,8 +133,8 @@ The link is up only after a link-reset exchange over the sideband. Each side's l
 state is one of down, clearing and up.
 
 * A side enters clearing after its own core reset, when it receives ``LINK_REQ`` or
-  ``LINK_REQ_ACK`` while up, when it finds a protocol error, or when ``link_enable``
-  is cleared. While not up, it sends no flits and drops every flit it receives.
+  ``LINK_REQ_ACK`` while up, when it finds a count out of window or a link word with a
+  depth other than 64, or when ``link_enable`` is cleared. While not up, it sends no flits and drops every flit it receives.
 * In clearing, the side finishes what it owes its own ring and resets its link state:
 
   - every beat in its receive buffers is delivered to its ring. A channel whose last
@@ -136,15 +142,19 @@ state is one of down, clearing and up.
     ones, data zero, last set), so the ring never waits for a second beat that will
     not come;
   - the replay buffers are emptied, and the hazard entries of writebacks whose last
-    beat was sent are released, because those flits are lost;
+    beat was sent are released, because those flits are lost. A beat counts as sent
+    once the arbiter has chosen it and it has left staging. A restart loses it with the
+    replay buffer even if the adapter has not taken it, and a writeback's hazard entry
+    goes with it;
   - a message whose first beat was sent but whose last beat is still in staging is
     discarded from staging, and its hazard entry released when its last beat is
-    dropped. Writebacks that were not sent at all keep their hazard entries and staging
+    dropped. Clearing ends only after that last beat has arrived on ``ring_in`` and
+    been dropped. Writebacks that were not sent at all keep their hazard entries and staging
     slots, and are sent with new sequence numbers when the link is up again;
   - sequence numbers, acks and credit counts restart at zero in both directions.
 
-* In down, the side sends ``LINK_REQ`` once, or ``LINK_REQ_ACK`` if it entered
-  clearing because of the peer's request. It answers a ``LINK_REQ`` with
+* In down, the side sends ``LINK_REQ`` once, or ``LINK_REQ_ACK`` if it received the
+  peer's request while up or clearing. It answers a ``LINK_REQ`` with
   ``LINK_REQ_ACK`` if it has not yet received an acknowledgement, and with
   ``LINK_ACK`` otherwise. It goes up when it has both received an acknowledgement
   (``LINK_ACK`` or ``LINK_REQ_ACK``) and sent one. A ``LINK_ACK`` received while up is
@@ -230,7 +240,8 @@ link word in each state is in the interface note (Link words by state).
        the ring, the expected number stays, and no sequence error or nak follows. A
        message already open on the ring is closed with an error beat while clearing, as
        at any restart. Further such flits that arrive before the restart takes effect
-       are dropped the same way.
+       are dropped the same way. Each is counted as a protocol error, and
+       ``LINK_ERROR`` is sent once.
    * - After the exchange, an old flit with counts inside the window, 1 to 63 ahead of
        the expected sequence number
      - Drops it as a gap, counts it in ``SEQUENCE_ERROR_COUNT`` and naks the channel.
@@ -351,8 +362,9 @@ Reset
   block takes after a core reset is the one sampled at edge 8 of that pulse (interface
   note, Divided clocks at the boundary). The top must send ``div_align``
   after every core reset, at least four core cycles after ``core_rst_n`` rises so
-  that the reset synchronizer has released. A pulse while the core domain is in
-  reset is ignored.
+  that the reset synchronizer has released. A ``div_align`` pulse sampled at edge 1 of a
+  core reset (the edges are numbered as in the table below) still acts and can move the
+  divided edge of edge 3 to edge 4. A pulse sampled from edge 2 on is ignored.
 * ``apb_rst_n`` resets the APB bridge alone. Traffic and the configuration are left as
   they are. It must be held low for at least four ``apb_clk`` cycles.
 * Every register is reset synchronously, because the kit's scan flops have no
