@@ -37,8 +37,8 @@ module flit_packer (
   output wire         flit_tx_valid,
   output wire [511:0] flit_tx_data,
   input  wire         flit_tx_ready,
-  output wire         tx_sent,
-  output wire [3:0]   tx_sent_nak
+  output wire         tx_load,
+  output wire [3:0]   tx_load_nak
 );
 
   // CRC-16 CONSTANTS
@@ -90,6 +90,7 @@ module flit_packer (
   wire         granted;
   reg  [6:0]   grant_sequence;
   wire         out_free;
+  wire         tx_sent;
   reg          out_valid_next;
   wire         link_up_after;
   wire         load;
@@ -151,8 +152,9 @@ module flit_packer (
 
   // SOURCE SELECT
   // Replayed flits go first, then the packer register, then an ack-only
-  // flit. An ack-only flit is loaded only into an empty output register, so
-  // a request that the flit in the register answers is not sent twice.
+  // flit, which is loaded only into an empty output register. Every flit
+  // loaded takes the ack and nak requests and clears them, so a request
+  // raised while a flit waits on the port goes in a later flit.
   assign out_free    = ~out_valid | flit_tx_ready;
   assign select_new  = ~replay_valid & ~replay_busy & packer_valid;
   assign ack_wanted  = rx_ack_only_request | (|rx_nak_request) | (idle_count >= cfg_idle_ack_interval);
@@ -229,7 +231,8 @@ module flit_packer (
   assign flit_tx_valid = tx_valid;
   assign flit_tx_data  = {out_crc, 105'd0, out_message};
   assign tx_sent       = out_valid & link_up & flit_tx_ready;
-  assign tx_sent_nak   = out_message[362:359];
+  assign tx_load       = load;
+  assign tx_load_nak   = message[362:359];
 
   // IDLE ACK TIMER
   always @(posedge clk_flit) begin

@@ -17,8 +17,8 @@ module rx_unpacker (
   input  wire [27:0]  credit_count_next,
 
   // TRANSMIT SIDE
-  input  wire         tx_sent,
-  input  wire [3:0]   tx_sent_nak,
+  input  wire         tx_load,
+  input  wire [3:0]   tx_load_nak,
   output wire [27:0]  rx_ack_count,
   output reg  [3:0]   rx_nak_request,
   output reg          rx_ack_only_request,
@@ -66,7 +66,7 @@ module rx_unpacker (
   wire        gap;
   wire [3:0]  channel_select;
   wire [3:0]  nak_new;
-  wire [3:0]  nak_sent;
+  wire [3:0]  nak_taken;
   integer     index;
   genvar      check;
 
@@ -160,7 +160,7 @@ module rx_unpacker (
 
   assign channel_select = 4'b0001 << channel;
   assign nak_new        = {4{gap}} & channel_select & ~nak_outstanding;
-  assign nak_sent       = {4{tx_sent}} & tx_sent_nak;
+  assign nak_taken      = {4{tx_load}} & tx_load_nak;
 
   // SEQUENCE STATE
   always @* begin
@@ -178,8 +178,8 @@ module rx_unpacker (
     end else begin
       expected            <= expected_next;
       nak_outstanding     <= (nak_outstanding & ~({4{in_order}} & channel_select)) | nak_new;
-      rx_nak_request      <= (rx_nak_request & ~nak_sent) | nak_new;
-      rx_ack_only_request <= duplicate | (rx_ack_only_request & ~tx_sent);
+      rx_nak_request      <= (rx_nak_request & ~nak_taken) | nak_new;
+      rx_ack_only_request <= duplicate | (rx_ack_only_request & ~tx_load);
     end
   end
 

@@ -86,8 +86,8 @@ module viseu_ioa #(
   wire [27:0]  peer_ack;
   wire [3:0]   peer_nak;
   wire [27:0]  peer_credit;
-  wire         tx_sent;
-  wire [3:0]   tx_sent_nak;
+  wire         tx_load;
+  wire [3:0]   tx_load_nak;
 
   // CONFIGURATION, STATUS AND EVENTS
   wire         cfg_link_enable;
@@ -265,8 +265,8 @@ module viseu_ioa #(
     .flit_tx_valid        (flit_tx_valid),
     .flit_tx_data         (flit_tx_data),
     .flit_tx_ready        (flit_tx_ready),
-    .tx_sent              (tx_sent),
-    .tx_sent_nak          (tx_sent_nak)
+    .tx_load              (tx_load),
+    .tx_load_nak          (tx_load_nak)
   );
 
   replay_buffer u_replay_buffer (
@@ -307,8 +307,8 @@ module viseu_ioa #(
     .write_sequence     (write_sequence),
     .ack_count_next     (ack_count_next),
     .credit_count_next  (credit_count_next),
-    .tx_sent            (tx_sent),
-    .tx_sent_nak        (tx_sent_nak),
+    .tx_load            (tx_load),
+    .tx_load_nak        (tx_load_nak),
     .rx_ack_count       (rx_ack_count),
     .rx_nak_request     (rx_nak_request),
     .rx_ack_only_request(rx_ack_only_request),
