@@ -174,7 +174,7 @@ module replay_buffer (
   always @* begin
     for (channel = 0; channel < 4; channel = channel + 1) begin
       unacked[channel]     = ack_count[7*channel +: 7] != write_sequence[7*channel +: 7];
-      expired[channel]     = timer[12*channel +: 12] == cfg_replay_timeout;
+      expired[channel]     = timer[12*channel +: 12] >= cfg_replay_timeout;
       ack_advance[channel] = counts_taken & (peer_ack[7*channel +: 7] != ack_count[7*channel +: 7]);
     end
   end
