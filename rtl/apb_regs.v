@@ -194,20 +194,21 @@ module apb_regs (
     if (core_reset) begin
       core_ready       <= 1'b0;
       core_acknowledge <= 1'b0;
-      core_error       <= 1'b0;
     end else begin
       core_ready <= core_ready | ~core_request;
       if (core_access) begin
         core_acknowledge <= 1'b1;
-        core_error       <= ~address_known | (apb_write & read_only);
       end else if (!core_request) begin
         core_acknowledge <= 1'b0;
       end
     end
   end
 
+  // The error and read data are not reset, because the APB side can still
+  // take them in the cycles before it sees the acknowledge fall.
   always @(posedge clk_core) begin
     if (core_access) begin
+      core_error     <= ~address_known | (apb_write & read_only);
       core_read_data <= read_value & {32{~apb_write}};
     end
   end
