@@ -295,6 +295,7 @@ module viseu_ioa_tb;
   int  mirror_gaps;
   int  bad_crc_delivered;
   int  naks_delivered;
+  int  naks_taken [4];                      // block flits taken by the adapter with nak[c] set
 
   // LOGS
   int  wire_log_edge [$];
@@ -524,6 +525,7 @@ module viseu_ioa_tb;
       block_drop_sequenced[c] = 0;
       block_drop_skip[c] = 0;
       mirror_expected[c] = 0;
+      naks_taken[c] = 0;
       generate_tx[c] = 0;
       generate_rx[c] = 0;
     end
@@ -1241,6 +1243,9 @@ module viseu_ioa_tb;
       follow_taken++;
     if (flit_tx_ready !== 1'b1)
       return;
+    for (int c = 0; c < 4; c++)
+      if (flit[359 + c])
+        naks_taken[c]++;
 
     damaged = 0;
     if (!flit[320] && block_drop_ack_only > 0) begin
@@ -4556,6 +4561,250 @@ module viseu_ioa_tb;
     settle(6000);
   endtask
 
+  // ONE NAK PER GAP
+  // A peer flit lost and the next one of its channel shown as a gap, with the gap flit
+  // sampled at gap_edge once the task returns (specification, Sequence numbers, acks and
+  // replay, item 6).
+  task automatic peer_gap(int c, output int gap_edge);
+    Message shown;
+    peer_drop_skip[c] = 1;
+    peer_drop_sequenced[c] = 1;
+    void'(send_rx(c, 1));
+    void'(send_rx(c, 1));
+    shown = send_rx(c, 1);
+    watch_header = shown.header[0];
+    watch_edge = -1;
+    gap_edge = edge_number;
+    while (watch_edge < 0 && edge_number - gap_edge < 400)
+      @(tick_done);
+    gap_edge = watch_edge;
+    watch_header = '0;
+    if (gap_edge < 0)
+      fail($sformatf("bench: the flit after the lost one of channel %0d never reached the block", c));
+  endtask
+
+  function automatic void expect_naks(int c, int naks_before, int wanted, string what);
+    if (naks_taken[c] - naks_before != wanted)
+      fail($sformatf("%s: nak[%0d] went out in %0d flits, expected %0d (a nak is sent once for a gap and stays outstanding until the next accepted flit of the channel)",
+                     what, c, naks_taken[c] - naks_before, wanted));
+  endfunction
+
+  task automatic test_nak_once();
+    int naks_before;
+    int gap_edge;
+    int start;
+    power_on(4, 0);
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 255);
+    peer.idle_interval = 1000;
+    peer.replay_timeout = 4000;
+
+    // gaps while the block sends on every channel
+    traffic(1, 0);
+    cycles(100);
+    for (int i = 0; i < 8; i++) begin
+      naks_before = naks_taken[i % 4];
+      peer_gap(i % 4, gap_edge);
+      cycles(200);
+      expect_naks(i % 4, naks_before, 1, $sformatf("gap %0d with traffic on the port", i));
+    end
+    traffic(0, 0);
+    settle(2000);
+
+    // gaps on an idle port, with one new beat reaching the port around the nak
+    for (int d = 0; d < 8; d++) begin
+      naks_before = naks_taken[REQUEST];
+      peer_gap(REQUEST, gap_edge);
+      while (edge_number < gap_edge - 2 + d)
+        @(tick_done);
+      void'(send_tx_random(SNOOP, 1));
+      settle(800);
+      expect_naks(REQUEST, naks_before, 1, $sformatf("gap on an idle port, beat sent %0d core cycles before the gap flit was sampled", 2 - d));
+    end
+
+    // A second gap, after the replay by timeout has cleared the first nak, found while the
+    // flit that carries the first nak still waits on the port. A flit sent just before the
+    // port is held restarts the idle timer, so the nak's flit is the next one loaded.
+    void'(send_tx_random(SNOOP, 1));
+    cycles(30);
+    while (flit_tx_valid === 1'b1)
+      @(tick_done);
+    ready_forced_low = 1;
+    while (flit_tx_ready !== 1'b0)
+      @(tick_done);
+    peer.replay_timeout = 24;
+    naks_before = naks_taken[RESPONSE];
+    peer_gap(RESPONSE, gap_edge);
+    start = peer.timeouts;
+    while (!(peer.timeouts > start && !peer.replaying[RESPONSE]) && edge_number - gap_edge < 400)
+      @(tick_done);
+    if (flit_tx_valid !== 1'b1 || flit_tx_data[359 + RESPONSE] !== 1'b1)
+      fail("bench: no flit with the first nak waits on the port");
+    peer_drop_sequenced[RESPONSE] = 1;
+    void'(send_rx(RESPONSE, 1));
+    void'(send_rx(RESPONSE, 1));
+    cycles(16);
+    if (mirror_expected[RESPONSE] != peer.next_seq[RESPONSE] - 2)
+      fail("bench: the second gap did not follow an accepted flit");
+    ready_forced_low = 0;
+    peer.replay_timeout = 4000;
+    settle(1000);
+    expect_naks(RESPONSE, naks_before, 2, "two gaps with an accepted flit between them, the second while the first nak waited on the port");
+  endtask
+
+  // DUPLICATE MEETING A WAITING FLIT
+  // The answer to a duplicate must carry the ack of the flit accepted just before it
+  // (specification, Sequence numbers, acks and replay, item 5). The waiting flit leaves at the
+  // first flit edge that samples flit_tx_ready high, and the answer is loaded and taken at the
+  // two after it, so 16 core cycles give twice that. The idle interval is 510 core cycles.
+  task automatic test_duplicate_answer();
+    int rise;
+    Message fresh;
+    power_on(4, 0);
+    apb_write(ADDRESS_IDLE_ACK_INTERVAL, 255);
+    peer.idle_interval = 1000;
+    for (int c = 0; c < 4; c++) begin
+      void'(send_rx(c, 1));
+      settle(600);
+      cycles(20);
+
+      // a block flit waits on the port
+      while (flit_tx_valid === 1'b1)
+        @(tick_done);
+      ready_forced_low = 1;
+      while (flit_tx_ready !== 1'b0)
+        @(tick_done);
+      void'(send_tx_random(c, 1));
+      rise = edge_number;
+      while (flit_tx_valid !== 1'b1 && edge_number - rise < 40)
+        @(tick_done);
+
+      // a new flit accepted, then a duplicate
+      fresh = send_rx(c, 1);
+      while (fresh.sent == 0)
+        @(tick_done);
+      cycles(12);
+      peer.duplicate_request = 1 + c;
+      while (peer.duplicate_request != 0)
+        @(tick_done);
+      cycles(12);
+      if (flit_tx_valid !== 1'b1 || flit_tx_data[331 + 7*c +: 7] == 7'(peer.next_seq[c]))
+        fail($sformatf("bench: no flit with the old ack of channel %0d waits on the port", c));
+
+      ready_forced_low = 0;
+      while (flit_tx_ready !== 1'b1)
+        @(tick_done);
+      rise = edge_number;
+      while (peer.acked[c] != peer.next_seq[c] && edge_number - rise < 16)
+        @(tick_done);
+      if (peer.acked[c] != peer.next_seq[c])
+        fail($sformatf("duplicate of channel %0d judged while a flit waited: no flit with the current ack %0d within 16 core cycles of flit_tx_ready rising (a duplicate is answered by an ack-only flit)",
+                       c, peer.next_seq[c] & 127));
+      settle(600);
+    end
+  endtask
+
+  // REPLAY_TIMEOUT LOWERED
+  // A flit lost with no later one of its channel is replayed only by timeout (specification,
+  // Sequence numbers, acks and replay). The write takes effect in the core domain before its
+  // acknowledge returns, so the replay must reach the port within 16 core cycles of the
+  // access's end: the expiry, the replay's start, its read and its load take four flit cycles,
+  // and the rest is margin.
+  task automatic test_timeout_lowered();
+    int first [4];
+    int waited [4];
+    int lowered [4];
+    int mark;
+    int sent;
+    int start;
+    int done;
+    int gap;
+    first = '{256, 256, 4095, 1000};
+    waited = '{100, 200, 300, 600};
+    lowered = '{64, 160, 64, 500};
+    power_on(4, 0);
+    peer.replay_timeout = 8000;
+    for (int i = 0; i < 4; i++) begin
+      apb_write(ADDRESS_REPLAY_TIMEOUT, first[i]);
+      settle(600);
+      mark = edge_number;
+      block_drop_sequenced[RESPONSE] = 1;
+      void'(send_tx_random(RESPONSE, 1));
+      sent = -1;
+      while (sent < 0 && edge_number - mark < 100) begin
+        @(tick_done);
+        for (int k = 0; k < wire_log_edge.size(); k++)
+          if (wire_log_edge[k] > mark && wire_log_channel[k] == RESPONSE)
+            sent = wire_log_edge[k];
+      end
+      while (edge_number < sent + 2 * waited[i])
+        @(tick_done);
+      start = edge_number;
+      apb_write(ADDRESS_REPLAY_TIMEOUT, lowered[i]);
+      done = edge_number;
+      gap = replay_gap(RESPONSE, mark);
+      while (gap < 0 && edge_number - done < 16) begin
+        @(tick_done);
+        gap = replay_gap(RESPONSE, mark);
+      end
+      if (gap < 0) begin
+        fail($sformatf("REPLAY_TIMEOUT lowered from %0d to %0d after the lost flit waited %0d flit cycles: no replay within 16 core cycles of the write (a channel is replayed once its oldest flit has waited REPLAY_TIMEOUT flit cycles)",
+                       first[i], lowered[i], (start - sent) / 2));
+        return;
+      end
+      if (sent + gap < start)
+        fail($sformatf("replay %0d flit cycles after the flit, before REPLAY_TIMEOUT was lowered from %0d", gap / 2, first[i]));
+      note($sformatf("REPLAY_TIMEOUT %0d to %0d after %0d flit cycles: replay %0d core cycles after the write began",
+                     first[i], lowered[i], (start - sent) / 2, sent + gap - start));
+      settle(600);
+    end
+    apb_write(ADDRESS_REPLAY_TIMEOUT, 256);
+  endtask
+
+  // CORE RESET AT THE END OF A FAILING ACCESS
+  // core_rst_n falls at every core cycle of the 40 before the end of an access that must end
+  // with pslverr (interface note, APB registers, Where requests meet). The divided domains
+  // stay in reset, as no div_align follows, until the last reset.
+  task automatic test_reset_error_sweep();
+    bit [11:0] address [3];
+    bit write [3];
+    int start;
+    int length;
+    address = '{ADDRESS_ID, 12'h040, 12'hFFC};
+    write = '{1'b1, 1'b0, 1'b0};
+    power_on(4, 0);
+    cycles(100);
+    for (int a = 0; a < 3; a++) begin
+      apb_start(write[a], address[a], 32'h0);
+      while (apb_psel !== 1'b1)
+        @(tick_done);
+      start = edge_number;
+      while (!fork_done)
+        @(tick_done);
+      length = edge_number - start;
+      if (!fork_slverr)
+        fail($sformatf("%s of %03h ended without pslverr", write[a] ? "write" : "read", address[a]));
+      for (int d = length - 40; d < length; d++) begin
+        apb_start(write[a], address[a], 32'h0);
+        while (apb_psel !== 1'b1)
+          @(tick_done);
+        start = edge_number;
+        reset_start_edge = start + d;
+        request_reset(16, 0, 0);
+        while (!fork_done)
+          @(tick_done);
+        if (!fork_slverr)
+          fail($sformatf("%s of %03h ended without pslverr with core_rst_n sampled low from %0d core cycles after psel, %0d before the access ended (an access that must fail ends with pslverr, also when a core reset meets it)",
+                         write[a] ? "write" : "read", address[a], d, length - d));
+        wait_reset_done();
+        cycles(40);
+      end
+    end
+    request_reset(24, 0, 4);
+    wait_reset_done();
+    wait_up(800);
+  endtask
+
+
   initial begin
     int seed;
     score = new();
@@ -4581,6 +4830,10 @@ module viseu_ioa_tb;
       "registers":  test_registers();
       "random":     test_random();
       "link_rules": test_link_rules();
+      "nak_once":   test_nak_once();
+      "duplicate_answer":  test_duplicate_answer();
+      "timeout_lowered":   test_timeout_lowered();
+      "reset_error_sweep": test_reset_error_sweep();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     settle(3000);
