@@ -136,8 +136,8 @@ module taken_phase_miter (
   wire [27:0]  next_sequence [0:1];
   wire         flit_tx_valid [0:1];
   wire [511:0] flit_tx_data  [0:1];
-  wire         tx_sent       [0:1];
-  wire [3:0]   tx_sent_nak   [0:1];
+  wire         tx_load       [0:1];
+  wire [3:0]   tx_load_nak   [0:1];
   wire [3:0]   grant         [0:1];
   wire         ev_hazard_hold[0:1];
   wire         sb_tx_valid   [0:1];
@@ -203,8 +203,8 @@ module taken_phase_miter (
           .flit_tx_valid        (flit_tx_valid[copy]),
           .flit_tx_data         (flit_tx_data[copy]),
           .flit_tx_ready        (flit_tx_ready),
-          .tx_sent              (tx_sent[copy]),
-          .tx_sent_nak          (tx_sent_nak[copy])
+          .tx_load              (tx_load[copy]),
+          .tx_load_nak          (tx_load_nak[copy])
         );
       end else begin : g_mutant
         flit_packer_mutant u_flit_packer (
@@ -236,8 +236,8 @@ module taken_phase_miter (
           .flit_tx_valid        (flit_tx_valid[copy]),
           .flit_tx_data         (flit_tx_data[copy]),
           .flit_tx_ready        (flit_tx_ready),
-          .tx_sent              (tx_sent[copy]),
-          .tx_sent_nak          (tx_sent_nak[copy])
+          .tx_load              (tx_load[copy]),
+          .tx_load_nak          (tx_load_nak[copy])
         );
       end
 
@@ -264,7 +264,7 @@ module taken_phase_miter (
   // Every output of the slice, to the other units or to the ports, with link_up's next
   // state, which the receive check reads. Data is compared in the cycles in which its
   // reader takes it: the adapter takes flit_tx_data only with flit_tx_valid, and the
-  // receive side reads tx_sent_nak only with tx_sent. The replay buffer reads take_new
+  // receive side reads tx_load_nak only with tx_load. The replay buffer reads take_new
   // and packer_flit only to write a flit into its memories and count it. While
   // flit_reset or link_clear is high its counts restart at zero, so a flit written then
   // lies in an entry that is written again before a replay can read it; those cycles
@@ -277,9 +277,9 @@ module taken_phase_miter (
       assign stored[copy] = take_new[copy] & ~flit_reset & ~link_clear[copy];
       assign seen[copy] = {{331{stored[copy]}} & packer_flit[copy], stored[copy],
                            {512{flit_tx_valid[copy]}} & flit_tx_data[copy],
-                           {4{tx_sent[copy]}} & tx_sent_nak[copy],
+                           {4{tx_load[copy]}} & tx_load_nak[copy],
                            take_replay[copy], next_sequence[copy],
-                           flit_tx_valid[copy], tx_sent[copy], grant[copy],
+                           flit_tx_valid[copy], tx_load[copy], grant[copy],
                            ev_hazard_hold[copy], sb_tx_valid[copy], sb_tx_data[copy],
                            g_copy[copy].link_up_next,
                            link_up[copy], link_clear[copy], ev_link_up[copy],
@@ -310,7 +310,7 @@ module taken_phase_miter (
   end
 
 `ifdef REACH
-  assign differ = (resets_ended == 2'd2) & tx_sent[0];
+  assign differ = (resets_ended == 2'd2) & flit_tx_valid[0] & flit_tx_ready;
 `elsif OFFER_IN_RESET
   assign differ = core_reset & take_new[0] & ~flit_reset;
 `elsif LATE_OFFER
