@@ -27,10 +27,10 @@ include formal/model.mk
 # the grade that GRADE names. Earlier releases are rebuilt at their own commits (EARLIER
 # RELEASES).
 .DEFAULT_GOAL := all
-all: final views scan-sim clock-report latency $(BUILD)/design.json
-
 DESIGN := viseu_ioa
 BUILD ?= $(BUILD_$(GRADE))
+
+all: final views scan-sim clock-report latency $(BUILD)/design.json
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/config.tcl flow/setup.tcl

@@ -401,12 +401,14 @@ return zero.
      - ``REPLAY_TIMEOUT``
      - RW
      - 0x0000_0100
-     - bits 11:0 replay timeout in flit cycles (256), 1 to 4095
+     - bits 11:0 replay timeout in flit cycles (256), 1 to 4095. A write takes effect at
+       once: the running timer is compared with the new value.
    * - 0x010
      - ``IDLE_ACK_INTERVAL``
      - RW
      - 0x0000_0020
-     - bits 7:0 flit cycles without a sent flit before an ack-only flit (32), 1 to 255
+     - bits 7:0 flit cycles without a sent flit before an ack-only flit (32), 1 to 255. A
+       write takes effect at once: the running timer is compared with the new value.
    * - 0x020
      - ``CRC_ERROR_COUNT``
      - RC

@@ -59,6 +59,16 @@ scheme = "qualified"
 from = ["u_apb_regs.core_read_data", "u_apb_regs.core_error"]
 reason = "read data and error change only in the core cycle that performs an access, and a core reset keeps them; the APB side takes them only when its synchronized acknowledge of that access ends it"
 
+# BENCH RUNS BEYOND THE DESIGN'S TWELVE
+# The design description holds twelve runs, the most it may have. These runs of the same
+# bench check the rules of naks, duplicate answers, a lowered replay timeout and the APB
+# error across a core reset.
+[[extra_bench]]
+top = "viseu_ioa_tb"
+files = ["tb/ioa_bench_pkg.sv", "tb/ioa_peer_pkg.sv", "tb/ioa_ring_pkg.sv", "tb/viseu_ioa_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=nak_once", "+test=duplicate_answer", "+test=timeout_lowered", "+test=reset_error_sweep"]
+
 # PLANTED FAULTS
 # Each of the first six brings back the fault of a serious review finding in the RTL (design
 # review, review table), and the bench case written for that finding must catch it.
@@ -120,4 +130,26 @@ fails = "bench"
 [[fault]]
 name = "q2_count_judged_own_window"
 patch = "tests/cases/q2_count_judged_own_window.patch"
+fails = "bench"
+
+# Each of these brings back release 3.0's form of one fix of releases 2.2 and 3.1, and the
+# bench run written for the fix must catch it.
+[[fault]]
+name = "nak_cleared_on_departure"
+patch = "tests/cases/nak_cleared_on_departure.patch"
+fails = "bench"
+
+[[fault]]
+name = "ack_only_cleared_on_departure"
+patch = "tests/cases/ack_only_cleared_on_departure.patch"
+fails = "bench"
+
+[[fault]]
+name = "replay_timeout_equal"
+patch = "tests/cases/replay_timeout_equal.patch"
+fails = "bench"
+
+[[fault]]
+name = "core_error_reset"
+patch = "tests/cases/core_error_reset.patch"
 fails = "bench"
