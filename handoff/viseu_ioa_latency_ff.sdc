@@ -4,34 +4,34 @@
 # CORE_CLK
 set_clock_latency -source -early 0.0 [get_clocks core_clk]
 set_clock_latency -source -late 0.0 [get_clocks core_clk]
-set_clock_latency -min 163.9 [get_clocks core_clk]
-set_clock_latency -max 222.0 [get_clocks core_clk]
-# skew 29.6 ps over 8758 sinks, arrivals taken midway between early and late
+set_clock_latency -min 172.1 [get_clocks core_clk]
+set_clock_latency -max 224.6 [get_clocks core_clk]
+# skew 23.1 ps over 8755 sinks, arrivals taken midway between early and late
 
 # FLIT_CLK
-set_clock_latency -source -early 65.3 [get_clocks flit_clk]
-set_clock_latency -source -late 76.6 [get_clocks flit_clk]
-set_clock_latency -min 102.2 [get_clocks flit_clk]
-set_clock_latency -max 135.4 [get_clocks flit_clk]
-# skew 18.2 ps over 1601 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 67.9 [get_clocks flit_clk]
+set_clock_latency -source -late 79.4 [get_clocks flit_clk]
+set_clock_latency -min 109.0 [get_clocks flit_clk]
+set_clock_latency -max 138.7 [get_clocks flit_clk]
+# skew 13.5 ps over 1602 sinks, arrivals taken midway between early and late
 
 # SB_CLK
-set_clock_latency -source -early 62.7 [get_clocks sb_clk]
-set_clock_latency -source -late 72.9 [get_clocks sb_clk]
-set_clock_latency -min 101.5 [get_clocks sb_clk]
-set_clock_latency -max 129.4 [get_clocks sb_clk]
-# skew 13.8 ps over 55 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 65.4 [get_clocks sb_clk]
+set_clock_latency -source -late 76.1 [get_clocks sb_clk]
+set_clock_latency -min 110.7 [get_clocks sb_clk]
+set_clock_latency -max 141.9 [get_clocks sb_clk]
+# skew 15.2 ps over 57 sinks, arrivals taken midway between early and late
 
 # APB_CLK
 set_clock_latency -source -early 0.0 [get_clocks apb_clk]
 set_clock_latency -source -late 0.0 [get_clocks apb_clk]
-set_clock_latency -min 36.5 [get_clocks apb_clk]
-set_clock_latency -max 49.2 [get_clocks apb_clk]
-# skew 7.1 ps over 68 sinks, arrivals taken midway between early and late
+set_clock_latency -min 34.4 [get_clocks apb_clk]
+set_clock_latency -max 41.6 [get_clocks apb_clk]
+# skew 1.8 ps over 68 sinks, arrivals taken midway between early and late
 
 # DIVIDED CLOCKS AGAINST CORE_CLK
 # Insertion from the core_clk pin to the sinks, in ps.
 # clock        early     mean     late  early gap   mean gap   late gap  within 80 ps
-# core_clk     163.9    190.8    222.0        0.0        0.0        0.0  yes
-# flit_clk     167.5    191.4    212.0        3.6        0.6      -10.0  yes
-# sb_clk       164.2    185.9    202.3        0.3       -4.9      -19.7  yes
+# core_clk     172.1    194.7    224.6        0.0        0.0        0.0  yes
+# flit_clk     176.9    195.8    218.2        4.8        1.1       -6.4  yes
+# sb_clk       176.1    195.3    218.0        4.0        0.6       -6.6  yes

@@ -4,34 +4,34 @@
 # CORE_CLK
 set_clock_latency -source -early 0.0 [get_clocks core_clk]
 set_clock_latency -source -late 0.0 [get_clocks core_clk]
-set_clock_latency -min 271.2 [get_clocks core_clk]
-set_clock_latency -max 349.3 [get_clocks core_clk]
-# skew 32.4 ps over 8758 sinks, arrivals taken midway between early and late
+set_clock_latency -min 284.9 [get_clocks core_clk]
+set_clock_latency -max 358.4 [get_clocks core_clk]
+# skew 23.7 ps over 8755 sinks, arrivals taken midway between early and late
 
 # FLIT_CLK
-set_clock_latency -source -early 103.6 [get_clocks flit_clk]
-set_clock_latency -source -late 121.5 [get_clocks flit_clk]
-set_clock_latency -min 171.0 [get_clocks flit_clk]
-set_clock_latency -max 232.5 [get_clocks flit_clk]
-# skew 35.6 ps over 1601 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 106.7 [get_clocks flit_clk]
+set_clock_latency -source -late 125.0 [get_clocks flit_clk]
+set_clock_latency -min 182.3 [get_clocks flit_clk]
+set_clock_latency -max 230.8 [get_clocks flit_clk]
+# skew 21.7 ps over 1602 sinks, arrivals taken midway between early and late
 
 # SB_CLK
-set_clock_latency -source -early 98.6 [get_clocks sb_clk]
-set_clock_latency -source -late 114.2 [get_clocks sb_clk]
-set_clock_latency -min 180.8 [get_clocks sb_clk]
-set_clock_latency -max 226.5 [get_clocks sb_clk]
-# skew 19.5 ps over 55 sinks, arrivals taken midway between early and late
+set_clock_latency -source -early 102.2 [get_clocks sb_clk]
+set_clock_latency -source -late 118.2 [get_clocks sb_clk]
+set_clock_latency -min 185.1 [get_clocks sb_clk]
+set_clock_latency -max 230.5 [get_clocks sb_clk]
+# skew 17.9 ps over 57 sinks, arrivals taken midway between early and late
 
 # APB_CLK
 set_clock_latency -source -early 0.0 [get_clocks apb_clk]
 set_clock_latency -source -late 0.0 [get_clocks apb_clk]
-set_clock_latency -min 63.2 [get_clocks apb_clk]
-set_clock_latency -max 79.1 [get_clocks apb_clk]
-# skew 6.2 ps over 68 sinks, arrivals taken midway between early and late
+set_clock_latency -min 55.6 [get_clocks apb_clk]
+set_clock_latency -max 66.2 [get_clocks apb_clk]
+# skew 1.6 ps over 68 sinks, arrivals taken midway between early and late
 
 # DIVIDED CLOCKS AGAINST CORE_CLK
 # Insertion from the core_clk pin to the sinks, in ps.
 # clock        early     mean     late  early gap   mean gap   late gap  within 80 ps
-# core_clk     271.2    310.2    349.3        0.0        0.0        0.0  yes
-# flit_clk     274.6    313.2    354.0        3.4        3.0        4.7  yes
-# sb_clk       279.4    312.4    340.7        8.2        2.2       -8.6  yes
+# core_clk     284.9    317.6    358.4        0.0        0.0        0.0  yes
+# flit_clk     289.0    318.5    355.8        4.1        0.8       -2.6  yes
+# sb_clk       287.2    316.3    348.7        2.3       -1.3       -9.7  yes
