@@ -62,7 +62,9 @@ reason = "read data and error change only in the core cycle that performs an acc
 # BENCH RUNS BEYOND THE DESIGN'S TWELVE
 # The design description holds twelve runs, the most it may have. These runs of the same
 # bench check the rules of naks, duplicate answers, a lowered replay timeout and the APB
-# error across a core reset.
+# error across a core reset. Sign-off's coverage and mutants checks run them, and its bench
+# and gatesim checks run the twelve only, so make bench and make bench-four-state run all
+# sixteen.
 [[extra_bench]]
 top = "viseu_ioa_tb"
 files = ["tb/ioa_bench_pkg.sv", "tb/ioa_peer_pkg.sv", "tb/ioa_ring_pkg.sv", "tb/viseu_ioa_tb.sv"]
@@ -132,24 +134,29 @@ name = "q2_count_judged_own_window"
 patch = "tests/cases/q2_count_judged_own_window.patch"
 fails = "bench"
 
-# Each of these brings back release 3.0's form of one fix of releases 2.2 and 3.1, and the
-# bench run written for the fix must catch it.
+# Each of these brings back release 3.0's form of one fix of releases 2.2 and 3.1. The bench
+# run written for the fix is one of the extra runs, which sign-off's bench check does not
+# run, so the project's own bench in make bench must fail that run.
 [[fault]]
 name = "nak_cleared_on_departure"
 patch = "tests/cases/nak_cleared_on_departure.patch"
-fails = "bench"
+command = "make bench"
+says = "test=nak_once                FAIL"
 
 [[fault]]
 name = "ack_only_cleared_on_departure"
 patch = "tests/cases/ack_only_cleared_on_departure.patch"
-fails = "bench"
+command = "make bench"
+says = "test=duplicate_answer        FAIL"
 
 [[fault]]
 name = "replay_timeout_equal"
 patch = "tests/cases/replay_timeout_equal.patch"
-fails = "bench"
+command = "make bench"
+says = "test=timeout_lowered         FAIL"
 
 [[fault]]
 name = "core_error_reset"
 patch = "tests/cases/core_error_reset.patch"
-fails = "bench"
+command = "make bench"
+says = "test=reset_error_sweep       FAIL"
