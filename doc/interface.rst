@@ -11,7 +11,7 @@ Ports
 
 All ports are sampled or driven at the rising edge of the clock named in the table.
 Budgets count from the mean clock arrival at the block's registers. They are the 1 GHz
-grade's (release 3.0). The 800 MHz grade's are in the specification (Speed grades).
+grade's (release 3.1). The 800 MHz grade's (release 2.2) are in the specification (Speed grades).
 
 .. list-table::
    :header-rows: 1

@@ -99,9 +99,9 @@ Clocks and modes
      - 10 ns
      - 300 ps
 
-These are release 3.0's. The setup uncertainty is 3% of each period, and hold
-uncertainty is 10 ps on all clocks. Release 2.1 runs at 800, 400, 200 and 100 MHz with 38,
-75, 150 and 300 ps (specification, Speed grades).
+These are the 1 GHz grade's (release 3.1). The setup uncertainty is 3% of each period, and
+hold uncertainty is 10 ps on all clocks. The 800 MHz grade (release 2.2) runs at 800, 400,
+200 and 100 MHz with 38, 75, 150 and 300 ps (specification, Speed grades).
 
 ``core_clk`` enters at the middle of the west edge and runs as a trunk to a single
 root at the centre of the logic region. There, three integrated clock gates of the same
@@ -922,6 +922,25 @@ The trial's own workload power at 1 GHz was 83.60 mW (sign-off's power check on 
 layout), and the cells' share is what is left of it after the other three rows. The goal
 on ``power_mw`` is 83.6 + 2 = 85.6 mW, under the 88.0 mW ceiling of the grade. Every
 figure rests on the macro's typical-only model and is an estimate.
+
+Both grades from one tree
+-------------------------
+
+From releases 2.2 and 3.1 both grades come from one tree, with release 3.0's flow: the
+macros' write data pins behind buffers of their own, the tree terms modelled at
+placement, the reset synchronizer at the centre and the SLVT cap. The core period is the
+only setting that differs. ``constraints/speed_grade.sdc`` takes it from ``CORE_PERIOD``
+(1000 ps, or 1250 ps for the 800 MHz grade) and derives the setup uncertainties and port
+budgets of the specification's table (Speed grades), and the flow's placement model and
+the model accuracy check read the same figures. ``make`` builds the 1 GHz grade in
+build/flow and ``make GRADE=800`` the 800 MHz grade in build/flow-800. Each grade has its
+own sign-off configuration, with the same planted faults, crossings and bench runs.
+
+At 800 MHz the flow's terms leave more room than release 2.1's flow did, and cost little
+power. Release 3.0's RTL built this way at 800 MHz met setup by 162.6 ps and hold by
+17.4 ps at FF and drew 76.74 mW on the workload run (run 029), against release 2.1's
+76.78 mW. The 800 MHz grade therefore keeps the goal of release 2.0, 78.4 mW (Power of
+release 2.0), and the 1 GHz grade keeps 85.6 mW (Power of release 3.0).
 
 Spare cells
 -----------

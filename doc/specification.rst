@@ -308,8 +308,8 @@ Speed grades
 ~~~~~~~~~~~~
 
 The block is built in two speed grades with the same function, outline and pins.
-Release 2.1 is the 800 MHz grade and release 3.0 the 1 GHz grade. Each release is signed
-off at its own grade only. The setup uncertainty is 3% of each period and the hold
+Release 2.2 is the 800 MHz grade and release 3.1 the 1 GHz grade, both built from one
+tree. Each layout is signed off at its own grade only. The setup uncertainty is 3% of each period and the hold
 uncertainty 10 ps, and each port budget keeps the share of its clock's period that it has
 at 800 MHz.
 
@@ -317,8 +317,8 @@ at 800 MHz.
    :header-rows: 1
 
    * - Item
-     - 800 MHz (release 2.1)
-     - 1 GHz (release 3.0)
+     - 800 MHz (release 2.2)
+     - 1 GHz (release 3.1)
    * - Periods of ``core_clk``, ``flit_clk``, ``sb_clk``, ``apb_clk``
      - 1.25, 2.5, 5.0, 10 ns
      - 1.0, 2.0, 4.0, 10 ns
