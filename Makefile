@@ -479,11 +479,12 @@ ci-grade-800:
 		&& signoff run signoff/$(SIGNOFF_NAME_800).toml --early $(BUILD_800)/placed.def --out build/signoff/ci-early-800)
 
 # SIGN-OFF
-# The whole sign-off of both grades, then the project's own checks of each layout. Release 1.0
-# is rebuilt first, because its final DEF is the start of the frozen check. Each step runs
-# even when one before it failed, and the verdicts are listed at the end.
-signoff_run = signoff run signoff/$(SIGNOFF_NAME_$(1)).toml -j 8 -D flow=$(BUILD_$(1))
-OWN_CHECKS := release-1.1 release-2.0 release-2.1 release-3.0 test-release-checksum port-check test-port-check test-equiv \
+# The whole sign-off of both grades, side by side, then the project's own checks of each
+# layout. Release 1.0 is rebuilt first, because its final DEF is the start of the frozen
+# check. Each step runs even when one before it failed, and the verdicts are listed at the
+# end.
+signoff_run = signoff run signoff/$(SIGNOFF_NAME_$(1)).toml -j 6 -D flow=$(BUILD_$(1))
+OWN_CHECKS := layout-checksum release-1.1 release-2.0 release-2.1 release-3.0 test-release-checksum port-check test-port-check test-equiv \
 	scan-sim test-scan-sim clock-report test-clock-report latency test-latency model-accuracy test-model-accuracy \
 	reset-x-netlist test-reset-x-netlist reset-x bench-four-state taken-phase-proof test-taken-phase-proof spare-report \
 	test-spare-report
@@ -509,8 +510,9 @@ signoff: all
 	$(MAKE) --no-print-directory GRADE=800 all
 	@mkdir -p $(BUILD)/reports; verdicts=$(BUILD)/reports/signoff_verdicts.txt; rm -f $$verdicts; \
 	$(call own_checks,release-1.0,$$verdicts,); \
-	$(call signoff_verdict,$(call signoff_run,1000),3.1 at 1 GHz,$(BUILD)/reports/signoff.log,$$verdicts); \
-	$(call signoff_verdict,$(call signoff_run,800),2.2 at 800 MHz,$(BUILD)/reports/signoff_800.log,$$verdicts); \
+	( $(call signoff_verdict,$(call signoff_run,1000),3.1 at 1 GHz,$(BUILD)/reports/signoff.log,$$verdicts) ) & \
+	( $(call signoff_verdict,$(call signoff_run,800),2.2 at 800 MHz,$(BUILD)/reports/signoff_800.log,$$verdicts) ) & \
+	wait; \
 	$(call own_checks,$(OWN_CHECKS),$$verdicts,); \
 	$(call own_checks,$(GRADE_CHECKS),$$verdicts,GRADE=800); \
 	echo; cat $$verdicts; ! grep -q '^FAIL' $$verdicts
@@ -535,6 +537,11 @@ $(addprefix release-,$(EARLIER_RELEASES)): release-%:
 	test -z "$$(git -C $(RELEASES)/$* status --porcelain --untracked-files=no)" || { echo "$(RELEASES)/$* has changes"; exit 1; }
 	cd $(RELEASES)/$* && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u CORE_PERIOD -u GRADE $(MAKE) > make.log 2>&1 || { tail -30 make.log; exit 1; }
 	sed 's|  build/|  $(RELEASES)/$*/build/|' runs/release-$*.sha256 | sha256sum --check --strict
+
+# The routed DEFs of both grades must be the ones that were signed off and recorded.
+.PHONY: layout-checksum
+layout-checksum:
+	sha256sum --check --strict runs/release-3.1.sha256 runs/release-2.2.sha256
 
 # The checksum must fail a copy of 1.0's DEF with one byte changed.
 test-release-checksum: release-1.0
