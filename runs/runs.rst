@@ -301,3 +301,25 @@ fix.
      - 0
      - 60,176 and 1,144 spare
      - 305.0 x 203.3 um
+   * - `029 <029-grades-from-one-tree.rst>`_
+     - edf19ac
+     - both grades from one tree on release 3.0's RTL, to GDS; sign-off's slack and power
+       at 800 MHz
+     - +162.6 at 800 MHz (signoff); 1 GHz DEF equal to release 3.0's
+     - 0
+     - +17.4 (signoff, FF, 800 MHz)
+     - not recorded
+     - 0
+     - 58,607 and 1,144 spare (800 MHz)
+     - 305.0 x 203.3 um
+   * - `030 <030-releases-2.2-and-3.1.rst>`_
+     - 3c12ee6
+     - releases 3.1 (1 GHz) and 2.2 (800 MHz), sign-off with the figures recorded; faults
+       failed 12 of 16 on each, then passed alone after its fix
+     - +99.1 (3.1), +85.8 (2.2) (signoff)
+     - 0
+     - +16.2 (3.1), +12.0 (2.2) (signoff, FF)
+     - 0 (69 and 76 over the adjusted capacity, all with free tracks)
+     - 0
+     - 59,048 (3.1) and 58,969 (2.2), each with 1,144 spare
+     - 305.0 x 203.3 um
