@@ -7,12 +7,12 @@ boundary timing are given in the interface note, and its behaviour in the
 specification. These notes give what the chip must provide around the block and what
 it receives with it. Figures name the run that gave them.
 
-Release 3.0 is the 1 GHz speed grade of release 2.1, with the same function, outline,
-ports and pins on a new layout, and it is signed off at 1 GHz only. Release 2.1 (run 025,
-commit f44f711) stays the 800 MHz grade. These notes make no claim for release 3.0 at
-800 MHz: its leakage and added cells do not fall with the clock, so it would draw more
-than release 2.1's power goal there. The clocks and budgets below are the 1 GHz grade's,
-and the specification (Speed grades) gives both.
+The block comes in two speed grades with the same function, outline, ports and pins,
+built from one tree on two layouts: release 3.1 at 1 GHz and release 2.2 at 800 MHz (run
+030). Each layout is signed off at its own grade only, and neither is offered at the
+other's. The clocks and budgets below are the 1 GHz grade's, and the specification
+(Speed grades) gives both. Releases 3.0 (run 028) and 2.1 (run 025) had the same function
+but for the four fixes that the README lists.
 
 Release 2.0 (run 020) is a
 new netlist and layout with release 1.1's function, in the outline and with the ports
@@ -247,7 +247,8 @@ like the Liberty views.
   ``sb_clk`` runs from the ``core_clk`` pin to the output of the clock's root gate, and
   their network latency from there to their registers.
 
-Release 3.0 (run 027):
+Release 3.0 (run 027). The latency files in handoff/ and handoff/800mhz/ give releases
+3.1's and 2.2's own figures:
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +315,8 @@ control's leaf, so that they met hold against the port budget, which widened the
 
 The block is handed off only when ``flit_clk`` and ``sb_clk`` stand within 80 ps of
 ``core_clk`` at their earliest, mean and latest insertion from the ``core_clk`` pin, at
-both corners. ``make latency`` keeps no file that misses this. Release 3.0 meets it with
-19.7 ps at most (run 027), release 2.1 with 18.0 ps (run 025), release 2.0 with 46.7 ps,
+both corners. ``make latency`` keeps no file that misses this. Release 3.1 meets it with
+9.7 ps at most and release 2.2 with 26.1 ps (run 030), release 3.0 with 19.7 ps (run 027), release 2.1 with 18.0 ps (run 025), release 2.0 with 46.7 ps,
 release 1.1 with 21.6 ps (run 017) and release 1.0 with 20.3 ps (run 009):
 
 .. list-table::
@@ -563,9 +564,9 @@ y = 2.151 um to y = 205.479 um. Each net has 14 straps at a pitch of 21.6 um, VS
 x = 6.36 um and VDD from x = 17.16 um (left edges), so the nets alternate every
 10.8 um. The top connects its grid to every strap.
 
-The workload run at 1 GHz drew 84.1 mW at the typical corner in release 3.0 (run 027),
-57.5 mW of it in the macros by their typical-only model. At 800 MHz release 2.1 drew
-76.8 mW (run 025) and release 2.0 76.1 mW (run 020). Releases 1.1 and 1.0 drew
+The workload run at 1 GHz drew 83.5 mW at the typical corner in release 3.1 (run 030),
+57.5 mW of it in the macros by their typical-only model, and 84.1 mW in release 3.0
+(run 027). At 800 MHz release 2.2 drew 76.9 mW (run 030), release 2.1 76.8 mW (run 025) and release 2.0 76.1 mW (run 020). Releases 1.1 and 1.0 drew
 96.5 mW (runs 017 and 009), 76.2 mW of it in the macros, whose clocks ran at every edge
 there (the plan, Power of release 2.0). The IR analysis takes each macro as 3 mW, 48 mW
 for the sixteen, as the specification assumes. The macro share of power and drop is
@@ -671,8 +672,9 @@ The chains of release 2.0 are these:
 * The shift constraints (handoff/viseu_ioa_shift.sdc) give both clocks 10 ns, with
   300 ps setup and 10 ps hold uncertainty, and every port 5.0 ns in and 5.0 ns out.
   Chain 7 and the APB ports count against ``apb_clk``, all others against
-  ``core_clk``. Sign-off of release 3.0 shows +332 ps of setup slack at SS and
-  +16.0 ps of hold slack at FF in this mode (run 027), and release 2.0 showed +322 ps
+  ``core_clk``. Sign-off of release 3.1 shows +147 ps of setup slack at SS and
+  +16.2 ps of hold slack at FF in this mode, release 2.2 +202 ps and +12.0 ps (run 030),
+  release 3.0 +332 ps and +16.0 ps (run 027), and release 2.0 showed +322 ps
   and +15.4 ps (run 020). Release 1.1 had +454 ps of
   setup and +13.7 ps of hold (run 017), and release 1.0 +16.6 ps of hold (run 009).
 * Every register of release 2.0 is on a chain. Release 1.0's chains held 1,469 flops
@@ -759,7 +761,8 @@ views are committed in handoff/, and the rest stay in the build.
      - ``make views``
      - no
 
-handoff/ holds the views of release 3.0. ``make views`` writes them from its final
+handoff/ holds the views of release 3.1, and handoff/800mhz/ those of release 2.2
+(``make GRADE=800 handoff``). ``make views`` writes them from its final
 layout, and ``make handoff`` copies the seven text views into handoff/. Sign-off's
 rebuilt check compares each committed file with the one just built and fails on any
 difference, so a release proves the committed views to be its own. The views of earlier
@@ -867,6 +870,10 @@ What was not checked
   break of them (Reset contract, Adapter ordering). The protocol models leave out the
   request channel, the CRC and the APB registers, and run the snoop and response
   channels with a window of one flit.
+* The four bench runs of releases 2.2 and 3.1 (``test=nak_once``,
+  ``test=duplicate_answer``, ``test=timeout_lowered``, ``test=reset_error_sweep``) run on
+  the RTL only, in ``make bench``, ``make bench-four-state`` and sign-off's coverage and
+  mutants checks. Sign-off's netlist simulations take the design's twelve runs.
 * One control mutant (the reset value of ``u_flit_packer.taken_phase``) survives the
   bench. From release 2.1 it is equivalent at the outputs of the transmit slice
   (packer, arbiter and link controller, the only readers of the signals that it
