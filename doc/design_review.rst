@@ -571,7 +571,9 @@ limits' periods, uncertainties, port budgets and modes right, and gave S1 to S5.
      - serious
      - Release 3.0 is signed off at 1 GHz only, and release 2.1 stays the 800 MHz
        release.
-     - The README and the integration notes, which make no 800 MHz claim for 3.0.
+     - The README and the integration notes, which make no 800 MHz claim for 3.0. From
+       releases 2.2 and 3.1 each grade has a layout and a sign-off of its own at its own
+       constraints and power goal (run 030).
      - no such claim stands (README, integration notes)
    * - S3
      - A placement gate of -50 ps on ideal clocks misses the gate and tap lead on gated

@@ -112,3 +112,14 @@ and 12.6 ps for 2.2, against 80 ps.
 
 Not run here: the rebuilds of earlier releases and the rest of the project's own checks,
 which the clean ``make signoff`` of run 031 runs.
+
+Faults after the fix
+--------------------
+
+``signoff run ... --only faults`` on each layout with commit 315c17b's configuration::
+
+    PASS  faults       16 of 16 items passed, 935 s     (viseu_ioa, 1 GHz)
+    PASS  faults       16 of 16 items passed, 956 s     (viseu_ioa_800, 800 MHz)
+
+Each of the four new planted faults made ``make bench`` fail its own run and print that
+run's FAIL line, and the twelve earlier faults failed sign-off's bench as before.
