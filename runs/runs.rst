@@ -323,3 +323,14 @@ fix.
      - 0
      - 59,048 (3.1) and 58,969 (2.2), each with 1,144 spare
      - 305.0 x 203.3 um
+   * - `031 <031-releases-2.2-and-3.1-signoff.rst>`_
+     - 0360c5e
+     - clean make signoff of releases 3.1 and 2.2 on their recorded figures, PASS at
+       both grades
+     - +99.1 (3.1), +85.8 (2.2) (signoff)
+     - 0
+     - +16.2 (3.1), +12.0 (2.2) (signoff, FF)
+     - 0 (69 and 76 over the adjusted capacity, all with free tracks)
+     - 0
+     - 59,048 (3.1) and 58,969 (2.2), each with 1,144 spare
+     - 305.0 x 203.3 um
