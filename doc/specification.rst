@@ -95,11 +95,13 @@ from reset) without any new ack is replayed the same way. A channel's replay tim
 counts every flit cycle in which the channel has a numbered flit that is not
 acknowledged, ``flit_tx_ready`` low included. It restarts at each new ack and whenever
 a replay of the channel starts. After a stall longer than ``REPLAY_TIMEOUT``, a channel
-can therefore be replayed twice in a row. While the link is up, an ack-only flit is sent whenever no
-flit has been sent for ``IDLE_ACK_INTERVAL`` flit cycles (32 from reset), and when a
-duplicate has been received or a nak is waiting. The idle interval must stay well
-under the replay timeout, so a lost ack is repeated before the timeout fires. The
-interface note gives the values that each register allows (APB registers).
+can therefore be replayed twice in a row, and a channel with one unacknowledged flit three
+times after a stall longer than three times ``REPLAY_TIMEOUT``. While the link is up, an
+ack-only flit is sent whenever no flit has been sent for ``IDLE_ACK_INTERVAL`` flit cycles
+(32 from reset), and when a duplicate has been received or a nak is waiting. The idle
+interval must stay well under the replay timeout, so a lost ack is repeated before the
+timeout fires. The interface note gives the values that each register allows (APB
+registers).
 
 The replay buffer keeps only the beat, channel, sequence number and last flag. The
 counts and the CRC are made afresh when a flit leaves, so a replayed flit never
