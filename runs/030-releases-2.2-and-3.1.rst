@@ -123,3 +123,19 @@ Faults after the fix
 
 Each of the four new planted faults made ``make bench`` fail its own run and print that
 run's FAIL line, and the twelve earlier faults failed sign-off's bench as before.
+
+``test=nak_once`` before the fix
+--------------------------------
+
+The bench of release 3.1 (``tb/`` as in commit 0360c5e) was run with ``+test=nak_once``
+on release 3.0's RTL (commit 047572e), at 1.0 and 1.25 ns. Both periods gave the same 11
+errors. All 8 gaps with traffic on the port were naked in two flits. The idle-port case
+failed for 2 of its 8 offsets, with the beat sent in the cycle that the gap flit was
+sampled and one cycle after it, and passed for the other 6. The case with a lost nak
+got one nak for two gaps. Lines from the 1.0 ns log::
+
+    BENCH ERROR edge 442 (442.000 ns): gap 0 with traffic on the port: nak[0] went out in 2 flits, expected 1 ...
+    BENCH ERROR edge 3529 (3529.000 ns): gap on an idle port, beat sent 0 core cycles before the gap flit was sampled: nak[0] went out in 2 flits, expected 1 ...
+    BENCH ERROR edge 4065 (4065.000 ns): gap on an idle port, beat sent -1 core cycles before the gap flit was sampled: nak[0] went out in 2 flits, expected 1 ...
+    BENCH ERROR edge 6815 (6815.000 ns): two gaps with an accepted flit between them, the second while the first nak waited on the port: nak[2] went out in 1 flits, expected 2 ...
+    BENCH FAIL (11 errors)
